@@ -1,0 +1,902 @@
+strsort specification
+=====================
+
+strsort is the string sort engine of the Batangas-SRT text-analytics accelerator, which carries 16 of
+them beside its parsing and hashing units. It sorts a batch of up to 1,024 null-terminated strings in
+host memory by multikey quicksort and writes the sorted array of string pointers back to host memory.
+The block is implemented flat in ASAP7 with a 1.0 GHz core clock, with about 50,000 placed standard
+cells (an estimate until the first synthesis) and nine SRAM macros. It reads and writes host memory
+through an AXI4 master with 256-bit data and 40-bit addresses, and is controlled through an AHB-Lite
+slave with a done interrupt. The ports and registers are specified in the strsort interface document.
+
+Batch operation
+---------------
+
+The host writes the pointer array address (SRC), the output array address (DST) and the string count
+(COUNT), then writes START. Both addresses are 8-byte aligned. A pointer array entry is 8 bytes,
+little-endian, with the string address in bits 39:0, and bits 63:40 are ignored. The core captures
+the configuration with START, so the registers may be rewritten while a batch runs.
+
+1. Load. The pointer loader reads the pointer array in INCR bursts of up to 8 beats (32 pointers),
+   each ending at a 256-byte boundary, so no burst crosses 4 KB. A burst is issued only when the
+   64-entry pointer buffer has a free entry for every pointer of every burst in flight, so read data
+   is never held back. The fetch unit takes the pointers in order, reads the first 8 bytes of each
+   string with up to 48 reads outstanding, and writes the string's record into buffer A at its input
+   index.
+2. Partition. The sequencer starts with the descriptor (base 0, count N, depth 0, buffer A). A pass
+   picks a pivot character from three of the subarray's records, then runs two sweeps over the
+   subarray, four records a cycle. The count sweep classifies every record as less, equal or greater
+   than the pivot at the current depth and counts the classes. The distribute sweep classifies them
+   again, and the write compactor writes each record into the other buffer at its class pointer.
+3. Children. The less and greater classes keep the depth and the equal class goes one character
+   deeper. The sequencer continues with the smallest unfinished child and pushes the others onto the
+   descriptor stack, the larger first. When a pass leaves no unfinished child, the next descriptor is
+   popped.
+4. Refetch. An equal child whose new depth is a multiple of 8 has run past its cached 8 bytes. Before
+   its pass, the fetch unit reads the next 8 bytes of each of its strings and rewrites the records
+   into the other buffer.
+5. Writeback. The pointer of every finished record goes to the writeback queue as the compactor
+   writes it, and is written to the output array at DST + 8 x final index.
+6. Done. When N pointers have been written and every write has its response, the core signals DONE,
+   and the interrupt follows if it is enabled.
+
+A count of 0 ends at once. A count of 1 loads its record and writes its single pointer. A count above
+1,024 or a misaligned address ends the batch at START with CONFIG_ERROR, before any transfer.
+
+Formats
+-------
+
+A record holds a string's cached bytes, its pointer and its length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Content
+   * - 127:64
+     - prefix
+     - 8 string bytes from offset depth & ~7, byte k in bits 64+8k+7:64+8k
+   * - 63:24
+     - pointer
+     - String address
+   * - 23:0
+     - length
+     - Bytes before the terminator once the terminator has been fetched, all ones before that
+
+A lane takes the character at depth as 0 when depth is at or beyond length, so the bytes after a
+terminator in a fetched window are never compared. Depth is 24 bits wide, so strings that are equal
+over their first 2^24 - 1 bytes are treated as equal, and their order is free.
+
+A descriptor names a subarray.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Content
+   * - 45:36
+     - base
+     - Index of the first record
+   * - 35
+     - stale
+     - The cached window lies behind depth, so the subarray is refetched before its pass
+   * - 34:25
+     - count - 1
+     - Count 1 to 1,024
+   * - 24:1
+     - depth
+     - Character position compared in the next pass
+   * - 0
+     - buffer
+     - 0 for buffer A, 1 for buffer B
+
+Each buffer holds 1,024 records in four banks of 256 x 128 bits. Record i of a buffer is in bank
+i mod 4, row i / 4. Four consecutive records therefore always lie in four different banks, and a
+sweep reads a group of four records a cycle from any starting index. Buffer A is in the macros
+``bank_a0`` to ``bank_a3`` and buffer B in ``bank_b0`` to ``bank_b3``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Module
+     - Clock
+     - Function
+   * - ``sequencer``
+     - ``clk``
+     - Descriptor stack (``sram_32x46`` instance ``stack``) with a registered top entry, pivot
+       selection, sweep control, refetch commands, root clock gate enables, DONE, error and abort
+       handling.
+   * - ``record_buffer``
+     - ``clk``
+     - The eight banks (``sram_256x128`` instances ``bank_a0`` to ``bank_b3``), each with its port
+       multiplexer (sweep read, compactor write, fetch read and write, BIST) and its own clock gate.
+   * - ``read_aligner``
+     - ``clk_datapath``
+     - Selects the source buffer and rotates the four banks' read data into lane order.
+   * - ``partition_lane``
+     - ``clk_datapath``
+     - One per lane (``LANES`` = 4). Picks the depth character and classifies it.
+   * - ``write_compactor``
+     - ``clk_datapath``
+     - Class counters, class pointers, the crossbar from the lanes into the eight banks with a write
+       queue per bank, pivot capture for the continuing child, and the tap of finished records.
+   * - ``pointer_loader``
+     - ``clk_fetch``
+     - Pointer bursts and the 64-entry pointer buffer.
+   * - ``refetch_unit``
+     - ``clk_fetch``
+     - The fetch unit. A 48-entry table of outstanding string reads, one AXI ID per entry, serving
+       both the load and refetch passes.
+   * - ``axi_master``
+     - ``clk_memory``
+     - AR, R, AW, W and B channels with registered port boundaries.
+   * - ``writeback``
+     - ``clk_memory``
+     - 32-entry finished-pointer queue, beat formation, at most 64 writes outstanding, and the count
+       of written pointers.
+   * - ``mbist``
+     - ``clk_bist``
+     - March C- on all nine macros.
+   * - ``control_registers``, ``ahb_slave``
+     - ``hclk``
+     - Registers, interrupt, and every crossing between ``hclk`` and ``clk`` (``sync_bit``,
+       ``pulse_sync``, ``handshake``, ``reset_sync``).
+
+Partition pass
+--------------
+
+Pivot
+~~~~~
+
+The pivot is the median of the depth characters of three records, at the indices first, middle and
+last. The three must lie in three different banks so that they can be read in one cycle.
+
+- first = base.
+- last = base + count - 1, except base + count - 2 when count mod 4 is 1, because base + count - 1
+  would then share the bank of first.
+- middle = base + count / 2, plus one when that index shares a bank with first or last.
+
+With b the bank of first, the rule gives these banks for count 3 and above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - count
+     - last
+     - middle, k even
+     - middle, k odd
+   * - 4k
+     - b + 3
+     - b + 1 (moved from b)
+     - b + 2
+   * - 4k + 1
+     - b + 3
+     - b + 1 (moved from b)
+     - b + 2
+   * - 4k + 2
+     - b + 1
+     - b + 2 (moved from b + 1)
+     - b + 3
+   * - 4k + 3
+     - b + 2
+     - b + 1
+     - b + 3
+
+Banks are taken mod 4. The middle index moves exactly when count mod 8 is 0, 1 or 2 and count is 8 or
+more, and the moved index stays between first and last. A subarray of two records uses its two
+records only. Its middle and last indices are both base + 1, so the median of the characters a, b and
+b is b, and the pivot is the character of the second record. Either class then holds one record,
+unless the two characters are equal.
+
+The pivot characters come from one of three places. For the child that a pass continues with, the
+child's counts and pivot indices are known after the count sweep, so the compactor captures the three
+characters as it writes those records in the distribute sweep. For a refetched subarray they are taken
+from the refetch writes. Only a popped descriptor without the stale bit reads its pivot records from
+its buffer, and it reads them after the last write of the previous pass.
+
+Sweeps
+~~~~~~
+
+A sweep is a pipeline of five stages: bank address, SRAM read, alignment and character select,
+classification, and compactor write into a bank write queue. A group is the four records at
+base + 4g to base + 4g + 3, and the last group of a subarray holds count mod 4 records when that is
+not zero. A sweep over count records takes count / 4 cycles, rounded up, without stalls.
+
+The count sweep gives the class sizes n_lt, n_eq and n_gt. The class pointers then start at base
+(less), base + n_lt (equal) and base + n_lt + n_eq (greater). In the distribute sweep every record of
+a class is written to the next free index of its class in the other buffer, in input order within the
+class. Each class therefore lands in consecutive records, and no record is moved twice. The three
+pointers advance by the lanes' class counts in one cycle, because the next group's bank addresses and
+rows come from them.
+
+Write queues
+~~~~~~~~~~~~
+
+The writes of one class in one group go to consecutive indices and so to different banks, but the
+three classes can write one bank in the same cycle. Each bank of the target buffer therefore has a
+write queue of three entries behind the crossbar, and each queue writes one record a cycle into its
+bank.
+
+A group whose writes do not fit into the queues, or which carries a finished record while
+``fin_ready`` is low, is refused. The class pointers then stay where they are, the groups behind it in
+the pipeline are discarded, and the sequencer reissues the sweep from the refused group, which reaches
+the compactor again five cycles later. A pass ends when its queues have drained.
+
+A record is finished when its class has one record, or when its class is the equal class and the
+pivot character is 0, the terminator. A finished record is not written
+into the target buffer. The compactor presents it to the writeback queue instead (``fin_valid``,
+``fin_index``, ``fin_pointer``), with its final index, which is the index its class pointer gives it.
+
+Turnaround
+~~~~~~~~~~
+
+From a pass's last write into a bank to the next subarray's first classification takes at most 6
+cycles, when no bank or stack conflict intervenes. The sequencer keeps the next descriptor in a
+register, so a pop costs no stack read on this path. The worst case is a popped subarray that reads
+its pivot records, and its first group is addressed in the cycle directly after the pivot records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - 0
+     - Last write of the previous pass enters its bank
+   * - 1
+     - Pivot record addresses
+   * - 2
+     - Pivot records read, first group addressed
+   * - 3
+     - Pivot characters registered, first group read
+   * - 4
+     - Median into the pivot register, first group's characters registered
+   * - 5
+     - First classification
+
+The schedule leaves one cycle of slack against the 6-cycle limit, so no stage may be added to it.
+
+Children and the stack
+----------------------
+
+After the count sweep the sequencer knows the three children.
+
+- The less and greater classes keep the depth.
+- The equal class goes to depth + 1. It is finished instead when the pivot character is 0, the
+  terminator. The character at depth 2^24 - 1 always reads as 0, because the length field stays all
+  ones until the terminator is known, so strings equal over their first 2^24 - 1 bytes end as equal.
+- An equal child whose new depth is a multiple of 8 carries the stale bit.
+- A class of one record is finished, and an empty class is dropped.
+
+The pass continues with the unfinished child of the smallest count and pushes the others, the larger
+first. Between children of equal count the RTL prefers less, then equal, then greater, but the order
+is free and only the cycle count depends on it. The stack is one ``sram_32x46`` macro of
+32 descriptors behind the registered top entry.
+
+Bound
+~~~~~
+
+Let a pass over n records leave j unfinished children on the stack besides the one it continues with,
+so j is 0, 1 or 2. While that pass's own entries on the stack number j, the subarray being processed
+lies inside a region of at most n / (j + 1) records. With two pushed, the region is the smallest of
+three children, at most n / 3. With one pushed, it is the smaller of two children, or the middle of
+three once the smallest is done, and either holds at most n / 2. With none, it is at most n.
+
+Every descriptor on the stack was pushed by a pass on the path from the whole batch to the subarray
+being processed, and each such pass's region contains the next one. With s descriptors on the stack
+and a current subarray of m records,
+
+    m <= N / ((j_1 + 1) (j_2 + 1) ... ), with j_1 + j_2 + ... = s.
+
+The stack is deepest just after a push, when m is an unfinished child of at least 2 records, so the
+product is at most N / 2. A pass that pushes two descriptors divides the bound by 3, about 1.73 for
+each descriptor, while a pass that pushes one divides it by 2, so the most descriptors fit when
+passes push two. For N = 1,024 the product is at most 512. Five passes that push two and one that
+pushes one give 3^5 x 2 = 486 and 11 descriptors, while 12 descriptors would need a product of at
+least 3^6 = 729. The stack therefore never holds more than 11 descriptors for 1,024 strings, well
+within 32. A batch built to split into three equal classes at every pass (972 records
+into 324, 108, 36, 12 and 4) reaches the bound.
+
+Refetch
+-------
+
+A stale subarray is refetched before its pass. For each record the fetch unit reads the 8 bytes at
+pointer + depth, writes the record with its new prefix and length into the other buffer at the same
+index, and the descriptor's buffer bit flips and its stale bit clears. A record whose length is
+already known needs no read, because every character from depth on is 0, and it is rewritten with a
+zero prefix. The pass then takes its pivot characters from the refetch writes.
+
+Every string read, in the load or a refetch, addresses the 32-byte block that holds its first byte.
+Eight bytes that cross a 32-byte boundary take a two-beat burst. Eight bytes that would cross a 4 KB
+boundary are read in two steps: first the last block of the page, then, only if those bytes hold no
+terminator, one beat at the start of the next page. The engine thus never touches a page beyond the
+one that holds a string's terminator. The two reads use the same table entry and AXI ID.
+
+The table has 48 entries, each owning one AXI ID (0 to 47), so string data may return in any order
+and interleaved between IDs. An entry is freed when its record is written.
+
+Writeback
+---------
+
+The writeback queue holds 32 pointers. Pointers that arrive in the same cycle and fall in one 32-byte
+block of the output array are placed together and leave the queue as one beat, a single-beat write
+with ID 49 whose strobes mark the entries. At most 64 writes are outstanding. ``fin_ready`` falls
+while fewer than 12 entries are free, and the compactor stalls its distribute sweep while it is low.
+At most 8 pointers can arrive after ``fin_ready`` falls, so no pointer is ever dropped.
+
+``wb_done_count`` counts the pointers whose write has its B response. The batch ends when
+``wb_done_count`` equals N and the AXI master is idle, with no transfer outstanding or waiting.
+
+Errors and abort
+----------------
+
+A configuration error (count above 1,024, or bit 2:0 of SRC or DST set) ends the batch at START
+without any transfer, with CONFIG_ERROR.
+
+An R response of SLVERR or DECERR on any beat sets READ_ERROR, and a B response of SLVERR or DECERR
+sets WRITE_ERROR. The sequencer then raises ``halt``. No new AR or AW is issued, fetch table entries
+waiting for a second read after a page end are dropped, every outstanding response is still taken,
+and once the AXI master is idle the batch ends with DONE and ERROR. The output array content is then
+undefined.
+
+``hresetn`` alone, seen in ``clk``, aborts a batch. The core raises ``halt``, completes every
+outstanding AXI transfer, and returns to idle without DONE. A BIST run is not cut short, because it
+makes no AXI transfer. It runs to its end and its result is dropped. Because the ``hclk`` copy of BUSY
+resets to 1, START and BIST START are refused until the core is seen idle.
+
+Clocks and crossings
+--------------------
+
+``clk`` runs at 1.0 GHz, the DFI clock of the chip's DDR5-8000 channels at 1:4, and clocks the core,
+the AXI master, the SRAMs and BIST. ``hclk`` runs at 250 MHz from the fabric and clocks the AHB slave,
+the registers and the interrupt. The two clocks are asynchronous. Every crossing passes through a wrapper:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Crossing
+     - Wrapper
+     - Content
+   * - START
+     - ``handshake``
+     - Configuration error flag, count, DST and SRC, hclk to clk
+   * - BIST START
+     - ``handshake``
+     - INVERT, hclk to clk
+   * - Batch end
+     - ``handshake``
+     - Write, read and configuration error causes, clk to hclk
+   * - BIST end
+     - ``handshake``
+     - Nine FAIL bits, clk to hclk
+   * - Batch and BIST busy
+     - ``sync_bit``
+     - Levels, clk to hclk, reset to 1
+   * - Resets
+     - ``reset_sync``
+     - ``rst_n`` into ``clk`` and ``hclk``, ``hresetn`` into ``clk``
+
+A ``handshake`` holds its data in the source domain from the request until the acknowledge returns,
+so the data is stable for at least two destination edges before it is captured. An event crosses as
+a toggle (``pulse_sync``), with one flop more on the event path than on the reset path. Every
+register-to-register path between the domains is bounded at 1.0 ns without clock latency.
+
+Resets
+------
+
+Every flop has a synchronous, active-high reset, because the ASAP7 scan flops have no asynchronous
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Net
+     - Domain
+     - Source and use
+   * - ``core_rst``
+     - ``clk``
+     - ``rst_n`` through ``reset_sync``. Resets the core.
+   * - ``core_ahb_rst``
+     - ``clk``
+     - ``hresetn`` through ``reset_sync``. Aborts a batch.
+   * - ``core_xrst``
+     - ``clk``
+     - Either of the two. Resets the ``clk`` half of every crossing.
+   * - ``ahb_rst``
+     - ``hclk``
+     - ``hresetn`` inverted, used directly. Resets the AHB slave and the registers.
+   * - ``ahb_core_rst``
+     - ``hclk``
+     - ``rst_n`` through ``reset_sync``. Shown as STATUS.CORE_RESET.
+   * - ``ahb_xrst``
+     - ``hclk``
+     - Either of the two. Resets the ``hclk`` half of every crossing.
+
+``reset_sync`` has no reset of its own, so both assertion and release of a foreign reset take two
+edges of the receiving clock. ``hresetn`` resets the AHB side directly, timed as an AHB input, because
+the fabric releases it on an ``hclk`` edge and may start a transfer in the next cycle. The
+synchronized core reset is ORed into every clock gate enable, so that gated logic sees clock edges
+while it is reset. ``m_axi_arvalid``, ``m_axi_awvalid`` and ``m_axi_wvalid`` are ANDed with the raw
+``rst_n``, so that they fall with the AXI link's reset before the synchronizer has asserted
+``core_rst``.
+
+``rst_n`` alone resets every flop in ``clk``, those behind clock gates included, and through
+``ahb_core_rst`` the ``hclk`` half of every crossing. A batch or BIST in progress ends without DONE
+and without an interrupt, and a START or BIST START that was accepted but has not yet reached the core
+is discarded. The AXI link is reset with ``rst_n``, so no outstanding transfer is awaited. The
+registers keep their contents, status and pending bits included. STATUS.CORE_RESET reads 1 while
+``ahb_core_rst`` is asserted, and both BUSY bits read 1 until the core's idle state has crossed into
+``hclk``. START and BIST START get an ERROR response meanwhile, and every other access is served.
+
+``hresetn`` alone resets every flop in ``hclk``, so every register reads 0 and ``irq`` is low, except
+the two BUSY bits, which read 1. Through ``core_ahb_rst`` it resets the ``clk`` half of every crossing,
+and the sequencer aborts the batch as described in Errors and abort. A BIST in progress runs to its
+end and its result is discarded, so BIST_STATUS.DONE stays 0.
+
+When the two low periods overlap, the effects of both apply. ``hresetn`` clears the ``hclk`` halves
+of the crossings at its first low edge, and the ``clk`` halves stay in reset until both ``core_rst``
+and ``core_ahb_rst`` have been released.
+
+In every case the level of a domain's reset masks the event outputs of the crossings into that domain,
+and every event path is at least one flop longer than the path of the other domain's reset. No reset,
+alone or with the other, therefore creates a START, BIST START, DONE or BIST DONE event.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Case
+     - ``rst_n`` low at least
+     - ``hresetn`` low at least
+   * - ``rst_n`` alone
+     - 16 ns (16 ``clk``, 4 ``hclk`` cycles)
+     -
+   * - ``hresetn`` alone
+     -
+     - 1 ``hclk`` cycle (low at one rising edge)
+   * - Both, low periods overlapping
+     - 4 ``clk`` cycles
+     - 1 ``hclk`` cycle
+
+The lengths count rising edges. Because the clocks are asynchronous, a synchronizer may need one edge
+more than its depth to capture a change.
+
+- Core flops. ``core_rst`` is asserted by the third ``clk`` edge after ``rst_n`` falls (one edge of
+  capture uncertainty and two synchronizer flops). The root enable register samples it at the fourth
+  edge, and the first gated edge is the fifth. ``core_rst`` is released no earlier than the second
+  edge after ``rst_n`` rises, so ``rst_n`` must be low for at least 4 ``clk`` cycles. This holds for
+  one level of gating with the enable register on the ungated trunk, and each further level whose
+  enable register is itself on a gated clock adds one cycle.
+- Crossings, ``rst_n`` alone. ``ahb_core_rst`` is asserted by the third ``hclk`` edge after the fall,
+  and the ``hclk`` halves are cleared at the fourth, at most 16 ns after the fall. The ``clk`` halves
+  leave reset at the second ``clk`` edge after the rise and first sample the ``hclk`` side at the
+  third, at least 2 ns after the rise, and they must see the cleared value. That needs more than
+  14 ns, and 16 ns leaves 2 ns of margin. A shorter pulse can leave a START toggle set in ``hclk``
+  after the core half has been cleared, and the core then starts a false batch (an 8 ns pulse does
+  so in simulation).
+- Crossings, ``hresetn`` alone. The ``hclk`` flops are reset at the first edge that sees ``hresetn``
+  low, which changes at most 2.2 ns after an ``hclk`` edge. ``core_ahb_rst`` is asserted by the third
+  ``clk`` edge after the fall and clears the ``clk`` halves at the fourth, at most 6.2 ns after that
+  ``hclk`` edge, while the ``hclk`` halves leave reset no earlier than 8 ns after it. One ``hclk``
+  cycle thus leaves 1.8 ns of margin. ``hresetn`` then lasts at least 1.8 ns, long enough for one clean
+  capture in ``clk``, so the abort always reaches the sequencer.
+- Both. ``hresetn`` clears the ``hclk`` halves itself before the ``clk`` halves are released, so
+  ``rst_n`` only has to cover the core flops.
+
+After a reset ends, the AHB slave serves a transfer whose address phase is sampled at the first edge
+that sees ``hresetn`` high, and ``rst_n`` never holds it in reset. With the core idle, BUSY falls at
+the second to fourth ``hclk`` edge after ``hresetn`` ends, and at the fourth or fifth after ``rst_n``
+ends, because CORE_RESET is shown until the second or third edge and the busy level takes two more.
+
+Clock gating
+------------
+
+The ``clk`` root has four root clock gates beside it. The sequencer computes each enable one cycle
+early (``root_enable_next``), and the top registers it on the ungated trunk beside the gate, ORed with
+``core_rst``. The enable therefore does not lose the tree's insertion delay while crossing the block.
+A unit on a gated clock receives no command in a cycle whose edge is gated, and it holds its state
+while gated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 36 38
+
+   * - Bit
+     - Gated clock
+     - Units
+     - On
+   * - 0
+     - ``clk_datapath``
+     - ``read_aligner``, ``partition_lane``, ``write_compactor``
+     - During every sweep, pivot read and queue drain
+   * - 1
+     - ``clk_fetch``
+     - ``pointer_loader``, ``refetch_unit``
+     - During load and refetch, and until the AXI master is idle after a halt
+   * - 2
+     - ``clk_memory``
+     - ``axi_master``, ``writeback``
+     - From START to DONE, or from an abort until the AXI master is idle
+   * - 3
+     - ``clk_bist``
+     - ``mbist``
+     - While BIST runs
+
+The sequencer, ``record_buffer`` and the ``clk`` half of the crossings run on the ungated ``clk``.
+Below the root gates, further gates are enabled only by the access or the data they clock.
+
+- Each bank has its own gate, enabled by an access to it.
+- The fetch table's entries are clocked in 12 groups of 4, each group enabled when one of its entries
+  is allocated or takes the first beat of a two-beat or split read.
+- The pointer buffer's 16 rows are each enabled by a write to the row.
+- The AXI port registers of AR, AW, W and R load only with a valid transfer, and the writeback
+  queue's 8 groups of 4 entries and its beat and response registers only when written.
+
+``scan_en`` drives the test enable of every clock gate, so every flop shifts in scan shift.
+
+Power loads
+~~~~~~~~~~~
+
+Three loads are defined for the power budget.
+
+- Idle: no batch and both clocks running. All four root gates and every bank gate are off.
+- Refetch-bound: lanes waiting on memory, as in the load or a refetch. ``clk_fetch`` and
+  ``clk_memory`` are on and ``clk_datapath`` is off. Only the banks that a fetch reads or writes are
+  clocked.
+- Full: the average over the partition phase of the throughput batch. ``clk_datapath`` and
+  ``clk_memory`` are on, ``clk_fetch`` is off, and in every sweep the four source banks are read and
+  the target banks written.
+
+The design holds 17,605 flops, counted in the RTL with Yosys (synthesis may change the count
+slightly). The table gives those clocked in every cycle of each load, and those behind a gate of
+their own that open only with an access or a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 11 11 11 21
+
+   * - Flops
+     - Clock
+     - Idle
+     - Refetch
+     - Full
+     - Gated further
+   * - ``sequencer``, ``record_buffer``, ``clk`` half of the crossings, root enables
+     - ``clk``
+     - 917
+     - 917
+     - 917
+     -
+   * - ``control_registers`` and ``ahb_slave``, ``hclk`` side
+     - ``hclk``
+     - 312
+     - 312
+     - 312
+     -
+   * - ``read_aligner``, 4 ``partition_lane``, ``write_compactor``
+     - ``clk_datapath``
+     -
+     -
+     - 3,049
+     -
+   * - ``pointer_loader``
+     - ``clk_fetch``
+     -
+     - 203
+     -
+     - 2,560 in 16 rows
+   * - ``refetch_unit``
+     - ``clk_fetch``
+     -
+     - 936
+     -
+     - 5,694 in 12 entry groups and the beat stage
+   * - ``axi_master``
+     - ``clk_memory``
+     -
+     - 31
+     - 31
+     - 1,028 port registers
+   * - ``writeback``
+     - ``clk_memory``
+     -
+     - 66
+     - 66
+     - 2,778 in queue groups and stages
+   * - ``mbist``
+     - ``clk_bist``
+     -
+     -
+     -
+     - 31 while BIST runs
+   * - Every cycle
+     -
+     - 1,229
+     - 2,465
+     - 4,375
+     -
+
+Idle thus clocks 7% of the flops and the refetch-bound load 14%, against 25% at full load. The
+ungated part of ``refetch_unit`` holds its command state, its item queue and the record being written.
+Its 48 table entries (5,424 payload flops) are clocked only by the group being allocated or taking a
+first beat. Note that by flop count alone the refetch-bound load clocks 56% of the flops that full load
+clocks, so meeting 45% rests on the switching of the datapath and the crossbar at full load. The
+measured ratio decides.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1.0 ns, ``hclk`` 4.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - Both 10 ns
+
+The design is full scan. The 16 chains (``scan_in``, ``scan_out``) are split by clock domain and
+stitched by the flow after placement. ``scan_out`` is gated by ``test_mode``, so it is constant in
+``func``. In the RTL ``scan_out`` is tied to 0.
+
+Memories and BIST
+-----------------
+
+The nine macros are the eight banks (fakeram_256x128) and the descriptor stack (fakeram_32x46,
+instance ``stack``). A 256 x 128 macro is 16.72 x 84 um and the stack 6.08 x 11.2 um. Every signal pin is on the left edge
+on M4, at a pitch of 0.288 um, and the obstruction covers M1 to M4 only. Clock to output is 218 ps and
+setup and hold are 50 ps. The Liberty view is typical only, so the macros are derated by 10% at every
+corner. The behavioral model ORs a write into the old word, and nothing in the design or the testbench
+may depend on that, or on the read data after a cycle without chip enable.
+
+BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0), one operation a cycle,
+on the eight banks in parallel and then on the stack. Read data is compared in the cycle after the
+read. A run takes 10 x 256 + 10 x 32 = 2,880 cycles plus a few for start and end. INVERT flips the
+expected data so that every macro must report FAIL. BIST overwrites both buffers and the stack.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 wide by 1 tall at 52% starting utilization, counting cells and macros
+over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Size
+   * - Eight banks
+     - 8 x 16.72 x 84 = 11,236 um2
+   * - Stack
+     - 6.08 x 11.2 = 68 um2
+   * - Standard cells
+     - About 8,500 um2 for 50,000 instances (estimate, set by the first synthesis)
+   * - Core area at 52%
+     - (8,500 + 11,304) / 0.52 = 38,100 um2
+   * - Core at 1.4:1
+     - 230 x 165 um, 611 rows of 0.27 um
+   * - Die
+     - 234 x 169 um, with a 2 um margin on every side of the core
+
+The eight banks stand in one row along the south edge, buffer A in the west half and buffer B in the
+east half, with 81 um of the core height above them. Each group is mirrored so that its pins face the
+center, A in MY and B in R0. Bank a3 and bank b0 then face the center directly, and the other six banks
+each face the back of a neighbour across a channel.
+
+The channels carry the pin escapes and are blocked for placement up to the top of the bank row. A
+bank has 267 signal pins, and each pin leaves its edge on M4 and turns onto a vertical track of M5
+or M7 in the channel beside it. With 20.8 M5 and 15.6 M7 tracks per um, one track per pin takes
+267 / 36.5 = 7.3 um, so each channel is 7.34 um wide (136 sites). M5 to M7 also cross over the banks,
+and the 1,312 M6 tracks over each bank's height remain for the crossbar. The row takes
+8 x 16.72 + 6 x 7.34 = 178 um of the 230 um core width, and leaves a center gap of about 52 um
+between the two groups.
+
+The read aligner, the lanes and the write compactor fill that center gap and the band just above the
+banks. The stack stands in the center gap at the south edge, beside the sequencer. The AXI port
+registers, the fetch unit, the pointer loader and the writeback lie along the north edge. The AHB
+slave, the registers, the crossings and the BIST controller lie along the west edge, while the BIST
+multiplexers sit in the bank wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 10 36
+
+   * - Edge
+     - Ports
+     - Pins
+     - Mean pitch
+   * - North
+     - ``m_axi_*``, ``rst_n``, and ``clk`` at the center
+     - 692
+     - 0.33 um, one pin in seven M5 tracks
+   * - West, above the bank row
+     - ``s_ahb_*``, ``irq``, ``hclk``, ``hresetn``, test ports
+     - 123
+     - 0.66 um over the 81 um above the banks, whose obstructions cover M1 to M4
+
+Signals use M1 to M7. The ``clk`` root is at the north center, with the root gates beside it, and the
+SRAM clock pins hang on the register tree.
+
+Power grid
+----------
+
+The bumps lie on a 50 um pitch over the block, with VDD and VSS in a checkerboard. About
+230 / 50 x 165 / 50, or 15, bump sites fall over the core, seven or eight of each net. The grid is
+one mesh from the rails to the bumps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 62
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - Rails along the rows, VDD and VSS alternating every 0.27 um
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - Vertical straps from the rails upward. They cross every macro's M4 supply pins, which run
+       across the full macro width every 0.768 um, and connect to them.
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - Horizontal straps
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - Vertical straps
+   * - M8, M9
+     - 1.6 um
+     - 25 um
+     - Mesh under the bumps. The M9 straps are the block's supply pins.
+
+The M8 and M9 pitch of a VDD and VSS pair is half the bump pitch, so every bump of either net lies
+within 12.5 um of a strap of its own net in both directions. The macros keep a 2 um halo to the grid.
+Sign-off feeds each net over its M9 pins.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+The target is 24,000 cycles for 1,024 strings with random, distinct 8-byte prefixes, four lanes and a
+memory latency of 200 cycles, counted from the write of START to the rise of ``irq``.
+
+The reference model replays the sort of such a batch against a cycle estimate of each phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Phase
+     - Cycles
+     - Content
+   * - Load
+     - 4,850
+     - 1,024 string reads with 48 outstanding at 200 cycles would take 4,270 cycles. The 64-entry
+       pointer buffer lets a full burst issue only while at most 32 pointers are buffered or in
+       flight, so the table waits for pointers in most rounds.
+   * - Sweeps
+     - 5,544
+     - Count and distribute sweeps of 729 passes, count / 4 cycles each, rounded up
+   * - Turnaround
+     - 4,374
+     - 6 cycles per pass
+   * - Write queues
+     - 118
+     - Stalls and drains of the bank write queues
+   * - Drain
+     - 201
+     - From the end of the last pass to the last B response
+   * - Total
+     - 15,087
+     - 63% of the target
+
+These figures are estimates. The write queue figure differs from the RTL in two ways. The model lets
+a group that does not fit wait one cycle, while the RTL replays it five cycles later, and the model
+also queues finished records, which the RTL sends to writeback only. The crossings of START and of the
+interrupt between ``hclk`` and ``clk`` add a few tens of cycles, which the estimate leaves out. The
+same model gives at most 6 stacked descriptors for this batch, against the bound of 11.
+
+Timing
+~~~~~~
+
+Setup closes at SS (0.63 V, 100 C) and hold at FF, both with 5% on-chip variation on cells and nets
+and the 10% macro derate. The setup uncertainty is 30 ps on ``clk`` and 120 ps on ``hclk``, and the
+hold uncertainty 8 ps on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Path
+     - Budget
+     - Derivation
+   * - ``clk`` register to register
+     - 970 ps
+     - 1,000 - 30
+   * - SRAM read into the lane's character register
+     - 730 ps
+     - 970 - 240 (218 ps clock to output x 1.1), for alignment and character select
+   * - Into an SRAM input
+     - 915 ps
+     - 970 - 55 (50 ps setup x 1.1)
+   * - SRAM input hold at FF
+     - 63 ps
+     - 55 + 8, on 1,157 macro inputs (8 x 138 + 53)
+   * - AXI input, pin to register
+     - 520 ps
+     - 1,000 - 450 - 30
+   * - AXI output, register to pin
+     - 520 ps
+     - 1,000 - 450 - 30
+   * - AHB input or output, ``hresetn``
+     - 1,680 ps
+     - 4,000 - 2,200 - 120
+   * - Scan ports in ``shift``
+     - 5,880 ps
+     - 10,000 - 4,000 - 120, the ``hclk`` chains being the tighter
+   * - Crossings, ``rst_n``
+     - 1,000 ps
+     - Maximum delay without clock latency
+
+The AXI port budgets count from the mean clock arrival at the registers, so the insertion delay of
+350 to 450 ps at SS is not taken from them. The AXI port registers stay on the balanced register tree
+and never sit behind a bank gate, and their distance from the mean arrival is held by sign-off's
+clock check. Every input is driven by BUFx4_ASAP7_75t_L, and the output loads are 3 fF on AXI, 10 fF
+on AHB and ``irq``, and 5 fF on the scan ports. The class pointer update and the root gate enables
+each close in one cycle.
+
+Power
+~~~~~
+
+Full load is the average standard-cell power over the partition phase of the throughput batch, which
+is lower than the distribute peak and so the harder reference. Idle must stay at or below 15% of it
+and refetch-bound load at or below 45%. The ratios compare standard-cell power only, because the macro
+power figures are estimates.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of the supply per rail at 1.25 times full-load power. Static drop scales with current,
+so at the measured full load the limit is 3% / 1.25 = 2.4%, which is 16.8 mV at the typical corner's
+0.7 V. The bumps sit over the block, so the whole limit belongs to its own grid. Sign-off's power and
+IR window is the first pass's distribute sweep, where all eight banks are active, the peak. The
+analysis takes an accessed bank at 3.5 mW, a deselected bank at 0.3 mW and the stack at 1 mW. In the
+window the macros thus draw 8 x 3.5 + 1 = 29 mW, about 41 mA at 0.7 V, all in the south row. These
+macro figures are estimates.
+
+Cells and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+About 50,000 placed instances are expected with four lanes, and ``LANES`` is set from the first
+synthesis (2 to 4 are accepted). LVT is the main threshold voltage, RVT is used for leakage, and SLVT
+for the critical paths only, on at most 28% of the cells.
