@@ -1,0 +1,90 @@
+# units: ps and fF, as the ASAP7 libraries give them
+
+# core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ahb clock
+create_clock -name hclk -period 4000 [get_ports hclk]
+set_clock_uncertainty -setup 120 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the fakeram Liberty views are typical only, so the macros get 10% each way at every corner
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
+
+# drivers
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+# test controls low in functional operation
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# port groups
+set axi_inputs [get_ports -filter "direction == input" m_axi_*]
+set axi_outputs [get_ports -filter "direction == output" m_axi_*]
+set ahb_inputs [concat [get_ports -filter "direction == input" s_ahb_*] [get_ports hresetn]]
+set ahb_outputs [concat [get_ports -filter "direction == output" s_ahb_*] [get_ports irq]]
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+
+# loads
+set_load 3 $axi_outputs
+set_load 10 $ahb_outputs
+set_load 5 $test_outputs
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# axi master, north edge
+set_input_delay {*}$core -max 450 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set_output_delay {*}$core -max 450 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+
+# ahb slave, its reset and the interrupt, west edge
+set_input_delay {*}$fabric -max 2200 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 2200 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# test ports, west edge
+# The chains are split by clock domain after placement, so each scan port is given against both clocks.
+set_input_delay {*}$core -max 4000 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_input_delay {*}$fabric -max 4000 -add_delay $test_inputs
+set_input_delay {*}$fabric -min 0 -add_delay $test_inputs
+set_output_delay {*}$core -max 4000 $test_outputs
+set_output_delay {*}$core -min 0 $test_outputs
+set_output_delay {*}$fabric -max 4000 -add_delay $test_outputs
+set_output_delay {*}$fabric -min 0 -add_delay $test_outputs
+
+# scan_in only reaches scan inputs, which capture nothing while scan_en is held low, so its
+# setup is timed in the shift mode alone; its hold check stays
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# core reset
+# rst_n is asserted asynchronously and released through a synchronizer in each domain, so it
+# has no port delay and is bounded instead
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# crossings between clk and hclk
+# The clocks are asynchronous and every crossing ends in a synchronizer or a handshake, so
+# register-to-register crossings are bounded to one core period and their hold is not checked.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# hresetn enters the core domain only through its reset synchronizer, and 2.2 ns of it are
+# spent outside, so that crossing is bounded by one hclk period (four core cycles)
+set_multicycle_path -setup 4 -from [get_ports hresetn] -to [get_clocks clk]

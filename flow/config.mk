@@ -1,0 +1,57 @@
+export DESIGN_NAME = strsort
+export DESIGN_NICKNAME = strsort
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+MACRO_DIR = $(PLATFORM_DIR)
+
+# sources
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/strsort_pkg.sv \
+                       $(filter-out %/strsort_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# memories
+MACROS = fakeram_256x128 fakeram_32x46
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(MACRO_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(MACRO_DIR)/lib/NLDM/$(macro).lib)
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# LVT is named first so that flops and clock buffers are LVT. SLVT stays out until timing
+# needs it, because the specification allows it on at most 28% of cells.
+export ASAP7_USE_VT = LVT RVT
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# floorplan
+# The core is sized from the synthesized cells and the nine macros. The aspect ratio is
+# height over width, for an outline 1.4 wide by 1 tall.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.714
+export CORE_MARGIN = 2
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 0
+
+# scan
+export SCAN_CHAINS = 16

@@ -1,0 +1,2 @@
+# cells added since the grid was built (port and repair buffers, scan output gates) join the supplies
+global_connect
