@@ -66,10 +66,19 @@ image: place
 	  openroad -no_splash -exit $(CURDIR)/flow/image.tcl
 	$(PYTHON) flow/image.py $(OUT)/placed_shapes.txt $(OUT)/placed.png
 
+# continuous integration: model self-test, bench, mutants, flow through placement, early sign-off
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) check
-	$(MAKE) early
+	@steps=0; failed=0; \
+	for step in "$(PYTHON) model/strsort_model.py check" \
+	            "signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci" \
+	            "$(MAKE) check" \
+	            "$(MAKE) early"; do \
+	  steps=$$((steps + 1)); \
+	  echo "ci: $$step"; \
+	  if ! sh -c "$$step"; then failed=$$((failed + 1)); echo "ci: failed: $$step"; fi; \
+	done; \
+	echo "ci: $$((steps - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(OUT)

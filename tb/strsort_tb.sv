@@ -1,0 +1,1224 @@
+`timescale 1ns / 1ps
+
+module strsort_tb;
+
+  // minimum reset lengths
+  localparam int RST_N_MIN_CLK = 16;
+  localparam int RST_N_MIN_HCLK = 4;
+  localparam int HRESETN_MIN_HCLK = 4;
+
+  localparam int SORT_CYCLE_LIMIT = 24000;
+  localparam real HCLK_PERIOD = 4.0;
+  localparam longint WINDOW_BASE = 64'h5A_0000_0000;
+  localparam string CASES = "tests/cases/";
+
+  // full-load window in clk cycles after the last load beat
+  localparam int FULL_LOAD_FROM = 320;
+  localparam int FULL_LOAD_TO = 480;
+
+  // registers
+  localparam logic [11:0] CONTROL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] IRQ_STATUS = 12'h008;
+  localparam logic [11:0] COUNT = 12'h00C;
+  localparam logic [11:0] SRC_LO = 12'h010;
+  localparam logic [11:0] SRC_HI = 12'h014;
+  localparam logic [11:0] DST_LO = 12'h018;
+  localparam logic [11:0] DST_HI = 12'h01C;
+  localparam logic [11:0] BIST_CONTROL = 12'h020;
+  localparam logic [11:0] BIST_STATUS = 12'h024;
+
+  // status bits
+  localparam int BUSY = 0;
+  localparam int DONE = 1;
+  localparam int ERROR = 2;
+  localparam int CORE_RESET = 3;
+  localparam int CONFIG_ERROR = 4;
+  localparam int READ_ERROR = 5;
+  localparam int WRITE_ERROR = 6;
+
+  // transfer outcomes
+  localparam int OKAY = 0;
+  localparam int REFUSED = 1;
+  localparam int IN_RESET = 2;
+
+  // injected errors
+  localparam int NO_ERROR = 0;
+  localparam int POINTER_READ_ERROR = 1;
+  localparam int STRING_READ_ERROR = 2;
+  localparam int B_ERROR = 3;
+
+  logic clk = 0;
+  logic hclk = 0;
+  logic rst_n = 0;
+  logic hresetn = 0;
+  logic checks_on = 0;
+
+  logic [5:0]   m_axi_arid;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [5:0]   m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [5:0]   m_axi_awid;
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [5:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+
+  logic         s_ahb_hsel;
+  logic [11:0]  s_ahb_haddr;
+  logic [1:0]   s_ahb_htrans;
+  logic         s_ahb_hwrite;
+  logic [2:0]   s_ahb_hsize;
+  logic [31:0]  s_ahb_hwdata;
+  logic         s_ahb_hready;
+  logic         s_ahb_hreadyout;
+  logic [31:0]  s_ahb_hrdata;
+  logic         s_ahb_hresp;
+  logic         irq;
+
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = 16'hC35A;
+  logic [15:0]  scan_out;
+
+  strsort dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .m_axi_arid      (m_axi_arid),
+    .m_axi_araddr    (m_axi_araddr),
+    .m_axi_arlen     (m_axi_arlen),
+    .m_axi_arsize    (m_axi_arsize),
+    .m_axi_arburst   (m_axi_arburst),
+    .m_axi_arvalid   (m_axi_arvalid),
+    .m_axi_arready   (m_axi_arready),
+    .m_axi_rid       (m_axi_rid),
+    .m_axi_rdata     (m_axi_rdata),
+    .m_axi_rresp     (m_axi_rresp),
+    .m_axi_rlast     (m_axi_rlast),
+    .m_axi_rvalid    (m_axi_rvalid),
+    .m_axi_rready    (m_axi_rready),
+    .m_axi_awid      (m_axi_awid),
+    .m_axi_awaddr    (m_axi_awaddr),
+    .m_axi_awlen     (m_axi_awlen),
+    .m_axi_awsize    (m_axi_awsize),
+    .m_axi_awburst   (m_axi_awburst),
+    .m_axi_awvalid   (m_axi_awvalid),
+    .m_axi_awready   (m_axi_awready),
+    .m_axi_wdata     (m_axi_wdata),
+    .m_axi_wstrb     (m_axi_wstrb),
+    .m_axi_wlast     (m_axi_wlast),
+    .m_axi_wvalid    (m_axi_wvalid),
+    .m_axi_wready    (m_axi_wready),
+    .m_axi_bid       (m_axi_bid),
+    .m_axi_bresp     (m_axi_bresp),
+    .m_axi_bvalid    (m_axi_bvalid),
+    .m_axi_bready    (m_axi_bready),
+    .s_ahb_hsel      (s_ahb_hsel),
+    .s_ahb_haddr     (s_ahb_haddr),
+    .s_ahb_htrans    (s_ahb_htrans),
+    .s_ahb_hwrite    (s_ahb_hwrite),
+    .s_ahb_hsize     (s_ahb_hsize),
+    .s_ahb_hwdata    (s_ahb_hwdata),
+    .s_ahb_hready    (s_ahb_hready),
+    .s_ahb_hreadyout (s_ahb_hreadyout),
+    .s_ahb_hrdata    (s_ahb_hrdata),
+    .s_ahb_hresp     (s_ahb_hresp),
+    .irq             (irq),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  axi_memory memory (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .checks_on (checks_on),
+    .arid      (m_axi_arid),
+    .araddr    (m_axi_araddr),
+    .arlen     (m_axi_arlen),
+    .arsize    (m_axi_arsize),
+    .arburst   (m_axi_arburst),
+    .arvalid   (m_axi_arvalid),
+    .arready   (m_axi_arready),
+    .rid       (m_axi_rid),
+    .rdata     (m_axi_rdata),
+    .rresp     (m_axi_rresp),
+    .rlast     (m_axi_rlast),
+    .rvalid    (m_axi_rvalid),
+    .rready    (m_axi_rready),
+    .awid      (m_axi_awid),
+    .awaddr    (m_axi_awaddr),
+    .awlen     (m_axi_awlen),
+    .awsize    (m_axi_awsize),
+    .awburst   (m_axi_awburst),
+    .awvalid   (m_axi_awvalid),
+    .awready   (m_axi_awready),
+    .wdata     (m_axi_wdata),
+    .wstrb     (m_axi_wstrb),
+    .wlast     (m_axi_wlast),
+    .wvalid    (m_axi_wvalid),
+    .wready    (m_axi_wready),
+    .bid       (m_axi_bid),
+    .bresp     (m_axi_bresp),
+    .bvalid    (m_axi_bvalid),
+    .bready    (m_axi_bready)
+  );
+
+  ahb_master ahb (
+    .hclk      (hclk),
+    .hsel      (s_ahb_hsel),
+    .haddr     (s_ahb_haddr),
+    .htrans    (s_ahb_htrans),
+    .hwrite    (s_ahb_hwrite),
+    .hsize     (s_ahb_hsize),
+    .hwdata    (s_ahb_hwdata),
+    .hready    (s_ahb_hready),
+    .hreadyout (s_ahb_hreadyout),
+    .hrdata    (s_ahb_hrdata),
+    .hresp     (s_ahb_hresp)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  real period;
+  real hclk_phase;
+  int timeout_us;
+  int errors = 0;
+
+  // case under test
+  string case_name;
+  logic [63:0] config_words [0:7];
+  logic [63:0] sorted_words [0:1023];
+  longint input_pointers [$];
+  int case_count;
+  longint case_source;
+  longint case_destination;
+  bit case_config_error;
+  longint case_estimate;
+
+  // batch timing
+  realtime start_time;
+  realtime irq_time;
+  int irq_rises = 0;
+  bit irq_quiet;
+  int irq_written;
+  int hresetn_low_edges = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL: %s at %0.1f ns: %s", test_name, $realtime, message);
+    if (errors >= 30) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_bench();
+    int total = errors + memory.errors + ahb.errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", total);
+    end
+    $finish;
+  endtask
+
+  // clocks; hclk starts at an odd offset that differs per run
+  initial begin
+    string text;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    period = 1.0;
+    if ($value$plusargs("period_ns=%s", text))
+      period = text.atoreal();
+    timeout_us = 400;
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    void'($urandom(seed));
+    hclk_phase = 0.137 + 0.291 * (seed % 13);
+    $display("test %s seed %0d clk %0.3f ns hclk phase %0.3f ns", test_name, seed, period, hclk_phase);
+    fork
+      forever #(period / 2.0) clk = ~clk;
+      begin
+        #(hclk_phase);
+        forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+      end
+    join_none
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    #(real'(timeout_us) * 1000.0);
+    fail($sformatf("watchdog after %0d us", timeout_us));
+    finish_bench();
+  end
+
+  // interrupt and port monitors
+  always @(posedge irq) begin
+    if (checks_on) begin
+      irq_rises++;
+      irq_time = $realtime;
+      irq_quiet = memory.quiet();
+      irq_written = memory.entries_written();
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (checks_on) begin
+      if ($isunknown({irq, s_ahb_hreadyout, s_ahb_hresp}))
+        fail("unknown AHB output or irq");
+      if (scan_out !== '0)
+        fail($sformatf("scan_out %h in functional mode", scan_out));
+      if (hresetn_low_edges > 0 && (s_ahb_hreadyout !== 1'b1 || s_ahb_hresp !== 1'b0))
+        fail("AHB response while hresetn is low");
+    end
+    hresetn_low_edges = hresetn ? 0 : hresetn_low_edges + 1;
+  end
+
+  // register access
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, int outcome = OKAY);
+    logic [31:0] unused;
+    ahb.transfer(1, addr, data, 3'b010, outcome, unused);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    ahb.transfer(0, addr, '0, 3'b010, OKAY, data);
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = '1, string what = "");
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h %s", addr, data, expected, mask, what));
+  endtask
+
+  task automatic wait_hclk(int cycles);
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // poll until STATUS.BUSY falls
+  task automatic wait_not_busy(int limit_hclk = 20000, string what = "");
+    logic [31:0] data;
+    int polls = 0;
+    do begin
+      reg_read(STATUS, data);
+      polls++;
+    end while (data[BUSY] !== 1'b0 && polls * 3 < limit_hclk);
+    if (data[BUSY] !== 1'b0)
+      fail($sformatf("STATUS.BUSY still set after %0d hclk cycles %s", limit_hclk, what));
+  endtask
+
+  // resets
+  task automatic pulse_rst_n(int clk_cycles = RST_N_MIN_CLK, int hclk_cycles = RST_N_MIN_HCLK);
+    real length = real'(clk_cycles) * period;
+    if (real'(hclk_cycles) * HCLK_PERIOD > length)
+      length = real'(hclk_cycles) * HCLK_PERIOD;
+    #(real'($urandom_range(1, 9)) * period / 10.0);
+    rst_n = 0;
+    #(length);
+    rst_n = 1;
+  endtask
+
+  // ends at the hclk edge that releases hresetn, so a transfer can follow in the next cycle
+  task automatic hold_hresetn(int cycles);
+    #(1.0);
+    hresetn = 0;
+    repeat (cycles) @(posedge hclk);
+    #(1.0);
+    hresetn = 1;
+  endtask
+
+  task automatic pulse_hresetn(int cycles = HRESETN_MIN_HCLK);
+    @(posedge hclk);
+    hold_hresetn(cycles);
+  endtask
+
+  task automatic initial_reset();
+    rst_n = 0;
+    hresetn = 0;
+    fork
+      pulse_hresetn(HRESETN_MIN_HCLK);
+      begin
+        #(real'(RST_N_MIN_CLK) * period);
+        if (real'(RST_N_MIN_HCLK) * HCLK_PERIOD > real'(RST_N_MIN_CLK) * period)
+          #(real'(RST_N_MIN_HCLK) * HCLK_PERIOD - real'(RST_N_MIN_CLK) * period);
+        rst_n = 1;
+      end
+    join
+    @(posedge hclk);
+    checks_on = 1;
+    wait_not_busy(2000, "after the first reset");
+  endtask
+
+  // case files
+  function automatic bit load_case(string name);
+    string path = {CASES, name};
+    int file;
+    case_name = name;
+    if (!memory.load(path))
+      return 0;
+    for (int i = 0; i < 8; i++)
+      config_words[i] = '0;
+    for (int i = 0; i < 1024; i++)
+      sorted_words[i] = '0;
+    $readmemh({path, ".cfg"}, config_words);
+    file = $fopen({path, ".sorted"}, "r");
+    if (file == 0) begin
+      fail({"cannot open ", path, ".sorted"});
+      return 0;
+    end
+    $fclose(file);
+    $readmemh({path, ".sorted"}, sorted_words);
+    case_count = int'(config_words[0]);
+    case_source = longint'(config_words[1]);
+    case_destination = longint'(config_words[2]);
+    case_config_error = config_words[3][0];
+    case_estimate = longint'(config_words[5]);
+    input_pointers.delete();
+    if (!case_config_error)
+      for (int i = 0; i < case_count; i++)
+        input_pointers.push_back(longint'(memory.read_word(case_source + 8 * i) & 64'hFF_FFFF_FFFF));
+    return 1;
+  endfunction
+
+  task automatic program_batch(int count, longint source, longint destination);
+    reg_write(COUNT, 32'(count));
+    reg_write(SRC_LO, source[31:0]);
+    reg_write(SRC_HI, {24'h0, source[39:32]});
+    reg_write(DST_LO, destination[31:0]);
+    reg_write(DST_HI, {24'h0, destination[39:32]});
+  endtask
+
+  function automatic int batch_entries(int count, bit config_error);
+    if (config_error)
+      return 0;
+    return count > 1024 ? 1024 : count;
+  endfunction
+
+  task automatic launch(bit irq_enable, int outcome = OKAY);
+    memory.begin_batch(case_source, batch_entries(case_count, case_config_error), case_destination, batch_entries(case_count, case_config_error));
+    reg_write(CONTROL, {30'h0, irq_enable, 1'b1}, outcome);
+    start_time = ahb.data_phase_time;
+  endtask
+
+  // waits for irq, or polls DONE when the interrupt is off
+  task automatic wait_done(bit irq_enable, int limit_clk, output bit done);
+    int rises = irq_rises;
+    logic [31:0] data;
+    int cycles = 0;
+    done = 0;
+    if (irq_enable) begin
+      while (irq_rises == rises && cycles < limit_clk) begin
+        @(posedge hclk);
+        cycles += 4;
+      end
+      done = irq_rises != rises;
+    end else begin
+      while (!done && cycles < limit_clk) begin
+        reg_read(STATUS, data);
+        cycles += 12;
+        done = data[DONE] === 1'b1;
+      end
+      irq_time = $realtime;
+      irq_quiet = memory.quiet();
+      irq_written = memory.entries_written();
+    end
+    if (!done)
+      fail($sformatf("%s: no DONE within %0d clk cycles", case_name, limit_clk));
+  endtask
+
+  // string order
+  function automatic int compare_strings(longint first, longint second);
+    for (int k = 0; k < (1 << 20); k++) begin
+      logic [7:0] a = memory.read_byte(first + k);
+      logic [7:0] b = memory.read_byte(second + k);
+      if (a != b)
+        return a < b ? -1 : 1;
+      if (a == 8'h00)
+        return 0;
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_output();
+    longint output_pointers [$];
+    longint expected [$];
+    longint produced [$];
+    bit permutation = 1;
+    for (int i = 0; i < case_count; i++) begin
+      logic [63:0] entry = memory.read_word(case_destination + 8 * i);
+      if (entry[63:40] != 0)
+        fail($sformatf("%s: output entry %0d has upper bits %h", case_name, i, entry[63:40]));
+      output_pointers.push_back(longint'(entry[39:0]));
+      if (memory.written[i] != 1)
+        fail($sformatf("%s: output entry %0d written %0d times", case_name, i, memory.written[i]));
+    end
+    expected = input_pointers;
+    produced = output_pointers;
+    expected.sort();
+    produced.sort();
+    foreach (expected[i])
+      if (expected[i] != produced[i])
+        permutation = 0;
+    if (!permutation) begin
+      fail($sformatf("%s: output array is not a permutation of the input pointers", case_name));
+      return;
+    end
+    for (int i = 0; i < case_count; i++) begin
+      longint reference = longint'(sorted_words[i] & 64'hFF_FFFF_FFFF);
+      if (compare_strings(output_pointers[i], reference) != 0) begin
+        fail($sformatf("%s: string at output %0d (pointer %h) differs from the sorted string at %h", case_name, i, output_pointers[i], reference));
+        return;
+      end
+      if (i > 0 && compare_strings(output_pointers[i - 1], output_pointers[i]) > 0) begin
+        fail($sformatf("%s: output %0d and %0d out of order", case_name, i - 1, i));
+        return;
+      end
+    end
+  endfunction
+
+  // a whole batch with its checks; returns the cycles from START to irq
+  task automatic serve_batch(string name, int injected, int ordinal, bit irq_enable,
+                             int backpressure, output int cycles);
+    bit done;
+    int limit;
+    logic [31:0] expected_status;
+    logic [31:0] data;
+    cycles = 0;
+    if (!load_case(name))
+      return;
+    memory.backpressure = backpressure;
+    memory.clear_errors_injected();
+    if (injected == POINTER_READ_ERROR || injected == STRING_READ_ERROR) begin
+      memory.r_error_kind = injected;
+      memory.r_error_ordinal = ordinal;
+    end else if (injected == B_ERROR) begin
+      memory.b_error_ordinal = ordinal;
+    end
+    program_batch(case_count, case_source, case_destination);
+    launch(irq_enable);
+    limit = 4 * int'(case_estimate) + 20000;
+    wait_done(irq_enable, limit, done);
+    if (!done)
+      return;
+    cycles = int'((irq_time - start_time) / period + 0.5);
+    memory.clear_errors_injected();
+
+    // status and interrupt
+    expected_status = '0;
+    expected_status[DONE] = 1;
+    expected_status[CONFIG_ERROR] = case_config_error;
+    expected_status[READ_ERROR] = injected == POINTER_READ_ERROR || injected == STRING_READ_ERROR;
+    expected_status[WRITE_ERROR] = injected == B_ERROR;
+    expected_status[ERROR] = expected_status[CONFIG_ERROR] | expected_status[READ_ERROR] | expected_status[WRITE_ERROR];
+    reg_read(STATUS, data);
+    if (data !== expected_status)
+      fail($sformatf("%s: STATUS %h, expected %h", name, data, expected_status));
+    reg_expect(IRQ_STATUS, 32'h1, '1, name);
+    if (irq !== irq_enable)
+      fail($sformatf("%s: irq %b with IRQ_ENABLE %b and DONE_PENDING set", name, irq, irq_enable));
+    if (!irq_quiet)
+      fail($sformatf("%s: DONE before every AXI response was taken", name));
+    if (injected != NO_ERROR && memory.error_response_cycle == 0)
+      fail($sformatf("%s: the injected error response was never sent", name));
+
+    // output array
+    if (case_config_error || case_count == 0) begin
+      if (memory.ar_count != 0 || memory.aw_count != 0)
+        fail($sformatf("%s: %0d reads and %0d writes for a batch without work", name, memory.ar_count, memory.aw_count));
+    end
+    if (expected_status[ERROR] == 0) begin
+      if (irq_written != case_count)
+        fail($sformatf("%s: DONE with %0d of %0d entries written", name, irq_written, case_count));
+      check_output();
+    end
+
+    // acknowledge
+    reg_write(IRQ_STATUS, 32'h1);
+    reg_expect(IRQ_STATUS, 32'h0, '1, name);
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq still high after DONE_PENDING was cleared", name));
+    $display("%s: %0d strings, %0d clk cycles, %0d reads, %0d writes", name, case_count, cycles, memory.ar_count, memory.aw_count);
+  endtask
+
+  // batches are run by one process, so that each call site stays small in the compiled bench
+  string batch_name;
+  int batch_injected;
+  int batch_ordinal;
+  bit batch_irq_enable;
+  int batch_backpressure;
+  int batch_cycles;
+  int batch_requests = 0;
+  int batches_served = 0;
+
+  initial begin
+    forever begin
+      wait (batch_requests != batches_served);
+      serve_batch(batch_name, batch_injected, batch_ordinal, batch_irq_enable, batch_backpressure, batch_cycles);
+      batches_served++;
+    end
+  end
+
+  // a whole batch with its checks; returns the cycles from START to irq
+  task automatic run_batch(string name, int injected = NO_ERROR, int ordinal = 1, bit irq_enable = 1,
+                           int backpressure = 0, output int cycles);
+    batch_name = name;
+    batch_injected = injected;
+    batch_ordinal = ordinal;
+    batch_irq_enable = irq_enable;
+    batch_backpressure = backpressure;
+    batch_requests++;
+    wait (batches_served == batch_requests);
+    cycles = batch_cycles;
+  endtask
+
+  task automatic run_clean(string name, int backpressure = 0);
+    int cycles;
+    run_batch(name, NO_ERROR, 1, 1, backpressure, cycles);
+  endtask
+
+  // AXI quiet for a while, with no new request after a reset
+  task automatic expect_no_traffic(int clk_cycles, string what);
+    int reads = memory.ar_count;
+    int writes = memory.aw_count;
+    wait_clk(clk_cycles);
+    if (memory.ar_count != reads || memory.aw_count != writes)
+      fail($sformatf("AXI requests after %s", what));
+  endtask
+
+  task automatic expect_idle_status(string what, bit done_expected = 0);
+    logic [31:0] data;
+    reg_read(STATUS, data);
+    if (data[BUSY] !== 1'b0 || data[DONE] !== done_expected || data[CORE_RESET] !== 1'b0)
+      fail($sformatf("STATUS %h after %s", data, what));
+    reg_read(IRQ_STATUS, data);
+    if (data[0] !== done_expected)
+      fail($sformatf("IRQ_STATUS %h after %s", data, what));
+  endtask
+
+  // start a batch and wait until string reads are in flight
+  task automatic launch_into_traffic(string name, int reads_wanted);
+    int cycles = 0;
+    void'(load_case(name));
+    memory.backpressure = 0;
+    memory.clear_errors_injected();
+    program_batch(case_count, case_source, case_destination);
+    launch(1);
+    while (memory.string_reads_outstanding < reads_wanted && cycles < 5000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (memory.string_reads_outstanding < reads_wanted)
+      fail($sformatf("%s: fewer than %0d string reads in flight", name, reads_wanted));
+  endtask
+
+  task automatic bist(bit invert, logic [31:0] expected);
+    logic [31:0] data;
+    int polls = 0;
+    reg_write(BIST_CONTROL, {30'h0, invert, 1'b1});
+    reg_read(BIST_STATUS, data);
+    if (data[0] !== 1'b1 || data[1] !== 1'b0)
+      fail($sformatf("BIST_STATUS %h just after BIST START", data));
+    reg_read(STATUS, data);
+    if (data[BUSY] !== 1'b1)
+      fail($sformatf("STATUS %h while BIST runs", data));
+    reg_write(BIST_CONTROL, 32'h1, REFUSED);
+    reg_write(CONTROL, 32'h1, REFUSED);
+    do begin
+      wait_hclk(40);
+      reg_read(BIST_STATUS, data);
+      polls++;
+    end while (data[1] !== 1'b1 && polls < 200);
+    if (data !== expected)
+      fail($sformatf("BIST_STATUS %h, expected %h", data, expected));
+    reg_expect(BIST_CONTROL, {30'h0, invert, 1'b0}, '1, "after BIST");
+    wait_not_busy(200, "after BIST");
+  endtask
+
+  // tests
+  task automatic test_workload();
+    int cycles;
+    realtime idle_start;
+    realtime partition_start;
+    realtime partition_end;
+    realtime full_start;
+    realtime full_end;
+    idle_start = $realtime;
+    wait_hclk(500);
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+
+    run_batch("workload_random", NO_ERROR, 1, 1, 0, cycles);
+    $display("FIGURE sort_cycles %0d", cycles);
+    if (cycles > SORT_CYCLE_LIMIT)
+      fail($sformatf("sort_cycles %0d above %0d", cycles, SORT_CYCLE_LIMIT));
+
+    // The random workload needs no refetch, so its load ends at the last R beat before the first
+    // quiet stretch of the read channel. The count sweep over 1,024 records takes 256 cycles after
+    // the pivot reads, so 320 to 480 cycles after that beat lie within the distribute sweep.
+    if (!memory.load_done)
+      fail("no end of the load seen in workload_random");
+    partition_start = memory.load_end_time;
+    partition_end = irq_time;
+    full_start = partition_start + real'(FULL_LOAD_FROM) * period;
+    full_end = partition_start + real'(FULL_LOAD_TO) * period;
+    if (full_end >= partition_end)
+      fail("full-load window runs past the partition phase");
+    $display("FIGURE partition_start_ns %0d", longint'(partition_start));
+    $display("FIGURE partition_end_ns %0d", longint'(partition_end));
+    $display("FIGURE full_load_start_ns %0d", longint'(full_start));
+    $display("FIGURE full_load_end_ns %0d", longint'(full_end));
+
+    // longest stretch of string reads in flight after the load
+    run_batch("workload_refetch", NO_ERROR, 1, 1, 0, cycles);
+    if (memory.longest_end - memory.longest_start < 100.0 * period)
+      fail("no refetch stretch of 100 cycles in workload_refetch");
+    $display("FIGURE partial_start_ns %0d", longint'(memory.longest_start));
+    $display("FIGURE partial_end_ns %0d", longint'(memory.longest_end));
+  endtask
+
+  task automatic test_edges();
+    string names [] = '{"count0", "count1", "count2", "count2_equal", "count3", "count4", "empty_strings",
+                        "short_strings", "page_crossing", "unmapped_neighbor", "pointer_upper_bits",
+                        "high_bytes", "duplicate_pointers"};
+    foreach (names[i])
+      run_clean(names[i], (i % 2) ? 30 : 0);
+  endtask
+
+  task automatic test_large();
+    run_clean("count1024_equal", 20);
+    run_clean("stack_deep", 0);
+    run_clean("shared_prefix", 30);
+  endtask
+
+  task automatic test_stress();
+    string names [] = '{"high_bytes", "page_crossing", "empty_strings", "duplicate_pointers", "short_strings", "count17_collisions"};
+    foreach (names[i])
+      run_clean(names[i], 50);
+  endtask
+
+  task automatic test_axi_errors();
+    int cycles;
+    run_batch("stack_deep", POINTER_READ_ERROR, 1, 1, 0, cycles);
+    run_clean("count4");
+    run_batch("stack_deep", POINTER_READ_ERROR, 3, 1, 30, cycles);
+    run_batch("short_strings", STRING_READ_ERROR, 20, 1, 30, cycles);
+    run_clean("count3");
+    run_batch("short_strings", B_ERROR, 3, 1, 0, cycles);
+    run_batch("count1", B_ERROR, 1, 0, 0, cycles);
+    run_clean("count5_collisions", 30);
+  endtask
+
+  task automatic test_config();
+    string names [] = '{"config_count1025", "config_count2048", "misaligned_source", "misaligned_destination"};
+    int cycles;
+    foreach (names[i]) begin
+      run_batch(names[i], NO_ERROR, 1, 1, 0, cycles);
+      if (!case_config_error)
+        fail({names[i], " does not expect CONFIG_ERROR"});
+    end
+
+    // count above 1,024 with bits 10:0 in range
+    void'(load_case("count4"));
+    program_batch(case_count, case_source, case_destination);
+    reg_write(COUNT, 32'h8000_0004);
+    memory.begin_batch(case_source, 0, case_destination, 0);
+    reg_write(CONTROL, 32'h3);
+    begin
+      bit done;
+      wait_done(1, 2000, done);
+    end
+    reg_expect(STATUS, 32'h16, '1, "for COUNT 0x80000004");
+    if (memory.ar_count != 0 || memory.aw_count != 0)
+      fail("AXI traffic after a configuration error");
+    reg_write(IRQ_STATUS, 32'h1);
+
+    run_clean("count0");
+    run_clean("count4");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    int cycles;
+    bit done;
+    longint first_destination;
+
+    // reset values
+    reg_expect(CONTROL, 32'h0);
+    reg_expect(STATUS, 32'h0);
+    reg_expect(IRQ_STATUS, 32'h0);
+    reg_expect(COUNT, 32'h0);
+    reg_expect(SRC_LO, 32'h0);
+    reg_expect(SRC_HI, 32'h0);
+    reg_expect(DST_LO, 32'h0);
+    reg_expect(DST_HI, 32'h0);
+    reg_expect(BIST_CONTROL, 32'h0);
+    reg_expect(BIST_STATUS, 32'h0);
+
+    // field widths
+    reg_write(COUNT, 32'hFFFF_FFFF);
+    reg_expect(COUNT, 32'hFFFF_FFFF);
+    reg_write(SRC_LO, 32'hDEAD_BEEF);
+    reg_expect(SRC_LO, 32'hDEAD_BEEF);
+    reg_write(SRC_HI, 32'hFFFF_FFFF);
+    reg_expect(SRC_HI, 32'h0000_00FF);
+    reg_write(DST_LO, 32'h1234_5678);
+    reg_expect(DST_LO, 32'h1234_5678);
+    reg_write(DST_HI, 32'hFFFF_FF5A);
+    reg_expect(DST_HI, 32'h0000_005A);
+    reg_write(CONTROL, 32'hFFFF_FFFE);
+    reg_expect(CONTROL, 32'h2);
+    reg_write(CONTROL, 32'h0);
+    reg_expect(CONTROL, 32'h0);
+    reg_write(BIST_CONTROL, 32'hFFFF_FFFE);
+    reg_expect(BIST_CONTROL, 32'h2);
+    reg_write(BIST_CONTROL, 32'h0);
+
+    // read-only and unmapped offsets
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    reg_expect(STATUS, 32'h0);
+    reg_write(BIST_STATUS, 32'hFFFF_FFFF);
+    reg_expect(BIST_STATUS, 32'h0);
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_expect(IRQ_STATUS, 32'h0);
+    reg_write(12'h028, 32'hFFFF_FFFF);
+    reg_expect(12'h028, 32'h0);
+    reg_write(12'hFFC, 32'hFFFF_FFFF);
+    reg_expect(12'hFFC, 32'h0);
+    reg_expect(12'h800, 32'h0);
+
+    // transfers other than words
+    reg_write(COUNT, 32'h0000_0055);
+    ahb.transfer(1, COUNT, 32'h0000_00AA, 3'b000, REFUSED, data);
+    ahb.transfer(1, COUNT, 32'h0000_00AA, 3'b001, REFUSED, data);
+    ahb.transfer(1, CONTROL, 32'h0000_0003, 3'b000, REFUSED, data);
+    ahb.transfer(0, COUNT, 32'h0, 3'b011, REFUSED, data);
+    ahb.transfer(1, BIST_CONTROL, 32'h1, 3'b001, REFUSED, data);
+    reg_expect(COUNT, 32'h0000_0055, '1, "after refused narrow writes");
+    reg_expect(CONTROL, 32'h0, '1, "after a refused narrow write");
+    reg_expect(STATUS, 32'h0, '1, "after a refused narrow START");
+    reg_expect(BIST_STATUS, 32'h0, '1, "after a refused narrow BIST START");
+
+    // back to back
+    ahb.pair(1, COUNT, 32'h0000_0123, 0, COUNT, 32'h0, OKAY, data);
+    if (data !== 32'h0000_0123)
+      fail($sformatf("read right after a write gave %h", data));
+    ahb.pair(1, IRQ_STATUS, 32'h1, 0, DST_HI, 32'h0, OKAY, data);
+    if (data !== 32'h0000_005A)
+      fail($sformatf("DST_HI read after an IRQ_STATUS write gave %h", data));
+
+    // batch polled without the interrupt, then IRQ_ENABLE and W1C
+    run_batch("count5_collisions", NO_ERROR, 1, 0, 0, cycles);
+    void'(load_case("count4"));
+    program_batch(case_count, case_source, case_destination);
+    launch(0);
+    wait_done(0, 20000, done);
+    if (irq !== 1'b0)
+      fail("irq high with IRQ_ENABLE clear");
+    reg_write(IRQ_STATUS, 32'h0);
+    reg_expect(IRQ_STATUS, 32'h1, '1, "after writing 0");
+    reg_write(CONTROL, 32'h2);
+    wait_hclk(2);
+    if (irq !== 1'b1)
+      fail("irq low after IRQ_ENABLE was set with DONE_PENDING");
+    reg_write(CONTROL, 32'h0);
+    wait_hclk(2);
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_ENABLE was cleared");
+    reg_write(CONTROL, 32'h2);
+    reg_write(IRQ_STATUS, 32'h1);
+    wait_hclk(2);
+    if (irq !== 1'b0)
+      fail("irq high after W1C");
+    reg_expect(IRQ_STATUS, 32'h0);
+    check_output();
+
+    // START, BIST START and configuration writes while busy
+    void'(load_case("count5_collisions"));
+    first_destination = case_destination;
+    program_batch(case_count, case_source, case_destination);
+    launch(1);
+    reg_expect(STATUS, 32'h1, '1, "while the batch runs");
+    reg_write(CONTROL, 32'h1, REFUSED);
+    reg_expect(CONTROL, 32'h2, '1, "after a refused START");
+    reg_write(BIST_CONTROL, 32'h3, REFUSED);
+    reg_expect(BIST_CONTROL, 32'h0, '1, "after a refused BIST START");
+    reg_write(DST_LO, 32'(case_destination + 32'h100));
+    reg_expect(DST_LO, 32'(case_destination + 32'h100), '1, "written while busy");
+    reg_write(COUNT, 32'(case_count));
+    wait_done(1, 20000, done);
+    reg_expect(STATUS, 32'h2, '1, "after the first batch");
+    check_output();
+    reg_write(IRQ_STATUS, 32'h1);
+
+    // the next START takes the new destination
+    case_destination = first_destination + 32'h100;
+    launch(1);
+    reg_expect(STATUS, 32'h1, '1, "START clears DONE");
+    wait_done(1, 20000, done);
+    reg_expect(STATUS, 32'h2, '1, "after the second batch");
+    check_output();
+    reg_write(IRQ_STATUS, 32'h1);
+
+    // two START writes in consecutive transfers
+    case_destination = first_destination;
+    memory.begin_batch(case_source, case_count, case_destination, case_count);
+    reg_write(DST_LO, case_destination[31:0]);
+    ahb.pair(1, CONTROL, 32'h3, 1, CONTROL, 32'h3, REFUSED, data);
+    start_time = ahb.data_phase_time;
+    wait_done(1, 20000, done);
+    reg_expect(STATUS, 32'h2, '1, "after the double START");
+    check_output();
+    reg_write(IRQ_STATUS, 32'h1);
+
+    // DONE_PENDING is not cleared by START
+    launch(1);
+    wait_done(1, 20000, done);
+    reg_write(CONTROL, 32'h0);
+    launch(0);
+    reg_expect(IRQ_STATUS, 32'h1, '1, "after START with DONE_PENDING set");
+    wait_done(0, 20000, done);
+    reg_write(IRQ_STATUS, 32'h1);
+    check_output();
+  endtask
+
+  task automatic test_bist();
+    int cycles;
+    reg_write(CONTROL, 32'h2);
+    bist(0, 32'h0000_0002);
+    if (irq !== 1'b0)
+      fail("irq after BIST");
+    expect_idle_status("BIST");
+    bist(1, 32'h0001_FF06);
+    run_clean("count5_collisions");
+    bist(0, 32'h0000_0002);
+    reg_write(BIST_CONTROL, 32'h0);
+
+    // BIST START refused while a batch runs
+    void'(load_case("count9_collisions"));
+    program_batch(case_count, case_source, case_destination);
+    launch(1);
+    reg_write(BIST_CONTROL, 32'h3, REFUSED);
+    reg_expect(BIST_CONTROL, 32'h0);
+    reg_expect(BIST_STATUS, 32'h0000_0002, '1, "BIST_STATUS kept during a batch");
+    begin
+      bit done;
+      wait_done(1, 20000, done);
+    end
+    check_output();
+    reg_write(IRQ_STATUS, 32'h1);
+  endtask
+
+  // rst_n alone while string reads are in flight
+  task automatic reset_core_in_traffic();
+    logic [31:0] data;
+    launch_into_traffic("stack_deep", 8);
+    fork
+      pulse_rst_n(RST_N_MIN_CLK * 16, RST_N_MIN_HCLK * 4);
+      begin
+        wait_hclk(8);
+        reg_write(COUNT, 32'h0000_0004);
+        reg_write(CONTROL, 32'h3, REFUSED);
+        reg_write(BIST_CONTROL, 32'h1, REFUSED);
+        reg_read(STATUS, data);
+        if (data[CORE_RESET] !== 1'b1 || data[BUSY] !== 1'b1)
+          fail($sformatf("STATUS %h while rst_n is low", data));
+      end
+    join
+    memory.halt_check_cycle = memory.cycle + 1;
+    reg_expect(COUNT, 32'h0000_0004, '1, "first access after rst_n");
+    reg_write(CONTROL, 32'h3, REFUSED);
+    reg_expect(CONTROL, 32'h2, '1, "IRQ_ENABLE kept through rst_n");
+    wait_not_busy(2000, "after rst_n");
+    expect_idle_status("rst_n in traffic");
+    if (irq !== 1'b0)
+      fail("irq after rst_n in traffic");
+    expect_no_traffic(400, "rst_n in traffic");
+    run_clean("count4");
+  endtask
+
+  // hresetn alone while string reads are in flight: abort, START refused until idle, no stale DONE
+  task automatic reset_ahb_in_traffic();
+    logic [31:0] data;
+    int polls = 0;
+    int rises = irq_rises;
+    launch_into_traffic("stack_deep", 8);
+    pulse_hresetn(HRESETN_MIN_HCLK);
+    ahb.transfer(1, COUNT, 32'h0000_0011, 3'b010, OKAY, data, 1);
+    memory.halt_check_cycle = memory.cycle + memory.halt_grace;
+    reg_expect(COUNT, 32'h0000_0011, '1, "write in the first cycle after hresetn");
+    reg_expect(CONTROL, 32'h0, '1, "after hresetn");
+    if (memory.reads_outstanding == 0)
+      fail("no reads left to complete after hresetn");
+    reg_write(CONTROL, 32'h3, REFUSED);
+    reg_write(BIST_CONTROL, 32'h1, REFUSED);
+    do begin
+      reg_read(STATUS, data);
+      polls++;
+      if (data[BUSY] === 1'b1 && memory.reads_outstanding > 4)
+        reg_write(CONTROL, 32'h1, REFUSED);
+    end while (data[BUSY] !== 1'b0 && polls < 2000);
+    if (!memory.quiet())
+      fail("BUSY fell before the aborted batch completed its transfers");
+    expect_idle_status("hresetn in traffic");
+    expect_no_traffic(300, "the abort");
+    if (irq !== 1'b0 || irq_rises != rises)
+      fail("irq after an aborted batch");
+    run_clean("count9_collisions");
+  endtask
+
+  // reset during each cycle of the START crossing
+  task automatic reset_in_start_crossing(bit core, int step);
+    logic [31:0] data;
+    int rises = irq_rises;
+    memory.begin_batch(case_source, case_count, case_destination, case_count);
+    reg_write(CONTROL, 32'h2);
+    fork
+      begin
+        ahb.transfer(1, CONTROL, 32'h3, 3'b010, OKAY, data);
+      end
+      begin
+        @(posedge hclk);
+        @(posedge hclk);
+        if (core) begin
+          wait_clk(step);
+          pulse_rst_n();
+        end else begin
+          repeat (step) @(posedge hclk);
+          hold_hresetn(HRESETN_MIN_HCLK);
+        end
+      end
+    join
+    memory.halt_check_cycle = memory.cycle + (core ? 1 : memory.halt_grace);
+    wait_not_busy(4000, $sformatf("reset in the START crossing, step %0d", step));
+    expect_idle_status($sformatf("reset in the START crossing, step %0d", step));
+    expect_no_traffic(300, $sformatf("reset in the START crossing, step %0d", step));
+    if (irq_rises != rises)
+      fail($sformatf("irq after a reset in the START crossing, step %0d", step));
+  endtask
+
+  // reset during each cycle of the DONE crossing, counted from the last B response
+  task automatic reset_in_done_crossing(bit core, int step);
+    logic [31:0] data;
+    int rises = irq_rises;
+    int cycles = 0;
+    bit done_seen;
+    reg_write(CONTROL, 32'h2);
+    memory.begin_batch(case_source, case_count, case_destination, case_count);
+    reg_write(CONTROL, 32'h3);
+    while (memory.b_count < 1 && cycles < 5000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (core) begin
+      wait_clk(step);
+      pulse_rst_n();
+    end else begin
+      repeat (step) @(posedge hclk);
+      pulse_hresetn(HRESETN_MIN_HCLK);
+    end
+    memory.halt_check_cycle = memory.cycle + 1;
+    wait_not_busy(4000, $sformatf("reset in the DONE crossing, step %0d", step));
+    reg_read(STATUS, data);
+    done_seen = data[DONE];
+    if (!core && done_seen)
+      fail($sformatf("DONE after hresetn in the DONE crossing, step %0d", step));
+    wait_clk(300);
+    reg_read(STATUS, data);
+    if (data[DONE] !== done_seen || data[BUSY] !== 1'b0)
+      fail($sformatf("STATUS %h changed after a reset in the DONE crossing, step %0d", data, step));
+    if (core ? irq_rises - rises != int'(done_seen) : irq_rises - rises > 1)
+      fail($sformatf("%0d irq rises for a reset in the DONE crossing, step %0d", irq_rises - rises, step));
+    if (!core && irq !== 1'b0)
+      fail($sformatf("irq after hresetn in the DONE crossing, step %0d", step));
+    expect_no_traffic(100, $sformatf("reset in the DONE crossing, step %0d", step));
+    reg_write(IRQ_STATUS, 32'h1);
+  endtask
+
+  // minimum-length resets from a random state
+  task automatic reset_from_random_state(int iteration);
+    int activity = $urandom_range(0, 2);
+    int which = $urandom_range(0, 2);
+    int delay;
+    int rises = irq_rises;
+    string what = $sformatf("random reset %0d (activity %0d, reset %0d)", iteration, activity, which);
+    reg_write(CONTROL, 32'h2);
+    if (activity == 1) begin
+      void'(load_case("short_strings"));
+      program_batch(case_count, case_source, case_destination);
+      launch(1);
+      delay = $urandom_range(0, 380);
+    end else if (activity == 2) begin
+      reg_write(BIST_CONTROL, 32'h1);
+      delay = $urandom_range(0, 2000);
+    end else begin
+      delay = $urandom_range(0, 200);
+    end
+    wait_clk(delay);
+    case (which)
+      0: pulse_rst_n();
+      1: pulse_hresetn();
+      default: begin
+        fork
+          pulse_rst_n();
+          begin
+            #(real'($urandom_range(0, 40)) / 10.0);
+            pulse_hresetn();
+          end
+        join
+      end
+    endcase
+    memory.halt_check_cycle = memory.cycle + (which == 1 ? memory.halt_grace : 1);
+    wait_not_busy(8000, what);
+    expect_idle_status(what);
+    if (irq_rises != rises)
+      fail({"irq after ", what});
+    expect_no_traffic(200, what);
+    run_clean("count4");
+  endtask
+
+  task automatic test_resets();
+    reg_write(CONTROL, 32'h2);
+    reset_core_in_traffic();
+    reset_ahb_in_traffic();
+
+    void'(load_case("count2"));
+    program_batch(case_count, case_source, case_destination);
+    for (int step = 0; step < 16; step++)
+      reset_in_start_crossing(1, step);
+    for (int step = 0; step < 6; step++) begin
+      program_batch(case_count, case_source, case_destination);
+      reset_in_start_crossing(0, step);
+    end
+
+    void'(load_case("count1"));
+    for (int step = 0; step < 16; step++) begin
+      program_batch(case_count, case_source, case_destination);
+      reset_in_done_crossing(1, step);
+    end
+    for (int step = 0; step < 5; step++) begin
+      program_batch(case_count, case_source, case_destination);
+      reset_in_done_crossing(0, step);
+    end
+
+    for (int iteration = 0; iteration < 8; iteration++)
+      reset_from_random_state(iteration);
+  endtask
+
+  task automatic test_review();
+    int cycles;
+    logic [31:0] data;
+    int rises;
+
+    // R1, R2 and the pivot rule
+    run_clean("count5_collisions");
+    run_clean("count9_collisions", 30);
+    run_clean("count13_collisions");
+    run_clean("count17_collisions", 30);
+    run_clean("count2");
+
+    // R3: DONE waits for every write response
+    run_clean("count2_equal", 50);
+
+    // R4: no needless refetch of an already refetched subarray
+    run_batch("shared_prefix", NO_ERROR, 1, 1, 0, cycles);
+    if (longint'(cycles) > case_estimate * 3 / 2 + 500)
+      fail($sformatf("shared_prefix took %0d cycles against an estimate of %0d", cycles, case_estimate));
+
+    // R5: pointer array across a 4 KB boundary, back-pressure on every channel
+    run_clean("pointer_upper_bits", 40);
+
+    // R6: no stale pointers after an error and a core reset
+    run_batch("short_strings", B_ERROR, 2, 1, 0, cycles);
+    pulse_rst_n();
+    wait_not_busy(2000, "rst_n after a write error");
+    run_clean("count4");
+
+    // R7: empty string and a short string beside an unmapped page
+    run_clean("unmapped_neighbor", 30);
+
+    // R8: a write in the first cycle after hresetn
+    pulse_hresetn();
+    ahb.transfer(1, SRC_LO, 32'h0000_1008, 3'b010, OKAY, data, 1);
+    reg_expect(SRC_LO, 32'h0000_1008, '1, "write in the first cycle after hresetn");
+    wait_not_busy(200, "hresetn when idle");
+
+    // R9 and settled behaviour 1: a reset alone after a batch makes no event
+    reg_write(CONTROL, 32'h2);
+    void'(load_case("count3"));
+    program_batch(case_count, case_source, case_destination);
+    launch(1);
+    begin
+      bit done;
+      wait_done(1, 20000, done);
+    end
+    rises = irq_rises;
+    pulse_rst_n();
+    memory.halt_check_cycle = memory.cycle + 1;
+    wait_not_busy(2000, "rst_n after a batch");
+    expect_idle_status("rst_n after a batch", 1);
+    expect_no_traffic(400, "rst_n after a batch");
+    pulse_hresetn();
+    wait_not_busy(2000, "hresetn after a batch");
+    reg_write(CONTROL, 32'h2);
+    wait_clk(400);
+    expect_idle_status("hresetn after a batch", 0);
+    if (irq !== 1'b0 || irq_rises != rises)
+      fail("irq after a reset alone");
+
+    // settled behaviour 2: hresetn during a batch
+    reset_ahb_in_traffic();
+  endtask
+
+  // run
+  initial begin
+    #0;
+    initial_reset();
+    case (test_name)
+      "workload":   test_workload();
+      "edges":      test_edges();
+      "large":      test_large();
+      "stress":     test_stress();
+      "axi_errors": test_axi_errors();
+      "config":     test_config();
+      "registers":  test_registers();
+      "bist":       test_bist();
+      "resets":     test_resets();
+      "review":     test_review();
+      default:      fail({"unknown test ", test_name});
+    endcase
+    wait_clk(20);
+    finish_bench();
+  end
+
+endmodule
