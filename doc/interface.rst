@@ -302,8 +302,10 @@ Ordering and limits:
 - At most 48 string reads are outstanding, each on an ID of its own, so their data can return in
   any order and interleaved between IDs. The two beats of a string read return in order, as AXI
   requires.
-- Pointer bursts share ID 48 and return in order. The pointers in flight never exceed the 64 free
-  entries of the pointer buffer, so at most two full bursts are outstanding.
+- Pointer bursts share ID 48 and return in order. A pointer is in flight from the AR handshake of
+  its burst until the R beat that carries it. A burst is issued only while the pointer buffer has a
+  free entry for each pointer in flight and each pointer of the new burst, and an entry stays taken
+  until the fetch unit takes its pointer. At most 64 pointers are therefore in flight at any time.
 - Writes share ID 49 and at most 64 are outstanding. Their B responses return in order. The engine
   needs no order between a write and any read, because it never reads what it writes in a batch.
 - A pointer burst waiting to issue goes ahead of string reads.
@@ -485,12 +487,13 @@ Requests that meet
        while an aborted batch completes or a BIST finishes.
    * - Access in the first ``hclk`` cycle after ``rst_n`` rises
      - Served as above, with the register values kept, BUSY 1 and CORE_RESET 1. CORE_RESET falls at
-       the second or third ``hclk`` edge and BUSY at the fourth or fifth, after which START and BIST
-       START are accepted.
+       the second or third ``hclk`` edge and BUSY at the fourth or fifth. START and BIST START get
+       ERROR as given in START around a core reset.
    * - Any access while ``hresetn`` is low
      - Not taken. ``s_ahb_hreadyout`` is high and ``s_ahb_hresp`` low.
    * - Access while ``rst_n`` alone is low
-     - Served. Configuration writes take effect. START and BIST START get ERROR.
+     - Served. Configuration writes take effect. START and BIST START get ERROR from the third
+       ``hclk`` edge after the fall, as given in START around a core reset.
    * - ``hresetn`` alone during a batch
      - The core aborts. It issues no new AXI request, completes every outstanding transfer, and
        returns to idle without DONE or ``irq``. The output array content is undefined.
@@ -522,3 +525,28 @@ Requests that meet
      - Ignored.
    * - DST equal to SRC
      - Allowed. The sorted array replaces the pointer array.
+
+START around a core reset
+-------------------------
+
+The response to START or BIST START follows ``rst_n`` through the same synchronizers as
+STATUS.CORE_RESET and STATUS.BUSY. It is decided in the first data-phase cycle, from their state after
+the ``hclk`` edge that sampled the address phase, so a STATUS read sampled at that edge shows the
+state one edge older. Edges are the rising ``hclk`` edges after the change of ``rst_n``, and the
+first of them is number 1. The table holds for ``rst_n`` alone, with the core idle after the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Edge that samples the address phase
+     - Response
+   * - First or second after the fall
+     - OKAY or ERROR. An accepted START clears DONE and the cause bits as usual, and the reset then
+       discards it, so no batch or BIST runs and no DONE follows.
+   * - Third after the fall up to the third after the rise
+     - ERROR, with no effect.
+   * - Fourth after the rise
+     - OKAY or ERROR.
+   * - Fifth after the rise and later
+     - OKAY, and the batch or BIST starts.

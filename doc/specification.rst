@@ -438,6 +438,8 @@ is discarded. The AXI link is reset with ``rst_n``, so no outstanding transfer i
 registers keep their contents, status and pending bits included. STATUS.CORE_RESET reads 1 while
 ``ahb_core_rst`` is asserted, and both BUSY bits read 1 until the core's idle state has crossed into
 ``hclk``. START and BIST START get an ERROR response meanwhile, and every other access is served.
+The ``hclk`` edges at which this refusal begins and ends are given in the strsort interface document,
+section START around a core reset.
 
 ``hresetn`` alone resets every flop in ``hclk``, so every register reads 0 and ``irq`` is low, except
 the two BUSY bits, which read 1. Through ``core_ahb_rst`` it resets the ``clk`` half of every crossing,

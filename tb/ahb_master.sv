@@ -23,9 +23,11 @@ module ahb_master (
   localparam int OKAY = 0;
   localparam int ERROR = 1;
   localparam int IN_RESET = 2;
+  localparam int EITHER = 3;
 
   int errors;
   realtime data_phase_time;
+  bit last_refused;
 
   assign hready = hreadyout;
 
@@ -89,7 +91,7 @@ module ahb_master (
 
   task automatic data_phase(bit write, logic [11:0] addr, logic [2:0] size, int outcome, output logic [31:0] rdata);
     string phases = "";
-    string expected = expected_phases(write, addr, size, outcome);
+    string expected = expected_phases(write, addr, size, outcome == EITHER ? ERROR : outcome);
     int cycles = 0;
     logic ready;
     logic response;
@@ -98,6 +100,9 @@ module ahb_master (
       phases = {phases, phases.len() ? " " : "", $sformatf("%b%b", ready, response)};
       cycles++;
     end while (ready !== 1'b1 && cycles < 16);
+    last_refused = response === 1'b1;
+    if (outcome == EITHER && phases == expected_phases(write, addr, size, OKAY))
+      expected = phases;
     if (phases != expected)
       fail($sformatf("%s at %h size %0d gave data phase (%s), expected (%s)", write ? "write" : "read", addr, size, phases, expected));
     if (!write && outcome == OKAY && $isunknown(rdata))

@@ -41,6 +41,7 @@ module strsort_tb;
   localparam int OKAY = 0;
   localparam int REFUSED = 1;
   localparam int IN_RESET = 2;
+  localparam int EITHER = 3;
 
   // injected errors
   localparam int NO_ERROR = 0;
@@ -616,13 +617,15 @@ module strsort_tb;
       fail($sformatf("AXI requests after %s", what));
   endtask
 
-  task automatic expect_idle_status(string what, bit done_expected = 0);
+  // DONE_PENDING is expected equal to DONE unless pending_expected is 0 or 1
+  task automatic expect_idle_status(string what, bit done_expected = 0, int pending_expected = -1);
     logic [31:0] data;
+    bit pending = pending_expected < 0 ? done_expected : pending_expected[0];
     reg_read(STATUS, data);
     if (data[BUSY] !== 1'b0 || data[DONE] !== done_expected || data[CORE_RESET] !== 1'b0)
       fail($sformatf("STATUS %h after %s", data, what));
     reg_read(IRQ_STATUS, data);
-    if (data[0] !== done_expected)
+    if (data[0] !== pending)
       fail($sformatf("IRQ_STATUS %h after %s", data, what));
   endtask
 
@@ -956,8 +959,12 @@ module strsort_tb;
       end
     join
     memory.halt_check_cycle = memory.cycle + 1;
-    reg_expect(COUNT, 32'h0000_0004, '1, "first access after rst_n");
-    reg_write(CONTROL, 32'h3, REFUSED);
+
+    // sampled at the second hclk edge after the rise, where START is still refused
+    @(posedge hclk);
+    #(0.5);
+    ahb.transfer(1, CONTROL, 32'h3, 3'b010, REFUSED, data, 1);
+    reg_expect(COUNT, 32'h0000_0004, '1, "first read after rst_n");
     reg_expect(CONTROL, 32'h2, '1, "IRQ_ENABLE kept through rst_n");
     wait_not_busy(2000, "after rst_n");
     expect_idle_status("rst_n in traffic");
@@ -1065,6 +1072,81 @@ module strsort_tb;
     reg_write(IRQ_STATUS, 32'h1);
   endtask
 
+  // START or BIST START sampled at a given hclk edge after rst_n falls or rises, with COUNT 0, DONE
+  // set and nothing pending beforehand
+  task automatic start_near_rst_n(bit after_rise, int edge_number, bit bist_start, int outcome);
+    logic [31:0] data;
+    logic [31:0] bist_before;
+    bit refused;
+    int rises = irq_rises;
+    real offset = 0.3 + real'($urandom_range(0, 14)) / 10.0;
+    string command = "START";
+    string what;
+    if (bist_start)
+      command = "BIST START";
+    what = $sformatf("%s at edge %0d after rst_n %s", command, edge_number, after_rise ? "rises" : "falls");
+    reg_read(BIST_STATUS, bist_before);
+
+    // rst_n low for 8 hclk cycles, with the transfer started just after an edge
+    @(posedge hclk);
+    #(offset);
+    rst_n = 0;
+    fork
+      begin
+        repeat (8) @(posedge hclk);
+        #(offset);
+        rst_n = 1;
+      end
+      begin
+        if (after_rise)
+          wait (rst_n === 1'b1);
+        repeat (edge_number - 1) @(posedge hclk);
+        if (edge_number > 1)
+          #(offset);
+        ahb.transfer(1, bist_start ? BIST_CONTROL : CONTROL, bist_start ? 32'h1 : 32'h3, 3'b010, outcome, data, 1);
+        refused = ahb.last_refused;
+      end
+    join
+    memory.halt_check_cycle = memory.cycle + 1;
+    wait_not_busy(4000, what);
+
+    // a START taken before the crossing was reset is discarded with DONE already cleared
+    expect_idle_status(what, refused || after_rise, !refused && after_rise);
+    reg_expect(BIST_STATUS, bist_before, '1, what);
+    if (!refused && !after_rise) begin
+      reg_write(CONTROL, 32'h3);
+      wait_not_busy(400, what);
+    end
+    if (!refused) begin
+      reg_write(IRQ_STATUS, 32'h1);
+      rises++;
+    end
+    if (irq_rises != rises)
+      fail($sformatf("%0d irq rises after %s", irq_rises - rises + 1, what));
+    expect_no_traffic(50, what);
+  endtask
+
+  // edges 1 to 6 after the fall, then after the rise, each followed by a BIST START at edge 3
+  task automatic start_window_around_rst_n();
+    void'(load_case("count0"));
+    program_batch(case_count, case_source, case_destination);
+    memory.begin_batch(case_source, 0, case_destination, 0);
+    reg_write(CONTROL, 32'h3);
+    wait_not_busy(400, "count0 before the START window");
+    reg_write(IRQ_STATUS, 32'h1);
+    for (int step = 0; step < 14; step++) begin
+      bit after_rise = step >= 7;
+      bit bist_start = step % 7 == 6;
+      int edge_number = bist_start ? 3 : step % 7 + 1;
+      int outcome;
+      if (!after_rise)
+        outcome = edge_number < 3 ? EITHER : REFUSED;
+      else
+        outcome = edge_number < 4 ? REFUSED : edge_number == 4 ? EITHER : OKAY;
+      start_near_rst_n(after_rise, edge_number, bist_start, outcome);
+    end
+  endtask
+
   // minimum-length resets from a random state
   task automatic reset_from_random_state(int iteration);
     int activity = $urandom_range(0, 2);
@@ -1072,7 +1154,14 @@ module strsort_tb;
     int delay;
     int rises = irq_rises;
     string what = $sformatf("random reset %0d (activity %0d, reset %0d)", iteration, activity, which);
+    logic [31:0] data;
+    bit done_kept;
+    bit pending_kept;
     reg_write(CONTROL, 32'h2);
+    reg_read(STATUS, data);
+    done_kept = data[DONE] && activity != 1;
+    reg_read(IRQ_STATUS, data);
+    pending_kept = data[0];
     if (activity == 1) begin
       void'(load_case("short_strings"));
       program_batch(case_count, case_source, case_destination);
@@ -1100,7 +1189,7 @@ module strsort_tb;
     endcase
     memory.halt_check_cycle = memory.cycle + (which == 1 ? memory.halt_grace : 1);
     wait_not_busy(8000, what);
-    expect_idle_status(what);
+    expect_idle_status(what, which == 0 && done_kept, which == 0 && pending_kept);
     if (irq_rises != rises)
       fail({"irq after ", what});
     expect_no_traffic(200, what);
@@ -1111,6 +1200,7 @@ module strsort_tb;
     reg_write(CONTROL, 32'h2);
     reset_core_in_traffic();
     reset_ahb_in_traffic();
+    start_window_around_rst_n();
 
     void'(load_case("count2"));
     program_batch(case_count, case_source, case_destination);
