@@ -311,45 +311,93 @@ module refetch_unit
     beat_data <= r_data;
   end
 
-  // read data stage 2: byte select and merge
+  // read data stage 2: byte select
   // Byte k of the window is byte (offset + k) mod 32 of a beat. Bytes that wrap come from the
   // second beat, and the bytes of the first beat before them are kept in the entry meanwhile.
+  // The select is registered ahead of the table write, because the write fans out to every entry.
   logic [7:0][7:0]        beat_bytes;
-  logic [7:0]             first_part;
+  logic [7:0]             beat_first_part;
+  logic                   beat_terminated;
+  logic                   select_clk;
+  logic                   select_valid;
+  logic                   select_store;
+  logic                   select_last;
+  logic [AXI_ID_W-1:0]    select_id;
+  logic [ENTRIES-1:0]     select_entry;
+  logic [7:0][7:0]        select_bytes;
+  logic [7:0]             select_first_part;
+
+  always_comb begin
+    beat_bytes = 64'({beat_data, beat_data} >> {beat_offset, 3'b000});
+    beat_terminated = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      beat_first_part[k] = beat_offset <= 5'(31 - k);
+      beat_terminated = beat_terminated | (beat_first_part[k] & (beat_bytes[k] == 8'h00));
+    end
+  end
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (beat_valid | rst),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+      select_store <= 1'b0;
+    end else begin
+      select_valid <= beat_valid;
+      select_store <= beat_valid & (~beat_last | (beat_split & ~beat_error & ~beat_terminated));
+    end
+  end
+
+  always_ff @(posedge select_clk) begin
+    select_last <= beat_last;
+    select_id <= beat_id;
+    for (int e = 0; e < ENTRIES; e++) begin
+      select_entry[e] <= beat_id == AXI_ID_W'(e);
+    end
+    select_bytes <= beat_bytes;
+    select_first_part <= beat_first_part;
+  end
+
+  // read data stage 3: merge and table write
+  // A beat keeps its first part in the entry only when the entry holds none yet. The select is
+  // one-hot, so the entry's own got-first bit stands in for the table read on the write enable.
+  logic [ENTRIES-1:0]     beat_select;
   logic [7:0][7:0]        merged;
+  logic [7:0][7:0]        first_bytes;
   logic                   got_first;
   logic [PARTIAL_W-1:0]   partial;
-  logic                   first_part_terminated;
   logic                   store_partial;
-  logic                   reissue_set;
   logic                   complete_next;
 
   always_comb begin
-    got_first = entry_got_first[beat_id];
-    partial = entry_partial[beat_id];
-    first_part_terminated = 1'b0;
+    got_first = 1'b0;
+    partial = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      got_first = got_first | (select_entry[e] & entry_got_first[e]);
+      partial = partial | ({PARTIAL_W{select_entry[e]}} & entry_partial[e]);
+    end
+    beat_select = {ENTRIES{select_store}} & select_entry & ~entry_got_first;
     for (int k = 0; k < 8; k++) begin
-      logic [4:0] byte_index;
-      byte_index = beat_offset + 5'(k);
-      beat_bytes[k] = beat_data[8*byte_index +: 8];
-      first_part[k] = ({1'b0, beat_offset} + 6'(k)) < 6'd32;
-      first_part_terminated = first_part_terminated | (first_part[k] & (beat_bytes[k] == 8'h00));
+      first_bytes[k] = select_first_part[k] ? select_bytes[k] : 8'h00;
     end
     for (int k = 0; k < 7; k++) begin
       if (got_first) begin
-        merged[k] = first_part[k] ? partial[8*k +: 8] : beat_bytes[k];
+        merged[k] = select_first_part[k] ? partial[8*k +: 8] : select_bytes[k];
       end else begin
-        merged[k] = first_part[k] ? beat_bytes[k] : 8'h00;
+        merged[k] = first_bytes[k];
       end
     end
-    merged[7] = (got_first | first_part[7]) ? beat_bytes[7] : 8'h00;
-    store_partial = beat_valid & ~got_first
-                    & (~beat_last | (beat_split & ~beat_error & ~first_part_terminated));
-    reissue_set = store_partial & beat_last;
-    complete_next = beat_valid & ~store_partial;
+    merged[7] = got_first ? select_bytes[7] : first_bytes[7];
+    store_partial = select_store & ~got_first;
+    complete_next = select_valid & ~store_partial;
   end
 
-  // read data stage 3: record
+  // read data stage 4: record
   logic [AXI_ID_W-1:0]    complete_id;
   logic [63:0]            complete_prefix;
 
@@ -363,7 +411,7 @@ module refetch_unit
 
   always_ff @(posedge clk) begin
     if (complete_next) begin
-      complete_id <= beat_id;
+      complete_id <= select_id;
       complete_prefix <= merged;
     end
   end
@@ -483,20 +531,19 @@ module refetch_unit
   // is never issued.
   logic [ENTRIES-1:0]     alloc_select;
   logic [ENTRIES-1:0]     complete_select;
-  logic [ENTRIES-1:0]     beat_select;
   logic [ENTRIES-1:0]     reissue_select;
+  logic [ENTRIES-1:0]     reissue_set;
 
   always_comb begin
     alloc_select = '0;
     complete_select = '0;
-    beat_select = '0;
     reissue_select = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       alloc_select[e] = alloc_fire & (free_id == AXI_ID_W'(e));
       complete_select[e] = complete_valid & (complete_id == AXI_ID_W'(e));
-      beat_select[e] = store_partial & (beat_id == AXI_ID_W'(e));
       reissue_select[e] = reissue_fire & (reissue_id == AXI_ID_W'(e));
     end
+    reissue_set = beat_select & {ENTRIES{select_last}};
   end
 
   always_ff @(posedge clk) begin
@@ -504,15 +551,57 @@ module refetch_unit
       busy <= '0;
       reissue_pending <= '0;
     end else if (halt) begin
-      busy <= (busy & ~complete_select & ~reissue_pending & ~(beat_select & {ENTRIES{reissue_set}})) | alloc_select;
+      busy <= (busy & ~complete_select & ~reissue_pending & ~reissue_set) | alloc_select;
       reissue_pending <= '0;
     end else begin
       busy <= (busy & ~complete_select) | alloc_select;
-      reissue_pending <= (reissue_pending & ~reissue_select) | (beat_select & {ENTRIES{reissue_set}});
+      reissue_pending <= (reissue_pending & ~reissue_select) | reissue_set;
     end
   end
 
-  assign drained = (busy == '0) & ~beat_valid & ~complete_valid;
+  assign drained = (busy == '0) & ~beat_valid & ~select_valid & ~complete_valid;
+
+  // entry payload write
+  // The payload of an allocated entry is written one cycle after its busy bit, from a copy of the
+  // allocation stage, to keep halt and the AR handshake off the enables of the whole table. Its
+  // first R beat comes at least three cycles later.
+  logic                   fill_valid;
+  logic [AXI_ID_W-1:0]    fill_id;
+  logic [INDEX_W-1:0]     fill_index;
+  logic [ADDR_W-1:0]      fill_pointer;
+  logic [4:0]             fill_offset;
+  logic                   fill_split;
+  logic                   fill_clk;
+  logic [ENTRIES-1:0]     fill_select;
+
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (alloc_fire | rst),
+    .test_enable (test_enable),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst | batch_start) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= alloc_fire;
+    end
+  end
+
+  always_ff @(posedge fill_clk) begin
+    fill_id <= free_id;
+    fill_index <= alloc_index;
+    fill_pointer <= alloc_pointer;
+    fill_offset <= alloc_offset;
+    fill_split <= alloc_split;
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      fill_select[e] = fill_valid & (fill_id == AXI_ID_W'(e));
+    end
+  end
 
   // entry payload, clocked in groups
   for (genvar g = 0; g < GROUPS; g++) begin : g_entry
@@ -520,7 +609,7 @@ module refetch_unit
     logic group_enable;
 
     assign group_enable = rst
-                          | (|alloc_select[g*GROUP_ENTRIES +: GROUP_ENTRIES])
+                          | (|fill_select[g*GROUP_ENTRIES +: GROUP_ENTRIES])
                           | (|beat_select[g*GROUP_ENTRIES +: GROUP_ENTRIES]);
 
     clock_gate u_entry_gate (
@@ -546,15 +635,15 @@ module refetch_unit
 
     always_ff @(posedge group_clk) begin
       for (int i = 0; i < GROUP_ENTRIES; i++) begin
-        if (alloc_select[g*GROUP_ENTRIES + i]) begin
-          index_q[i] <= alloc_index;
-          pointer_q[i] <= alloc_pointer;
-          offset_q[i] <= alloc_offset;
-          split_q[i] <= alloc_split;
+        if (fill_select[g*GROUP_ENTRIES + i]) begin
+          index_q[i] <= fill_index;
+          pointer_q[i] <= fill_pointer;
+          offset_q[i] <= fill_offset;
+          split_q[i] <= fill_split;
           got_first_q[i] <= 1'b0;
         end else if (beat_select[g*GROUP_ENTRIES + i]) begin
           got_first_q[i] <= 1'b1;
-          partial_q[i] <= merged[PARTIAL_W/8-1:0];
+          partial_q[i] <= first_bytes[PARTIAL_W/8-1:0];
         end
       end
     end

@@ -153,7 +153,7 @@ module writeback
 
   // queue
   logic [4:0]                      tail;
-  logic [4:0]                      head;
+  logic [QUEUE_ENTRIES-1:0]        head;
   logic [5:0]                      queue_count;
   logic [QUEUE_ENTRIES-1:0]        entry_write;
   logic [QUEUE_ENTRIES-1:0][LANE_W-1:0] entry_lane;
@@ -203,11 +203,13 @@ module writeback
   always_ff @(posedge clk) begin
     if (rst | batch_start) begin
       tail <= '0;
-      head <= '0;
+      head <= QUEUE_ENTRIES'(1);
       queue_count <= '0;
     end else begin
       tail <= tail + 5'(group_count);
-      head <= head + (pop ? 5'(pop_count) : 5'd0);
+      if (pop) begin
+        head <= QUEUE_ENTRIES'({head, head} >> (QUEUE_ENTRIES - 32'(pop_count)));
+      end
       queue_count <= queue_count + 6'(group_count) - (pop ? 6'(pop_count) : 6'd0);
     end
   end
@@ -239,8 +241,11 @@ module writeback
   end
 
   // beat formation
+  // The head is kept one-hot, and each lane takes the one pointer of the beat whose key selects
+  // it, so neither an adder nor a priority chain sits between the queue and the beat register.
   entry_t [3:0]        head_entry;
   logic [2:0]          head_span;
+  logic [3:0]          head_in_beat;
   logic [3:0]          head_lane_valid;
   logic [3:0][ADDR_W-1:0] head_lane_pointer;
   logic                beat_valid;
@@ -248,8 +253,12 @@ module writeback
   logic [6:0]          writes_outstanding;
 
   always_comb begin
+    head_entry = '0;
     for (int j = 0; j < 4; j++) begin
-      head_entry[j] = queue[ENTRY_W*(5'(head + 5'(j))) +: ENTRY_W];
+      for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+        head_entry[j] = head_entry[j]
+                        | ({ENTRY_W{head[(e - j + QUEUE_ENTRIES) % QUEUE_ENTRIES]}} & queue[ENTRY_W*e +: ENTRY_W]);
+      end
     end
     head_span = 3'd1;
     if (head_entry[0].chain) begin
@@ -261,12 +270,20 @@ module writeback
         end
       end
     end
+    head_in_beat[0] = 1'b1;
+    head_in_beat[1] = head_entry[0].chain;
+    head_in_beat[2] = head_entry[0].chain & head_entry[1].chain;
+    head_in_beat[3] = head_entry[0].chain & head_entry[1].chain & head_entry[2].chain;
     head_lane_valid = '0;
     head_lane_pointer = '0;
-    for (int j = 0; j < 4; j++) begin
-      if (3'(j) < head_span) begin
-        head_lane_valid[head_entry[j].key[1:0]] = 1'b1;
-        head_lane_pointer[head_entry[j].key[1:0]] = head_entry[j].pointer;
+    for (int l = 0; l < 4; l++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (head_in_beat[j] & (head_entry[j].key[1:0] == 2'(l))) begin
+          head_lane_valid[l] = 1'b1;
+        end
+        head_lane_pointer[l] = head_lane_pointer[l]
+                               | ({ADDR_W{head_in_beat[j] & (head_entry[j].key[1:0] == 2'(l))}}
+                                  & head_entry[j].pointer);
       end
     end
   end
