@@ -38,7 +38,7 @@ module mbist
   logic             write_op;
   logic             data_value;
   logic [ROW_W-1:0] address;
-  logic             draining;
+  logic [1:0]       draining;
   logic             busy_q;
   logic             done_q;
   logic             invert_q;
@@ -95,7 +95,7 @@ module mbist
       write_op <= 1'b0;
       data_value <= 1'b0;
       address <= '0;
-      draining <= 1'b0;
+      draining <= '0;
       busy_q <= 1'b0;
       done_q <= 1'b0;
       invert_q <= 1'b0;
@@ -121,12 +121,13 @@ module mbist
           bank_phase <= 1'b0;
           stack_phase <= bank_phase;
           write_op <= bank_phase;
-          draining <= stack_phase;
+          draining <= {1'b0, stack_phase};
         end
-      end else if (draining) begin
-        // the last read is compared in this cycle, so fail is final at the next edge
-        draining <= 1'b0;
-        done_q <= 1'b1;
+      end else if (draining != '0) begin
+        // the last read takes two cycles through the compare pipeline, so fail is final one
+        // edge after the second drain cycle
+        draining <= {draining[0], 1'b0};
+        done_q <= draining[1];
       end else if (done_q) begin
         busy_q <= 1'b0;
       end
@@ -146,18 +147,39 @@ module mbist
   assign stack_addr = address[4:0];
   assign stack_wdata = {DESC_W{data_value}};
 
-  // compare in the cycle after each read
-  logic                bank_check;
-  logic                stack_check;
-  logic                expected;
-  logic [MACROS-1:0]   mismatch;
-  logic [MACROS-1:0]   fail_q;
+  // compare pipeline
+  // The XOR and a first OR over each group of 32 bits are registered in the cycle after the
+  // read, and the groups are combined into the sticky fail bit one cycle later. This keeps the
+  // path from the macro outputs short, so the first stage can sit beside each bank.
+  localparam int GROUP_W = 32;
+  localparam int BANK_GROUPS = RECORD_W / GROUP_W;
+  localparam int STACK_GROUPS = (DESC_W + GROUP_W - 1) / GROUP_W;
 
-  always_comb begin
-    for (int i = 0; i < BANKS; i++) begin
-      mismatch[i] = bank_check & (bank_rdata[i*RECORD_W +: RECORD_W] != {RECORD_W{expected}});
+  logic                                bank_check;
+  logic                                stack_check;
+  logic                                expected;
+  logic [STACK_GROUPS*GROUP_W-1:0]     stack_difference;
+  logic [BANKS-1:0][BANK_GROUPS-1:0]   bank_group_next;
+  logic [STACK_GROUPS-1:0]             stack_group_next;
+  logic                                bank_check_q;
+  logic                                stack_check_q;
+  logic [BANKS-1:0][BANK_GROUPS-1:0]   bank_group_q;
+  logic [STACK_GROUPS-1:0]             stack_group_q;
+  logic [MACROS-1:0]                   mismatch;
+  logic [MACROS-1:0]                   fail_q;
+
+  // first stage
+  assign stack_difference = (STACK_GROUPS*GROUP_W)'(stack_rdata ^ {DESC_W{expected}});
+
+  for (genvar i = 0; i < BANKS; i++) begin : g_bank
+    for (genvar g = 0; g < BANK_GROUPS; g++) begin : g_group
+      assign bank_group_next[i][g] = |(bank_rdata[i*RECORD_W + g*GROUP_W +: GROUP_W]
+                                       ^ {GROUP_W{expected}});
     end
-    mismatch[MACROS-1] = stack_check & (stack_rdata != {DESC_W{expected}});
+  end
+
+  for (genvar g = 0; g < STACK_GROUPS; g++) begin : g_stack_group
+    assign stack_group_next[g] = |stack_difference[g*GROUP_W +: GROUP_W];
   end
 
   always_ff @(posedge clk) begin
@@ -165,16 +187,36 @@ module mbist
       bank_check <= 1'b0;
       stack_check <= 1'b0;
       expected <= 1'b0;
-      fail_q <= '0;
+      bank_check_q <= 1'b0;
+      stack_check_q <= 1'b0;
+      bank_group_q <= '0;
+      stack_group_q <= '0;
     end else begin
       bank_check <= bank_phase & ~write_op;
       stack_check <= stack_phase & ~write_op;
       expected <= data_value ^ invert_q;
-      if (~busy_q & go) begin
-        fail_q <= '0;
-      end else begin
-        fail_q <= fail_q | mismatch;
-      end
+      bank_check_q <= bank_check;
+      stack_check_q <= stack_check;
+      bank_group_q <= bank_group_next;
+      stack_group_q <= stack_group_next;
+    end
+  end
+
+  // second stage
+  always_comb begin
+    for (int i = 0; i < BANKS; i++) begin
+      mismatch[i] = bank_check_q & (|bank_group_q[i]);
+    end
+    mismatch[MACROS-1] = stack_check_q & (|stack_group_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fail_q <= '0;
+    end else if (~busy_q & go) begin
+      fail_q <= '0;
+    end else begin
+      fail_q <= fail_q | mismatch;
     end
   end
 
