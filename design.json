@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=edges +seed=2",

@@ -118,6 +118,7 @@ module axi_memory (
   longint load_candidate_cycle;
   bit load_candidate;
   realtime first_aw_time;
+  realtime last_b_time;
   bit stretch_open;
   realtime stretch_start;
   realtime longest_start;
@@ -203,6 +204,7 @@ module axi_memory (
     load_done = 0;
     load_candidate = 0;
     first_aw_time = 0;
+    last_b_time = 0;
     stretch_open = 0;
     longest_start = 0;
     longest_end = 0;
@@ -562,6 +564,7 @@ module axi_memory (
         responses.pop_front();
         writes_outstanding--;
         b_count++;
+        last_b_time = $realtime;
       end
       if ((!bvalid || bready === 1'b1) && responses.size() > 0 && responses[0].due <= cycle && !drop()) begin
         bvalid <= 1;

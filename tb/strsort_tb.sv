@@ -8,6 +8,10 @@ module strsort_tb;
   localparam int HRESETN_MIN_HCLK = 4;
 
   localparam int SORT_CYCLE_LIMIT = 24000;
+
+  // last B response to irq
+  localparam int DONE_CLK_CYCLES = 4;
+  localparam int DONE_HCLK_EDGES = 6;
   localparam real HCLK_PERIOD = 4.0;
   localparam longint WINDOW_BASE = 64'h5A_0000_0000;
   localparam string CASES = "tests/cases/";
@@ -508,7 +512,47 @@ module strsort_tb;
     end
   endfunction
 
-  // a whole batch with its checks; returns the cycles from START to irq
+  // Write beats of each case, one per 32-byte block of the records finishing in one group of a
+  // pass in the reference model, as printed when the cases are generated. A different pivot
+  // still sorts correctly but finishes records in other groups.
+  function automatic int model_writes(string name);
+    case (name)
+      "workload_random":    return 635;
+      "workload_refetch":   return 204;
+      "count0":             return 0;
+      "count1":             return 1;
+      "count2":             return 2;
+      "count2_equal":       return 1;
+      "count3":             return 2;
+      "count4":             return 2;
+      "count7_offset":      return 5;
+      "count1024_equal":    return 256;
+      "empty_strings":      return 15;
+      "short_strings":      return 33;
+      "unmapped_neighbor":  return 22;
+      "count5_collisions":  return 4;
+      "count9_collisions":  return 7;
+      "count13_collisions": return 8;
+      "count17_collisions": return 8;
+      "pointer_upper_bits": return 19;
+      "shared_prefix":      return 23;
+      "high_bytes":         return 20;
+      "duplicate_pointers": return 8;
+      "page_crossing":      return 17;
+      "stack_deep":         return 86;
+      default:              return -1;
+    endcase
+  endfunction
+
+  // hclk rising edges up to and including a moment
+  function automatic int hclk_edges_until(realtime moment);
+    realtime first = hclk_phase + HCLK_PERIOD / 2.0;
+    if (moment < first)
+      return 0;
+    return int'($floor((moment - first) / HCLK_PERIOD + 0.001)) + 1;
+  endfunction
+
+  // one batch and its checks
   task automatic serve_batch(string name, int injected, int ordinal, bit irq_enable,
                              int backpressure, output int cycles);
     bit done;
@@ -553,7 +597,17 @@ module strsort_tb;
     if (injected != NO_ERROR && memory.error_response_cycle == 0)
       fail($sformatf("%s: the injected error response was never sent", name));
 
+    // The batch end waits for the master to be idle, which is seen one cycle after the last B
+    // is counted, so irq comes no sooner than 4 clk cycles and then 6 hclk edges after that B.
+    if (irq_enable && expected_status[ERROR] == 0 && memory.aw_count > 0) begin
+      int edges = hclk_edges_until(irq_time) - hclk_edges_until(memory.last_b_time + real'(DONE_CLK_CYCLES) * period);
+      if (edges < DONE_HCLK_EDGES)
+        fail($sformatf("%s: irq %0d hclk edges after the last B response, expected at least %0d", name, edges, DONE_HCLK_EDGES));
+    end
+
     // output array
+    if (expected_status[ERROR] == 0 && model_writes(name) >= 0 && memory.aw_count != model_writes(name))
+      fail($sformatf("%s: %0d writes, the reference model's pass groups give %0d", name, memory.aw_count, model_writes(name)));
     if (case_config_error || case_count == 0) begin
       if (memory.ar_count != 0 || memory.aw_count != 0)
         fail($sformatf("%s: %0d reads and %0d writes for a batch without work", name, memory.ar_count, memory.aw_count));
@@ -711,7 +765,7 @@ module strsort_tb;
   endtask
 
   task automatic test_edges();
-    string names [] = '{"count0", "count1", "count2", "count2_equal", "count3", "count4", "empty_strings",
+    string names [] = '{"count0", "count1", "count2", "count2_equal", "count3", "count4", "count7_offset", "empty_strings",
                         "short_strings", "page_crossing", "unmapped_neighbor", "pointer_upper_bits",
                         "high_bytes", "duplicate_pointers"};
     foreach (names[i])
@@ -1012,7 +1066,7 @@ module strsort_tb;
     reg_write(CONTROL, 32'h2);
     fork
       begin
-        ahb.transfer(1, CONTROL, 32'h3, 3'b010, OKAY, data);
+        ahb.transfer(1, CONTROL, 32'h3, 3'b010, EITHER, data);
       end
       begin
         @(posedge hclk);
@@ -1202,7 +1256,10 @@ module strsort_tb;
     reset_ahb_in_traffic();
     start_window_around_rst_n();
 
+    // START may be taken or refused while the core reset crosses, but DONE must stay clear
     void'(load_case("count2"));
+    pulse_hresetn();
+    wait_not_busy(2000, "hresetn before the START sweep");
     program_batch(case_count, case_source, case_destination);
     for (int step = 0; step < 16; step++)
       reset_in_start_crossing(1, step);
@@ -1263,7 +1320,7 @@ module strsort_tb;
     reg_expect(SRC_LO, 32'h0000_1008, '1, "write in the first cycle after hresetn");
     wait_not_busy(200, "hresetn when idle");
 
-    // R9 and settled behaviour 1: a reset alone after a batch makes no event
+    // R9: a reset alone after a batch makes no event
     reg_write(CONTROL, 32'h2);
     void'(load_case("count3"));
     program_batch(case_count, case_source, case_destination);
@@ -1286,7 +1343,7 @@ module strsort_tb;
     if (irq !== 1'b0 || irq_rises != rises)
       fail("irq after a reset alone");
 
-    // settled behaviour 2: hresetn during a batch
+    // hresetn during a batch, then START refused until the core is idle
     reset_ahb_in_traffic();
   endtask
 
