@@ -70,7 +70,7 @@ image: place
 ci:
 	@steps=0; failed=0; \
 	for step in "$(PYTHON) model/strsort_model.py check" \
-	            "signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci" \
+	            "signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci" \
 	            "$(MAKE) check" \
 	            "$(MAKE) early"; do \
 	  steps=$$((steps + 1)); \

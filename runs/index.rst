@@ -1,0 +1,37 @@
+Runs
+====
+
+Each row is one run of the flow on committed files. Timing is setup at the slow corner (SS, 0.63 V,
+100 C) with 30 ps uncertainty and 5% OCV; before the clock tree the clocks are ideal. Area is the
+standard-cell and macro area that the placer reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - place-1
+     - a347641
+     - detailed placement
+     - -158.6
+     - -270,165
+     - +1.9 (ideal clocks)
+     - not routed
+     - not routed
+     - 28,285
+   * - place-2
+     - fc7aa82 (mbist.sv before its last edit)
+     - detailed placement
+     - -30.9
+     - -1,550
+     - +2.1 (ideal clocks)
+     - not routed
+     - not routed
+     - 27,554
