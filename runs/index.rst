@@ -35,3 +35,12 @@ standard-cell and macro area that the placer reports.
      - not routed
      - not routed
      - 27,554
+   * - place-3
+     - fc7aa82
+     - detailed placement
+     - -50.7
+     - -6,314
+     - +2.0 (ideal clocks)
+     - not routed
+     - not routed
+     - 27,494

@@ -24,10 +24,10 @@ signoff/pending with its reason.
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | signoff run --only lock,design,bench,coverage,mutants, commit 44cc6f5 |
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | -30.9 ps after placement, ideal clocks (placement bar: -50 ps) | runs/place-2.rst, commit fc7aa82 |
-| Hold at FF, 8 ps uncertainty | no negative slack | not analysed (ideal clocks only: +2.1 ps at SS) | runs/place-2.rst, commit fc7aa82 |
-| Placed standard cells | about 50,000 (estimate) | 123,467 synthesized; far above, see runs | runs/place-2.rst, commit fc7aa82 |
-| SLVT share of cells | at most 28% | 0% (LVT 19%, RVT 81%) | runs/place-2.rst, commit fc7aa82 |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | -50.7 ps after placement, ideal clocks (placement bar: -50 ps; -30.9 ps in place-2) | runs/place-3.rst, commit fc7aa82 |
+| Hold at FF, 8 ps uncertainty | no negative slack | not analysed (ideal clocks only: +2.0 ps at SS) | runs/place-3.rst, commit fc7aa82 |
+| Placed standard cells | about 50,000 (estimate) | 122,217 synthesized; far above, see Open items | runs/place-3.rst, commit fc7aa82 |
+| SLVT share of cells | at most 28% | 0% (LVT 20%, RVT 80%) | runs/place-3.rst, commit fc7aa82 |
 | Starting utilization | 52% | 52% at floorplan, 54% after placement | runs/place-2.rst, commit fc7aa82 |
 | Outline | 1.4 wide by 1 tall | die 270.5 by 194.3 um (1.39 to 1) | runs/place-2.rst, commit fc7aa82 |
 | Idle power against full load | at most 15% | not measured | |
@@ -39,11 +39,14 @@ signoff/pending with its reason.
 
 Open items, besides the stages not yet run:
 
-- The engine synthesizes to about 123,000 cells, well above the estimate of 50,000. Most of them
+- The engine synthesizes to about 122,000 cells, well above the estimate of 50,000. Most of them
   serve the 17,000 scan flops of the fetch table, the pointer buffer and the writeback queue. With
   two lanes instead of four the count would fall by only about 640 flops (two lanes and part of the compactor), so `LANES` stays at 4.
 - The scan enable net is not buffered after placement (slews of up to 79 ns at the scan flops),
   because the flow's SDC holds it by case analysis and the placer's repair leaves it alone.
+- signoff --early on the placed database finds 16 scan-in paths between `clk` and `hclk` with no
+  bound, because the stitching puts some flops of one domain into chains of the other. The item is
+  listed in signoff/pending until the chains are rebuilt by domain.
 - The die is 1.39 to 1, not 1.4 to 1, because the core margin is added to a core of that ratio.
 - One mutant survives, in the data register of the BIST-done handshake: it changes the register only
   in a window in which nothing reads it, so no port shows it.
