@@ -845,9 +845,10 @@ hold uncertainty 8 ps on both.
    * - ``clk`` register to register
      - 970 ps
      - 1,000 - 30
-   * - SRAM read into the lane's character register
+   * - SRAM read into the lane's record register
      - 730 ps
-     - 970 - 240 (218 ps clock to output x 1.1), for alignment and character select
+     - 970 - 240 (218 ps clock to output x 1.1), for the buffer and rotate select only, because
+       the lane selects the depth character from its registered record in the classification stage
    * - Into an SRAM input
      - 915 ps
      - 970 - 55 (50 ps setup x 1.1)
