@@ -24,15 +24,24 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 # test controls low in functional operation
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The implementation flow reads this file through flow.sdc, which leaves both controls free so
+# that shift paths get hold repair and scan_en gets a buffer tree. Both controls are static in
+# functional operation, test_mode then holds every scan output low, and shift setup at 10 ns is
+# timed in the shift mode, so the flow drops only the setup checks at 1 ns from the controls and
+# into the scan outputs.
+if {[info exists ::test_controls_free]} {
+  set_false_path -setup -from [get_ports {test_mode scan_en}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # port groups
 set axi_inputs [get_ports -filter "direction == input" m_axi_*]
 set axi_outputs [get_ports -filter "direction == output" m_axi_*]
 set ahb_inputs [concat [get_ports -filter "direction == input" s_ahb_*] [get_ports hresetn]]
 set ahb_outputs [concat [get_ports -filter "direction == output" s_ahb_*] [get_ports irq]]
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 
 # loads
@@ -57,15 +66,29 @@ set_output_delay {*}$fabric -max 2200 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # test ports, west edge
-# The chains are split by clock domain after placement, so each scan port is given against both clocks.
-set_input_delay {*}$core -max 4000 $test_inputs
-set_input_delay {*}$core -min 0 $test_inputs
-set_input_delay {*}$fabric -max 4000 -add_delay $test_inputs
-set_input_delay {*}$fabric -min 0 -add_delay $test_inputs
-set_output_delay {*}$core -max 4000 $test_outputs
-set_output_delay {*}$core -min 0 $test_outputs
-set_output_delay {*}$fabric -max 4000 -add_delay $test_outputs
-set_output_delay {*}$fabric -min 0 -add_delay $test_outputs
+# Chains 0 to 14 hold the clk flops and chain 15 the hclk flops, so each chain's ports are given
+# against its own clock. test_mode and scan_en reach both domains.
+set test_controls [get_ports {test_mode scan_en}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set fabric_scan_in [get_ports {scan_in[15]}]
+set fabric_scan_out [get_ports {scan_out[15]}]
+set_input_delay {*}$core -max 4000 $test_controls
+set_input_delay {*}$core -min 0 $test_controls
+set_input_delay {*}$fabric -max 4000 -add_delay $test_controls
+set_input_delay {*}$fabric -min 0 -add_delay $test_controls
+set_input_delay {*}$core -max 4000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$fabric -max 4000 $fabric_scan_in
+set_input_delay {*}$fabric -min 0 $fabric_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$fabric -max 4000 $fabric_scan_out
+set_output_delay {*}$fabric -min 0 $fabric_scan_out
 
 # scan_in only reaches scan inputs, which capture nothing while scan_en is held low, so its
 # setup is timed in the shift mode alone; its hold check stays

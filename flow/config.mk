@@ -9,7 +9,9 @@ MACRO_DIR = $(PLATFORM_DIR)
 # sources
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/strsort_pkg.sv \
                        $(filter-out %/strsort_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
 
 # memories
 MACROS = fakeram_256x128 fakeram_32x46
@@ -34,9 +36,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # floorplan
 # The core is sized from the synthesized cells and the nine macros. The aspect ratio is
-# height over width, for an outline 1.4 wide by 1 tall.
+# height over width of the core, which with the 2 um margin gives a die 1.4 wide by 1 tall.
 export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.714
+export CORE_ASPECT_RATIO = 0.710
 export CORE_MARGIN = 2
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -55,3 +57,7 @@ export SKIP_REPORT_METRICS = 0
 
 # scan
 export SCAN_CHAINS = 16
+export SCAN_CHAIN_CLOCKS = clk 15 hclk 1
+
+# clock tree, routing and the final stages
+include $(FLOW_DIR)/route.mk

@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_DB) 2_floorplan.sdc
+
+# functional mode, with the test controls held low as sign-off holds them
+source $::env(CONSTRAINTS_DIR)/func.sdc
 estimate_parasitics -placement
 
 # setup, which binds at the slow corner

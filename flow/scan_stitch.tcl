@@ -30,23 +30,38 @@ proc clock_port {net} {
   return $port
 }
 
-# True where the flop's data comes from another clock or from an asynchronous input, as in the
-# first stage of a synchronizer.
-proc foreign_fed {inst} {
-  # odb keeps the escapes of bus brackets in instance names, as the timer wants them
-  set paths [find_timing_paths -to [get_pins [$inst getName]/D] -path_delay max \
-    -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint]
-  foreach path $paths {
-    set start [get_property $path startpoint_clock]
-    set end [get_property $path endpoint_clock]
-    if {$start in {"" NULL}} {
-      return 1
-    }
-    if {$end ni {"" NULL} && [get_name $start] ne [get_name $end]} {
+# True where a flop of another clock or an asynchronous input lies within a few gates before
+# the net, as at the first stage of a synchronizer or a handshake's data register. The cone is
+# read from the netlist, so that the test does not depend on the constraints.
+proc foreign_before {net domain depth} {
+  foreach term [$net getBTerms] {
+    if {[$term getName] in [dict get {clk {rst_n hresetn} hclk {rst_n}} $domain]} {
       return 1
     }
   }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[[$driver getMaster] isSequential]} {
+      set clock [$driver findITerm CLK]
+      return [expr {$clock ne "NULL" && [clock_port [$clock getNet]] ne $domain}]
+    }
+    if {$depth == 0} {
+      return 0
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" &&
+          [foreign_before [$input getNet] $domain [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
   return 0
+}
+
+proc foreign_fed {inst} {
+  set domain [clock_port [[$inst findITerm CLK] getNet]]
+  return [foreign_before [[$inst findITerm D] getNet] $domain 4]
 }
 
 proc remove_if_dead {inst} {
@@ -97,20 +112,25 @@ dict for {port flops} $domains {
   incr total [llength $flops]
 }
 
-# chains for each domain, in proportion to its flops
-set chains $::env(SCAN_CHAINS)
-set ::scan_domains $domains
-set order [lsort -command {apply {{a b} {
-  expr {[llength [dict get $::scan_domains $b]] - [llength [dict get $::scan_domains $a]]}
-}}} [dict keys $domains]]
-set left $chains
+# chains for each domain
+# The split is fixed in the settings, because the SDC gives each chain's ports against its clock.
+set order {}
 set shares [dict create]
-foreach port [lrange $order 1 end] {
-  set share [expr {max(1, int(round(double($chains) * [llength [dict get $domains $port]] / $total)))}]
-  dict set shares $port $share
-  incr left -$share
+foreach {port count} $::env(SCAN_CHAIN_CLOCKS) {
+  if {![dict exists $domains $port]} {
+    utl::error FLW 924 "SCAN_CHAIN_CLOCKS names $port, which clocks no scan flop"
+  }
+  lappend order $port
+  dict set shares $port $count
 }
-dict set shares [lindex $order 0] $left
+dict for {port flops} $domains {
+  if {$port ni $order} {
+    utl::error FLW 925 "[llength $flops] scan flops on $port, which SCAN_CHAIN_CLOCKS leaves out"
+  }
+}
+if {[tcl::mathop::+ {*}[dict values $shares]] != $::env(SCAN_CHAINS)} {
+  utl::error FLW 926 "SCAN_CHAIN_CLOCKS does not add up to $::env(SCAN_CHAINS) chains"
+}
 
 # stitch by location
 # Each domain is cut into horizontal bands of equal flop count, one chain a band. A chain runs
@@ -132,15 +152,22 @@ foreach port $order {
       [lsort -real -decreasing -index 1 [lrange $members $half end]]]
     set chain [lmap entry $chain {lindex $entry 0}]
 
-    # A chain must not end on a synchronizer's first stage, whose output may feed only the
-    # second stage, so such a flop is moved one place up.
+    # A chain must not end on a flop whose data comes from another clock, as at a synchronizer's
+    # first stage, because its output may feed only the next stage. The last other flop of the
+    # band is moved to the end instead.
     set last [expr {[llength $chain] - 1}]
-    while {$last > 0 && [foreign_fed [lindex $chain $last]]} {
-      set chain [lreplace $chain [expr {$last - 1}] $last [lindex $chain $last] [lindex $chain [expr {$last - 1}]]]
-      incr last -1
+    set keep $last
+    while {$keep >= 0 && [foreign_fed [lindex $chain $keep]]} {
+      incr keep -1
     }
-    if {$last != [llength $chain] - 1} {
-      utl::info FLW 922 "chain $index: synchronizer stage moved off the chain end"
+    if {$keep < 0} {
+      utl::error FLW 927 "chain $index: every flop is fed from another clock"
+    }
+    if {$keep != $last} {
+      set flop [lindex $chain $keep]
+      set chain [lreplace $chain $keep $keep]
+      lappend chain $flop
+      utl::info FLW 922 "chain $index: [expr {$last - $keep}] flops fed from another clock moved off the chain end"
     }
 
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]

@@ -44,3 +44,12 @@ standard-cell and macro area that the placer reports.
      - not routed
      - not routed
      - 27,494
+   * - place-4
+     - 252e6c7
+     - detailed placement
+     - -41.7
+     - -1,132
+     - -1.8 (ideal clocks)
+     - not routed
+     - not routed
+     - 27,448
