@@ -18,15 +18,22 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
 
 SETTINGS := flow/config.mk
-SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/func.sdc flow/synth.tcl $(SETTINGS)
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/func.sdc constraints/flow.sdc flow/synth.tcl $(SETTINGS)
 FLOORPLAN_INPUTS := $(RESULTS)/1_synth.hash flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SETTINGS)
 PLACE_INPUTS := $(RESULTS)/2_floorplan.hash flow/scan_stitch.tcl flow/pins.tcl flow/supplies.tcl $(SETTINGS)
+CTS_INPUTS := $(RESULTS)/3_place.hash flow/cts_pre.tcl flow/cts_post.tcl flow/route.mk
+GRT_INPUTS := $(RESULTS)/4_cts.hash flow/grt_pre.tcl flow/route.mk
+ROUTE_INPUTS := $(RESULTS)/5_1_grt.hash flow/route.mk
+ECO_INPUTS := $(RESULTS)/5_3_route.hash flow/eco.tcl
+FINAL_INPUTS := $(RESULTS)/5_route.hash flow/final_pre.tcl flow/route.mk
 
-# A stage reruns when the hash of its inputs differs from the one stored beside its database.
+# A stage reruns when the hash of its inputs' content differs from the one stored beside its
+# database. The names are left out, so that a build folder can move.
 # $(1) stage, $(2) inputs, $(3) database, $(4) ORFS steps
 define stage
 	@mkdir -p $(RESULTS)
-	@hash=$$( { sha256sum $(2); echo '$(DONT_USE_CELLS)'; } | sha256sum | cut -c1-64); \
+	@for file in $(2); do test -f $$file || { echo "$(1): missing input $$file"; exit 1; }; done; \
+	hash=$$( { for file in $(2); do sha256sum < $$file; done; echo '$(DONT_USE_CELLS)'; } | sha256sum | cut -c1-64); \
 	if [ -f $(RESULTS)/$(3) ] && [ "$$hash" = "$$(cat $(RESULTS)/$(1).hash 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -36,7 +43,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place report check early image ci clean
+.PHONY: synth floorplan place cts grt route eco final report stage-report check early image final-image signoff own-checks scan-shift four-state ci clean
 
 synth:
 	$(call stage,1_synth,$(SYNTH_INPUTS),1_synth.odb,do-yosys do-1_synth)
@@ -50,6 +57,24 @@ place: floorplan
 	$(call stage,3_place,$(PLACE_INPUTS),3_place.odb,do-place)
 	@cp -p $(RESULTS)/3_place.odb $(OUT)/placed.odb
 	@cp -p $(RESULTS)/3_3_place_gp.odb $(OUT)/global_placed.odb
+
+cts: place
+	$(call stage,4_cts,$(CTS_INPUTS),4_cts.odb,do-cts)
+
+grt: cts
+	$(call stage,5_1_grt,$(GRT_INPUTS),5_1_grt.odb,do-5_1_grt)
+
+route: grt
+	$(call stage,5_3_route,$(ROUTE_INPUTS),5_3_fillcell.odb,do-5_2_route do-5_3_fillcell)
+
+# the last repairs on the routed wires, and the chain ends
+eco: route
+	$(call stage,5_route,$(ECO_INPUTS),5_route.odb,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
+final: eco
+	$(call stage,6_final,$(FINAL_INPUTS),6_final.gds,do-finish do-gds)
+	@cp -p $(RESULTS)/6_final.odb $(OUT)/final.odb
+	@cp -p $(RESULTS)/6_final.gds $(OUT)/final.gds
 
 report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report REPORT_DB=3_3_place_gp.odb
@@ -65,6 +90,40 @@ image: place
 	cd $(OUT) && IMAGE_DB=$(OUT)/placed.odb IMAGE_SHAPES=$(OUT)/placed_shapes.txt \
 	  openroad -no_splash -exit $(CURDIR)/flow/image.tcl
 	$(PYTHON) flow/image.py $(OUT)/placed_shapes.txt $(OUT)/placed.png
+
+final-image: final
+	cd $(OUT) && IMAGE_DB=$(OUT)/final.odb IMAGE_SHAPES=$(OUT)/final_shapes.txt \
+	  openroad -no_splash -exit $(CURDIR)/flow/image.tcl
+	$(PYTHON) flow/image.py $(OUT)/final_shapes.txt $(OUT)/final.png
+
+# timing of a stage's database in the functional mode, for example STAGE_DB=4_cts.odb
+STAGE_DB ?= 6_final.odb
+stage-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$(basename $(STAGE_DB))_report \
+	  REPORT_DB=$(STAGE_DB) REPORT_SDC=$(patsubst %.odb,%.sdc,$(STAGE_DB))
+
+# the project's own checks on the final netlist
+scan-shift: final
+	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v $(REPORTS)/3_scan_chains.txt \
+	  --work $(OUT)/scan_shift --jobs $(THREADS)
+
+four-state: final
+	$(PYTHON) scripts/four_state.py $(RESULTS)/6_final.v --work $(OUT)/four_state
+
+# the whole sign-off: every check of the sign-off command in both modes, then the project's own
+signoff: final
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	$(MAKE) own-checks
+
+own-checks: final
+	@steps=0; failed=0; \
+	for step in scan-shift four-state; do \
+	  steps=$$((steps + 1)); \
+	  echo "own-checks: $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "own-checks: failed: $$step"; fi; \
+	done; \
+	echo "own-checks: $$((steps - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # continuous integration: model self-test, bench, mutants, flow through placement, early sign-off
 ci:

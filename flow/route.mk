@@ -1,0 +1,23 @@
+# clock tree
+# The stock repair after the tree would time ports against ideal clocks, so the tree stage skips
+# it and cts_post.tcl repairs after the SDC has been read again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 60
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# detailed route
+export DETAILED_ROUTE_END_ITERATION = 40
+
+# final report
+# M8 and M9 have no resistance in the platform, which stops the drop analysis, and the drop is
+# judged by sign-off from the bumps, so the flow's own analysis is left out.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

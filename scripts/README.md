@@ -1,0 +1,71 @@
+# Scripts
+
+The scripts check the placed and final block beyond what the flow reports. `check_floorplan.py`
+reads the placed database in OpenROAD. `scan_shift.py` and `four_state.py` simulate a gate-level
+netlist, either the synthesized `1_2_yosys.v` or one written by OpenROAD (`6_final.v`, or
+`write_verilog` from a placed database). Each prints one PASS or FAIL line for every check and ends
+with a line of the form `N passed, N failed`. The exit status is 0 only when nothing failed. A missing
+tool, file or result counts as a failure.
+
+## Cell models
+
+Both simulations take their cell functions from the ASAP7 Liberty files of the typical corner, NLDM,
+for every threshold voltage in `ASAP7_USE_VT`. `gate_models.py` reads them with yosys `read_liberty`
+and writes the models into the work folder. The clock gates (ICG cells) have a state table and no
+function in the Liberty files, so a model is written for them from their pin roles: the enable ORed
+with the test enable is latched while the clock is low, and the gated clock is the clock ANDed with
+the latch. The memories use the platform's fakeram models, copied without their timing-check block,
+which neither Icarus nor yosys reads. Physical cells without connections (tap cells) get empty
+modules, and any other cell without a model stops the run.
+
+## Scan shift
+
+`scan_shift.py NETLIST CHAINS` shifts a pseudo-random pattern through every scan chain with
+Verilator. CHAINS is the chain report of the flow (`3_scan_chains.txt`), one chain a line with its
+index, clock port, length and first and last flop. The report must list the chains in the order of
+`SCAN_CHAIN_CLOCKS` in the flow settings.
+
+The testbench holds `test_mode` and `scan_en` high and both resets inactive, and drives `clk` with a
+period of 8 time units and `hclk` with 30, offset by 1, so that the two clocks never have an edge
+in common. Each chain's pattern is its length plus 64 bits long and is applied to its `scan_in` on its
+own clock. A chain passes when its `scan_out` repeats the pattern after exactly its length in cycles,
+inverted when the length is odd, because the SDFH flops only have a QN output. A chain that picks up
+a flop of the other clock cannot pass. On a failure the script names what the output does instead:
+stuck, another chain's input, or another length or polarity.
+
+The Verilator build takes most of the run, 2 to 3 minutes on 4 threads for the placed block and
+the block after clock tree synthesis (121,000 and 132,000 instances), and the shift itself takes
+about a second.
+
+The following options edit a copy of the netlist to show the check failing.
+
+| Option | Edit | Expected result |
+|---|---|---|
+| `--cut-si CHAIN` | SI of the chain's first flop left open | output stuck |
+| `--swap-si CHAIN,CHAIN` | SI nets of the two chains' first flops swapped | each output follows the other input, or none where the clocks differ |
+| `--skip-flop CHAIN` | second flop's SI moved to the first flop's SI | one cycle short, opposite polarity |
+| `--invert-out CHAIN` | `scan_out_gate_CHAIN` made a NAND2 | right length, opposite polarity |
+
+## Four-state reset
+
+`four_state.py NETLIST` simulates the netlist with Icarus Verilog 13 or later, with every flop and
+memory word starting at X. Both resets are low from the start while both clocks run, `clk` at 1 ns
+and `hclk` at 4 ns with an offset of 0.37 ns. `rst_n` is held for 32 `clk` cycles and rises between
+two `clk` edges, and `hresetn` is held for 8 `hclk` cycles and rises 0.2 ns after an `hclk` edge,
+both longer than the minimum lengths of the specification (section Minimum lengths). The AXI ready
+and valid inputs are low, the AHB is idle with `s_ahb_hready` high, and the test inputs are low.
+
+From the end of the later reset, the control outputs are sampled in every `clk` cycle, 1,200 cycles
+by default, and each must be 0 or 1 in every sample.
+
+| Checked outputs | Not checked (payload) |
+|---|---|
+| `m_axi_arvalid`, `m_axi_awvalid`, `m_axi_wvalid`, `m_axi_rready`, `m_axi_bready`, `s_ahb_hreadyout`, `s_ahb_hresp`, `irq`, `scan_out[15:0]` | AXI IDs, addresses, lengths, sizes and bursts, `m_axi_wdata`, `m_axi_wstrb`, `m_axi_wlast`, `s_ahb_hrdata` |
+
+The payload outputs are only meaningful under a valid or a read transfer, so the script reports how
+many of their bits are still unknown at the end without failing on them. A netlist whose ports differ
+from these lists stops the run. The run takes about 25 seconds for the placed block.
+
+`--force-x INSTANCE` holds every output of one instance at X, which shows the check failing, for
+example on the flop of `irq` (`--force-x 'irq$_SDFF_PN0_'`). `--cycles`, `--reset-cycles` and
+`--hreset-cycles` change the lengths, which may not go below the specification's minimum.
