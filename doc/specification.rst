@@ -206,8 +206,8 @@ its buffer, and it reads them after the last write of the previous pass.
 Sweeps
 ~~~~~~
 
-A sweep is a pipeline of five stages: bank address, SRAM read, alignment and character select,
-classification, and compactor write into a bank write queue. A group is the four records at
+A sweep is a pipeline of five stages: bank address, SRAM read, alignment into the lane registers,
+character select and classification, and compactor write into a bank write queue. A group is the four records at
 base + 4g to base + 4g + 3, and the last group of a subarray holds count mod 4 records when that is
 not zero. A sweep over count records takes count / 4 cycles, rounded up, without stalls.
 
@@ -257,9 +257,9 @@ its pivot records, and its first group is addressed in the cycle directly after 
    * - 2
      - Pivot records read, first group addressed
    * - 3
-     - Pivot characters registered, first group read
+     - Pivot records registered, first group read
    * - 4
-     - Median into the pivot register, first group's characters registered
+     - Pivot characters selected and their median into the pivot register, first group's records registered
    * - 5
      - First classification
 

@@ -34,18 +34,32 @@ module read_aligner
   end
 
   // pivot characters
+  // The pivot records and the depth are registered as read, and each depth character is
+  // selected from the registers, so that the SRAM read cycle ends at a register.
+  logic [2:0][63:0]          pivot_prefix;
+  logic [2:0][DEPTH_W-1:0]   pivot_length;
+  logic [DEPTH_W-1:0]        pivot_depth;
+
   always_ff @(posedge clk) begin
     if (pivot_read) begin
       for (int j = 0; j < 3; j++) begin
-        logic [7:0] window_byte;
-        window_byte = '0;
-        for (int k = 0; k < 8; k++) begin
-          if (depth[2:0] == 3'(k)) begin
-            window_byte = source[pivot_bank[j]][64+8*k +: 8];
-          end
-        end
-        pivot_char[j] <= (depth < source[pivot_bank[j]][23:0]) ? window_byte : 8'd0;
+        pivot_prefix[j] <= source[pivot_bank[j]][127:64];
+        pivot_length[j] <= source[pivot_bank[j]][23:0];
       end
+      pivot_depth <= depth;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      logic [7:0] window_byte;
+      window_byte = '0;
+      for (int k = 0; k < 8; k++) begin
+        if (pivot_depth[2:0] == 3'(k)) begin
+          window_byte = pivot_prefix[j][8*k +: 8];
+        end
+      end
+      pivot_char[j] = (pivot_depth < pivot_length[j]) ? window_byte : 8'd0;
     end
   end
 

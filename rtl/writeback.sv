@@ -347,6 +347,23 @@ module writeback
     end
   end
 
+  // destination address
+  // The block offset only carries into the upper address bits, so both of their values are
+  // registered at batch start and the carry selects one.
+  localparam int UPPER_W = ADDR_W - 5 - BLOCK_KEY_W;
+  logic [UPPER_W-1:0]   dst_upper;
+  logic [UPPER_W-1:0]   dst_upper_next;
+  logic [BLOCK_KEY_W:0] block_sum;
+
+  always_ff @(posedge clk) begin
+    if (batch_start) begin
+      dst_upper <= batch_dst_addr[ADDR_W-1 -: UPPER_W];
+      dst_upper_next <= batch_dst_addr[ADDR_W-1 -: UPPER_W] + 1'b1;
+    end
+  end
+
+  assign block_sum = {1'b0, batch_dst_addr[5 +: BLOCK_KEY_W]} + {1'b0, beat_block};
+
   always_ff @(posedge write_clk) begin
     if (rst) begin
       write_addr <= '0;
@@ -354,7 +371,7 @@ module writeback
       write_strb <= '0;
       write_count <= '0;
     end else begin
-      write_addr <= {batch_dst_addr[ADDR_W-1:5] + (ADDR_W-5)'(beat_block), 5'b00000};
+      write_addr <= {block_sum[BLOCK_KEY_W] ? dst_upper_next : dst_upper, block_sum[BLOCK_KEY_W-1:0], 5'b00000};
       for (int l = 0; l < 4; l++) begin
         write_data[64*l +: 64] <= {{(64-ADDR_W){1'b0}}, beat_lane_pointer[l]};
         write_strb[8*l +: 8] <= {8{beat_lane_valid[l]}};
