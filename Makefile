@@ -20,11 +20,11 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 SETTINGS := flow/config.mk
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/func.sdc constraints/flow.sdc flow/synth.tcl $(SETTINGS)
 FLOORPLAN_INPUTS := $(RESULTS)/1_synth.hash flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SETTINGS)
-PLACE_INPUTS := $(RESULTS)/2_floorplan.hash flow/scan_stitch.tcl flow/pins.tcl flow/supplies.tcl $(SETTINGS)
+PLACE_INPUTS := $(RESULTS)/2_floorplan.hash flow/scan_stitch.tcl flow/pins.tcl flow/bank_gates.tcl flow/supplies.tcl $(SETTINGS)
 CTS_INPUTS := $(RESULTS)/3_place.hash flow/cts_pre.tcl flow/cts_post.tcl flow/route.mk
 GRT_INPUTS := $(RESULTS)/4_cts.hash flow/grt_pre.tcl flow/route.mk
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.hash flow/route.mk
-ECO_INPUTS := $(RESULTS)/5_3_route.hash flow/eco.tcl
+ECO_INPUTS := $(RESULTS)/5_3_route.hash flow/eco.tcl flow/bank_gates.tcl
 FINAL_INPUTS := $(RESULTS)/5_route.hash flow/final_pre.tcl flow/route.mk
 
 # A stage reruns when the hash of its inputs' content differs from the one stored beside its

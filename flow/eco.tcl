@@ -159,12 +159,17 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
+source $::env(FLOW_DIR)/bank_gates.tcl
+estimate_parasitics -placement
+repair_design_helper
+read_spef $::env(RESULTS_DIR)/5_eco_before.spef
 repair_timing_helper
 
 # legalize only the new and resized cells
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
