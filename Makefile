@@ -43,7 +43,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco final report stage-report check early image final-image signoff own-checks scan-shift four-state ci clean
+.PHONY: synth floorplan place cts grt route eco final report stage-report check early image final-image signoff own-checks scan-shift four-state power-ratio clock-report layout-figures ci clean
 
 synth:
 	$(call stage,1_synth,$(SYNTH_INPUTS),1_synth.odb,do-yosys do-1_synth)
@@ -117,13 +117,24 @@ signoff: final
 
 own-checks: final
 	@steps=0; failed=0; \
-	for step in scan-shift four-state; do \
+	for step in scan-shift four-state power-ratio clock-report layout-figures; do \
 	  steps=$$((steps + 1)); \
 	  echo "own-checks: $$step"; \
 	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "own-checks: failed: $$step"; fi; \
 	done; \
 	echo "own-checks: $$((steps - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+power-ratio: final
+	$(PYTHON) scripts/power_ratio.py --netlist $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef \
+	  --work $(OUT)/power_ratio
+
+clock-report: final
+	cd $(OUT) && CLOCK_DB=$(OUT)/final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
+	  openroad -no_splash -exit $(CURDIR)/scripts/clock_report.tcl
+
+layout-figures: final
+	cd $(OUT) && LAYOUT_DB=$(OUT)/final.odb openroad -no_splash -exit $(CURDIR)/scripts/layout_figures.tcl
 
 # continuous integration: model self-test, bench, mutants, flow through placement, early sign-off
 ci:

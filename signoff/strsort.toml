@@ -1,4 +1,4 @@
-include = "signoff/strsort.limits.toml"
+include = ["signoff/strsort.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -34,3 +34,9 @@ reason = "scan flops are swapped in and stitched into chains after placement"
 what = "constant_output"
 names = ["m_axi_arsize", "m_axi_arburst", "m_axi_awid", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_wlast"]
 reason = "every burst is INCR of 32-byte beats, writes are single beats on one ID"
+
+# memory power on top of the Liberty views, which bring each bank to 3.5 mW when accessed every
+# cycle and the stack to 1 mW (the arithmetic is in runs/macro-power.rst)
+[power]
+macro_mw.fakeram_256x128 = 0.68
+macro_mw.fakeram_32x46 = -1.82
