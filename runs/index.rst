@@ -53,3 +53,21 @@ standard-cell and macro area that the placer reports.
      - not routed
      - not routed
      - 27,448
+   * - freeze-1
+     - 927e77b
+     - clock tree (stopped in global routing)
+     - +0.03 (flow SDC, after the tree)
+     - 0
+     - -38.4 (FF, repair incomplete)
+     - not routed
+     - not routed
+     - 28,146
+   * - full-1
+     - 252e6c7
+     - detailed routing (running)
+     - -51.1 (global route)
+     - -1,472
+     - +10.0 (FF, global route)
+     - 0
+     - 7,739 after three router passes
+     - 28,539

@@ -3,8 +3,8 @@ place-4: placement with the depth character off the SRAM read cycle
 
 Run of ``make report`` and ``make check`` at 8 threads for placement on commit 252e6c7 with the
 flow of the first full pass (the flow SDC with free test controls, chains fixed to the clock
-domains). It is the placement of run full-1. The core aspect setting of 0.710 still gave a die of
-270.1 by 194.0 um (1.392 to 1), because the floorplan snaps the core to rows and sites.
+domains, the core aspect setting at 0.710). It is the placement of run full-1. The die is 270.6 by
+193.3 um (1.400 to 1), against 1.392 to 1 in place-3.
 
 ::
 

@@ -17,37 +17,49 @@ and test pins on the west edge.
 
 ## Status
 
-The block is not signed off. The flow ends at detailed placement; clock tree, routing, GDS and the
-whole sign-off run have not been run yet. Every check that a whole run would fail stands in
-signoff/pending with its reason.
+The block is not signed off. The first full pass, full-1, has run through the clock tree and global
+routing and was in detailed routing when this page was written; it has no GDS and no whole sign-off
+run yet. Every check that a whole run would judge stands in signoff/pending with its reason.
+
+RTL freeze: commit 927e77b. The last RTL changes, each called for by a run of the first full pass,
+took the depth character of the lanes and of the three pivot records off the SRAM read cycle and
+split the write address carry (runs/place-4.rst, runs/full-1.rst, runs/freeze-1.rst). Changes to
+the RTL after this commit need a review finding, a failing test or a report that calls for them.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | signoff run --only lock,design,bench,coverage,mutants, commit 44cc6f5 |
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | -50.7 ps after placement, ideal clocks (placement bar: -50 ps; -30.9 ps in place-2) | runs/place-3.rst, commit fc7aa82 |
-| Hold at FF, 8 ps uncertainty | no negative slack | not analysed (ideal clocks only: +2.0 ps at SS) | runs/place-3.rst, commit fc7aa82 |
-| Placed standard cells | about 50,000 (estimate) | 122,217 synthesized; far above, see Open items | runs/place-3.rst, commit fc7aa82 |
-| SLVT share of cells | at most 28% | 0% (LVT 20%, RVT 80%) | runs/place-3.rst, commit fc7aa82 |
-| Starting utilization | 52% | 52% at floorplan, 54% after placement | runs/place-2.rst, commit fc7aa82 |
-| Outline | 1.4 wide by 1 tall | die 270.5 by 194.3 um (1.39 to 1) | runs/place-2.rst, commit fc7aa82 |
-| Idle power against full load | at most 15% | not measured | |
-| Refetch-bound power against full load | at most 45% | not measured | |
-| Static IR drop at the measured full load | at most 2.4% per rail | not analysed | |
-| RTL line and branch coverage | 90% each | 99.4% lines, 98.4% branches | signoff run --only lock,design,bench,coverage,mutants, commit 44cc6f5 |
-| Mutants caught | sign-off's bars | 30 of 30, and 19 of 20 in control logic | signoff run --only lock,design,bench,coverage,mutants, commit 44cc6f5 |
-| DRC, LVS, antennas, routing | clean | not routed yet | |
+| Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | signoff run --only lock,design,bench,coverage,mutants, commit 927e77b |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | -51.1 ps at global routing on 252e6c7 (full-1); +0.03 ps after the tree on 927e77b (freeze-1, flow SDC) | runs/full-1.rst, runs/freeze-1.rst |
+| Placement bar | WNS no worse than -50 ps at SS after placement | -41.7 ps, TNS -1,132 ps | runs/place-4.rst, commit 252e6c7 |
+| Hold at FF, 8 ps uncertainty | no negative slack | +10.0 ps at global routing (full-1); -38.4 ps after the tree on 927e77b, repair incomplete | runs/full-1.rst, runs/freeze-1.rst |
+| Clock tree | skew and insertion delay reported | about 580 ps insertion at SS, root gates at 160 ps (full-1, flow SDC) | runs/full-1.rst |
+| Placed standard cells | about 50,000 (estimate) | 124,664 synthesized at freeze; far above, see Open items | runs/freeze-1.rst, commit 927e77b |
+| SLVT share of cells | at most 28% | 0% (LVT 20.6%, RVT 79.4%) | runs/place-4.rst, commit 252e6c7 |
+| Starting utilization | 52% | 52% at floorplan, 54% after placement, 57% at global routing | runs/place-4.rst, runs/full-1.rst |
+| Outline | 1.4 wide by 1 tall | die 270.6 by 193.3 um (1.400 to 1) on 252e6c7; 272.2 by 194.4 um on 927e77b | runs/place-4.rst, runs/freeze-1.rst |
+| Idle power against full load | at most 15% | 14.8% on the netlist after the tree with global-route parasitics (estimate) | scripts/power_ratio.py on full-1's global route |
+| Refetch-bound power against full load | at most 45% | 45.1% on the same netlist (estimate; misses) | scripts/power_ratio.py on full-1's global route |
+| Static IR drop at the measured full load | at most 2.4% per rail | not analysed (no routed database) | |
+| DRC, LVS, antennas, routing | clean | 7,739 router violations after the third pass of detailed routing, still running | runs/full-1.rst |
+| RTL line and branch coverage | 90% each | 99.4% lines, 98.4% branches | signoff run --only coverage,mutants, commit 927e77b |
+| Mutants caught | sign-off's bars | 30 of 30, and 19 of 20 in control logic | signoff run --only coverage,mutants, commit 927e77b |
 
-Open items, besides the stages not yet run:
+Open items:
 
-- The engine synthesizes to about 122,000 cells, well above the estimate of 50,000. Most of them
-  serve the 17,000 scan flops of the fetch table, the pointer buffer and the writeback queue. With
-  two lanes instead of four the count would fall by only about 640 flops (two lanes and part of the compactor), so `LANES` stays at 4.
-- The scan enable net is not buffered after placement (slews of up to 79 ns at the scan flops),
-  because the flow's SDC holds it by case analysis and the placer's repair leaves it alone.
-- signoff --early on the placed database finds 16 scan-in paths between `clk` and `hclk` with no
-  bound, because the stitching puts some flops of one domain into chains of the other. The item is
-  listed in signoff/pending until the chains are rebuilt by domain.
-- The die is 1.39 to 1, not 1.4 to 1, because the core margin is added to a core of that ratio.
+- No whole sign-off run has been made: detailed routing of the 128,000 cells took 28 to 35 minutes
+  a pass at 8 threads and 42 GB, and had 7,739 violations after three passes. The flow now leaves
+  more of M2 and M3 free in global routing, which no run has tried.
+- The scan chains of full-1 end on flops fed from `hclk` in chains 2 and 4; the stitching script
+  is fixed (50 of 50 checks on the frozen RTL's placement), and the ECO stage moves the two ends on
+  full-1's routed database. The ECO stage has only been run in part (its chain walk).
+- Hold repair after the tree on the frozen RTL stopped at -38.4 ps on scan inputs between clock
+  gate branches (freeze-1); its global routing and later stages have not run.
+- Refetch-bound power is estimated at 45.1% of full load, just above the 45% bar, before routing.
+- The engine synthesizes to about 125,000 cells, well above the estimate of 50,000. Most of them
+  serve the 17,500 scan flops of the fetch table, the pointer buffer and the writeback queue. With
+  two lanes instead of four the count would fall by only about 640 flops, so `LANES` stays at 4.
+- The stack's `macro_mw` is negative (-1.82 mW), because the Liberty view alone gives 2.8 mW for
+  an access every cycle against the specification's 1 mW; no run has shown how sign-off applies it.
 - One mutant survives, in the data register of the BIST-done handshake: it changes the register only
   in a window in which nothing reads it, so no port shows it.
 - That every event path of a crossing is one flop longer than the foreign reset's path rests on
@@ -56,6 +68,8 @@ Open items, besides the stages not yet run:
 - The fetch unit writes a table entry's pointer one cycle after the entry is allocated. This is safe
   because the first R beat of that ID reaches the table at least three cycles after allocation, but
   no assertion checks it.
+- The timing-driven placer reports a worst slack of -2.2 to -3.2 ns in the flow's SDC, where the test
+  controls are free; that path has not been read.
 
 ## Using the repository
 
@@ -64,26 +78,34 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the reference model's self-test, `signoff run signoff/strsort.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement with `scripts/check_floorplan.py` on the placed
-database, and `signoff run --early` on that database. Other targets: `make synth`, `make floorplan`,
-`make place`, `make report` (placed timing), `make image` (the layout picture). Outputs go to build/,
-and a stage reruns only when the content of its inputs changes. `THREADS` sets the tool threads
-(default 4).
+lock,design,bench,coverage,mutants`, the flow through placement with `scripts/check_floorplan.py` on
+the placed database, and `signoff run --early` on that database.
+
+The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` and `final`
+(GDS). `make signoff` builds through `final` and runs the whole sign-off, `signoff run
+signoff/strsort.toml`, in both modes, then `make own-checks`: the scan shift simulation
+(`scan-shift`), the four-state reset simulation (`four-state`), idle and refetch-bound power against
+full load (`power-ratio`), insertion delay and skew per clock branch (`clock-report`) and the outline,
+utilization and SLVT share (`layout-figures`). Other targets: `make report` (placed timing), `make
+stage-report STAGE_DB=4_cts.odb` (functional timing of a stage's database), `make image` and `make
+final-image` (layout pictures). Outputs go to build/, and a stage reruns only when the content of its
+inputs changes. `THREADS` sets the tool threads (default 4). Detailed routing of the full block needs
+about 42 GB of memory.
 
 Required tools, as installed on the build machine: the `signoff` command (the project's sign-off,
 configured in signoff/strsort.toml with the specification's limits in signoff/strsort.limits.toml),
 OpenROAD-flow-scripts with its ASAP7 platform ($FLOW_HOME), OpenROAD, Yosys with read_slang,
-Verilator, GNU make and Python 3 (standard library only).
+Verilator, Icarus Verilog, GNU make and Python 3 (standard library only).
 
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; top `strsort` |
-| tb/ | self-checking top-level bench (Verilator) |
+| tb/ | self-checking top-level bench (Verilator), and the scan shift and four-state benches |
 | model/ | Python reference model, cycle estimate and case generator |
 | tests/cases/ | bench inputs generated by model/cases.py |
-| constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | synthesis, scan, floorplan, macro, pin and power-grid scripts and the flow settings |
-| scripts/ | floorplan and scan target check of the placed database |
-| signoff/ | sign-off configuration, limits and the pending list |
+| constraints/ | SDC for the `func` and `shift` modes, and the flow's SDC |
+| flow/ | synthesis, scan, floorplan, macro, pin, power-grid, clock tree, routing and ECO scripts and the flow settings |
+| scripts/ | floorplan and scan checks, gate-level simulations, power, clock and layout figures, bump sources |
+| signoff/ | sign-off configuration, limits, bump sources and the pending list |
 | doc/ | specification, interface and design review |
 | runs/ | table of runs and a record of each |
