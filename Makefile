@@ -130,8 +130,8 @@ power-ratio: final
 	  --work $(OUT)/power_ratio
 
 clock-report: final
-	cd $(OUT) && CLOCK_DB=$(OUT)/final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
-	  openroad -no_splash -exit $(CURDIR)/scripts/clock_report.tcl
+	CLOCK_DB=$(OUT)/final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
+	  openroad -no_splash -exit scripts/clock_report.tcl
 
 layout-figures: final
 	cd $(OUT) && LAYOUT_DB=$(OUT)/final.odb openroad -no_splash -exit $(CURDIR)/scripts/layout_figures.tcl

@@ -4,7 +4,8 @@ full-1: first pass through the clock tree and routing
 Run of ``make final THREADS=8`` on commit 252e6c7 with the flow of commit 5bbd65c. Its placement is
 place-4. The flow SDC gained the setup exception into the scan outputs while the tree stage was
 starting, so the tree stage was restarted on the same placement with the stage hashes written by
-hand for the changed SDC. Detailed routing is the stage reached.
+hand for the changed SDC. It reached GDS, and the whole sign-off run was made on it (signoff 1.6d, both modes, every
+corner), followed by the project's own checks. The ECO stage was not run.
 
 Clock tree
 ----------
@@ -71,11 +72,73 @@ Detailed routing at 8 threads used 42 GB and converged slowly::
     [INFO DRT-0199]   Number of violations = 9491.
     [INFO DRT-0199]   Number of violations = 7739.
 
-The first pass took 28 minutes and each of the next two about 35. Of the first pass's violations,
+    [INFO DRT-0199]   Number of violations = 242.
+    [INFO DRT-0199]   Number of violations = 18.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The first pass took 28 minutes and each of the next two about 35; the stage took 2 hours 34
+minutes at a peak of 43.8 GB and ended clean. Of the first pass's violations,
 48,000 lie on M2 and M3. Global routing now leaves more of M2 and M3 free (adjustments of 0.5 and
 0.4, and 0.2 above, in flow/grt_pre.tcl), which no run has tried yet.
 
-ROUTE_RESULT
+Sign-off
+--------
+
+``signoff run signoff/strsort.toml`` on the final database (build folder moved by hand to this
+run) and the project's own checks on its netlist and extracted SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, bench, coverage, mutants, gatesim, equiv, goals
+     - pass (gatesim on the final netlist, equiv against the synthesized netlist)
+   * - placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics
+     - pass (routing: no router marker, open or short; drc and lvs clean)
+   * - sdc, constrained, exceptions
+     - pass
+   * - power
+     - pass after the stack's negative ``macro_mw`` was removed (run ``--only power,ir``), 50.2 mW
+   * - structure, crossings
+     - 105 constant outputs, 5 unread inputs and 112 crossings were not listed; with the entries now
+       in the configuration both pass (run ``--only structure,crossings``)
+   * - rtl
+     - open: the layout is of 252e6c7 and the RTL of 927e77b
+   * - slack
+     - open: setup -57.2 ps at SS (657 endpoints, TNS -7.12 ns), hold -5.1 ps at FF (8 endpoints)
+   * - electrical
+     - open: 119 pins over 320 ps of slew at SS, worst 576 ps
+   * - clocks
+     - open: 9 clock pins over 60 ps of slew at TT (69.3 ps), one port register 63 ps from the mean
+   * - ir
+     - open: 4.35% on VDD and 3.80% on VSS, at the stack
+   * - record
+     - open: no runs/signoff.csv row (no ``--record`` run)
+
+::
+
+    fail setup/func/SS: -0.057164 ns (at least 0), bist_active$_SDFFE_PP0P_/QN to u_record_buffer.bank_a2.u_macro/wd_in[55]; 657 of 35785 endpoints miss, by 7.124 ns in all
+    fail slew/func/SS: 119 pins over; worst _121964_/A 0.5756 ns (at most 0.32)
+    fail drop/VDD: 4.3477 % (at most 2.4), 30.4 mV at u_sequencer.stack.u_macro (135.286, 7.584)
+    figures: synth_cells=1.2226e+05 die_area_um2=52314 core_area_um2=50377 cell_area_um2=17120 wire_length_um=1.0357e+06
+
+The worst setup paths and the slew misses are one cause: the BIST write-data multiplexers in front
+of the banks hang on one net of 91 loads behind a BUFx3, which the repairs left alone. The ECO
+stage repairs slew before timing and would take this net first. The drop lies at the stack, which
+sits on the south edge below the lowest bump row and is fed through the M4 to M5 macro grid.
+
+Own checks on the final netlist: scan shift 17 of 17 chains, four-state 24 of 24 control outputs,
+idle power 14.6% and refetch-bound power 44.3% of full load (limits 15% and 45%), outline
+1.400 to 1, SLVT 0%. Clock insertion at SS is 537 ps on average over the clk registers
+(487 to 636 ps, 149 ps of spread across branches, 50 to 74 ps inside a gated branch) and 101 ps
+on hclk (4 ps of skew); at FF 314 ps and 60 ps.
+
+.. image:: full-1.png
+   :width: 420
+
+The picture shows the banks of buffers A and B on the south edge, the stack between them and the
+cells above.
 
 Chain ends
 ----------

@@ -64,10 +64,10 @@ standard-cell and macro area that the placer reports.
      - 28,146
    * - full-1
      - 252e6c7
-     - detailed routing (running)
-     - -51.1 (global route)
-     - -1,472
-     - +10.0 (FF, global route)
+     - GDS and whole sign-off run
+     - -57.2 (sign-off, SS)
+     - -7,124
+     - -5.1 (sign-off, FF)
      - 0
-     - 7,739 after three router passes
-     - 28,539
+     - 0 (router and drc)
+     - 28,539 (global route)

@@ -9,17 +9,18 @@ The block is implemented flat in ASAP7 at a 1.0 GHz core clock, with eight 256x1
 32x46 stack SRAM. The specification is doc/specification.rst and the ports and registers are in
 doc/interface.rst.
 
-<img src="runs/place-2.png" width="420" alt="placed strsort">
+<img src="runs/full-1.png" width="420" alt="routed strsort">
 
-The picture is the placed block of place-2: buffer A's four banks in the south-west, buffer B's in
+The picture is the routed block of full-1: buffer A's four banks in the south-west, buffer B's in
 the south-east, the stack at the centre of the south edge, the AXI pins on the north edge and the AHB
 and test pins on the west edge.
 
 ## Status
 
-The block is not signed off. The first full pass, full-1, has run through the clock tree and global
-routing and was in detailed routing when this page was written; it has no GDS and no whole sign-off
-run yet. Every check that a whole run would judge stands in signoff/pending with its reason.
+The block is not signed off. The first full pass, full-1 on commit 252e6c7, reached a clean GDS
+(no router, DRC or LVS violation) and a whole sign-off run in both modes. Setup, hold, slew, clock
+slew, IR drop and the run record miss, and the layout predates the frozen RTL; each miss stands in
+signoff/pending with its figure and cause (runs/full-1.rst).
 
 RTL freeze: commit 927e77b. The last RTL changes, each called for by a run of the first full pass,
 took the depth character of the lanes and of the three pivot records off the SRAM read cycle and
@@ -29,37 +30,47 @@ the RTL after this commit need a review finding, a failing test or a report that
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | signoff run --only lock,design,bench,coverage,mutants, commit 927e77b |
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | -51.1 ps at global routing on 252e6c7 (full-1); +0.03 ps after the tree on 927e77b (freeze-1, flow SDC) | runs/full-1.rst, runs/freeze-1.rst |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | -57.2 ps, 657 endpoints, TNS -7.12 ns (sign-off on full-1); +0.03 ps after the tree on the frozen RTL (freeze-1, flow SDC) | runs/full-1.rst (252e6c7), runs/freeze-1.rst (927e77b) |
 | Placement bar | WNS no worse than -50 ps at SS after placement | -41.7 ps, TNS -1,132 ps | runs/place-4.rst, commit 252e6c7 |
-| Hold at FF, 8 ps uncertainty | no negative slack | +10.0 ps at global routing (full-1); -38.4 ps after the tree on 927e77b, repair incomplete | runs/full-1.rst, runs/freeze-1.rst |
-| Clock tree | skew and insertion delay reported | about 580 ps insertion at SS, root gates at 160 ps (full-1, flow SDC) | runs/full-1.rst |
-| Placed standard cells | about 50,000 (estimate) | 124,664 synthesized at freeze; far above, see Open items | runs/freeze-1.rst, commit 927e77b |
-| SLVT share of cells | at most 28% | 0% (LVT 20.6%, RVT 79.4%) | runs/place-4.rst, commit 252e6c7 |
-| Starting utilization | 52% | 52% at floorplan, 54% after placement, 57% at global routing | runs/place-4.rst, runs/full-1.rst |
-| Outline | 1.4 wide by 1 tall | die 270.6 by 193.3 um (1.400 to 1) on 252e6c7; 272.2 by 194.4 um on 927e77b | runs/place-4.rst, runs/freeze-1.rst |
-| Idle power against full load | at most 15% | 14.8% on the netlist after the tree with global-route parasitics (estimate) | scripts/power_ratio.py on full-1's global route |
-| Refetch-bound power against full load | at most 45% | 45.1% on the same netlist (estimate; misses) | scripts/power_ratio.py on full-1's global route |
-| Static IR drop at the measured full load | at most 2.4% per rail | not analysed (no routed database) | |
-| DRC, LVS, antennas, routing | clean | 7,739 router violations after the third pass of detailed routing, still running | runs/full-1.rst |
+| Hold at FF, 8 ps uncertainty | no negative slack | -5.1 ps, 8 endpoints (sign-off on full-1) | runs/full-1.rst, commit 252e6c7 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 119 pins over 320 ps at SS, worst 576 ps | runs/full-1.rst, commit 252e6c7 |
+| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | 69.3 ps on 9 pins; one port register at 63 ps; insertion 537 ps mean at SS, 149 ps spread | runs/full-1.rst, commit 252e6c7 |
+| Placed standard cells | about 50,000 (estimate) | 122,260 synthesized in full-1, 124,664 at freeze; far above, see Open items | runs/full-1.rst, runs/freeze-1.rst |
+| SLVT share of cells | at most 28% | 0% | scripts/layout_figures.tcl on full-1 |
+| Starting utilization | 52% | 52% at floorplan, 57% at global routing | runs/place-4.rst, runs/full-1.rst |
+| Outline | 1.4 wide by 1 tall | die 270.6 by 193.3 um (1.400 to 1) | scripts/layout_figures.tcl on full-1 |
+| Full-load power | reported | 50.2 mW (partition phase, TT, banks at 3.5 mW) | signoff run --only power,ir on full-1 |
+| Idle power against full load | at most 15% | 14.6% | scripts/power_ratio.py on full-1 |
+| Refetch-bound power against full load | at most 45% | 44.3% | scripts/power_ratio.py on full-1 |
+| Static IR drop at the measured full load | at most 2.4% per rail | 4.35% VDD, 3.80% VSS, at the stack | signoff run --only power,ir on full-1 |
+| DRC, LVS, antennas, routing | clean | clean | signoff run on full-1 |
+| Scan chains | every chain shifts | 17 of 17 (16 chains and the report) | scripts/scan_shift.py on full-1 |
+| Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on full-1 |
 | RTL line and branch coverage | 90% each | 99.4% lines, 98.4% branches | signoff run --only coverage,mutants, commit 927e77b |
 | Mutants caught | sign-off's bars | 30 of 30, and 19 of 20 in control logic | signoff run --only coverage,mutants, commit 927e77b |
 
 Open items:
 
-- No whole sign-off run has been made: detailed routing of the 128,000 cells took 28 to 35 minutes
-  a pass at 8 threads and 42 GB, and had 7,739 violations after three passes. The flow now leaves
-  more of M2 and M3 free in global routing, which no run has tried.
-- The scan chains of full-1 end on flops fed from `hclk` in chains 2 and 4; the stitching script
-  is fixed (50 of 50 checks on the frozen RTL's placement), and the ECO stage moves the two ends on
-  full-1's routed database. The ECO stage has only been run in part (its chain walk).
-- Hold repair after the tree on the frozen RTL stopped at -38.4 ps on scan inputs between clock
-  gate branches (freeze-1); its global routing and later stages have not run.
-- Refetch-bound power is estimated at 45.1% of full load, just above the 45% bar, before routing.
+- full-1 misses setup (-57.2 ps), slew (576 ps) through one BIST write-data net of 91 loads, hold
+  (-5.1 ps), clock-pin slew (69.3 ps at TT) and IR drop (4.35%) at the stack. The ECO stage, which
+  repairs slew before timing on the routed database, has not been run, and its incremental routing
+  is untested. The stack needs a better feed from the grid.
+- The layout of full-1 is of commit 252e6c7; the frozen RTL (927e77b) has been taken through the
+  clock tree only (freeze-1), where hold repair stopped at -38.4 ps.
+- The whole run was made with `signoff run` on full-1 after its stage hashes were written by hand,
+  not by `make signoff` from a clean checkout, and without `--record`, so runs/signoff.csv is
+  missing.
+- Detailed routing needs about 44 GB and 2.5 hours at 8 threads. Global routing now leaves more of
+  M2 and M3 free, which no run has tried yet.
 - The engine synthesizes to about 125,000 cells, well above the estimate of 50,000. Most of them
   serve the 17,500 scan flops of the fetch table, the pointer buffer and the writeback queue. With
   two lanes instead of four the count would fall by only about 640 flops, so `LANES` stays at 4.
-- The stack's `macro_mw` is negative (-1.82 mW), because the Liberty view alone gives 2.8 mW for
-  an access every cycle against the specification's 1 mW; no run has shown how sign-off applies it.
+- The stack's Liberty view alone gives 2.8 mW for an access every cycle against the
+  specification's 1 mW, and sign-off takes no negative `macro_mw`, so power and IR count the stack
+  high. Memory power rests on the kit's typical-only fakeram views and is an estimate.
+- The scan chains of full-1 end on flops fed from `hclk` in chains 2 and 4, which sign-off's
+  crossing check does not flag. The stitching script is fixed (50 of 50 checks on the frozen RTL's
+  placement).
 - One mutant survives, in the data register of the BIST-done handshake: it changes the register only
   in a window in which nothing reads it, so no port shows it.
 - That every event path of a crossing is one flop longer than the foreign reset's path rests on
