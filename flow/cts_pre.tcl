@@ -1,3 +1,27 @@
 # clock wires on M5
 # The platform's clock estimate assumes 51 ohm/um, while the tree is routed on M5 and above.
 set_wire_rc -clock -layer M5
+
+# each memory's own clock gate at full drive
+# A bank's clock pin is 25 fF, which ICGx1 drives at about 160 ps of transition at TT against
+# the 60 ps that sign-off allows at a clock pin; ICGx8DC drives it at about 32 ps. The gate is
+# the only driver of that net (the tree builder adds no buffer below a gate with one sink).
+set block [ord::get_db_block]
+set strong [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+if {$strong eq "NULL"} {
+  utl::error FLW 951 "ICGx8DC_ASAP7_75t_R is not in the libraries"
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  foreach iterm [[$pin getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+      if {![$gate swapMaster $strong]} {
+        utl::error FLW 952 "[$gate getName] could not take $strong"
+      }
+      utl::info FLW 953 "[$gate getName] driving [$inst getName]/clk is now ICGx8DC"
+    }
+  }
+}

@@ -1,9 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+set flow_dir [file dirname [file normalize [info script]]]
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
-# functional constraints against the built tree
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
+# The flow's constraints as written after the tree, with port budgets from the mean arrival.
+# They are not sourced again: OpenSTA crashes once an input delay with a reference pin is replaced.
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set changed {}
@@ -159,10 +159,10 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
-source $::env(FLOW_DIR)/bank_gates.tcl
-estimate_parasitics -placement
+source $flow_dir/bank_gates.tcl
+# Slew is repaired on the extracted wires: on full-1 the placement estimate showed 1 slew miss
+# where sign-off counted 119. Nets that repair adds carry no parasitics until the next extraction.
 repair_design_helper
-read_spef $::env(RESULTS_DIR)/5_eco_before.spef
 repair_timing_helper
 
 # legalize only the new and resized cells
@@ -212,7 +212,15 @@ foreach net $changed {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# the flow's own router settings, and its antenna repair
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -1,9 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_DB) $::env(REPORT_SDC)
 
-# functional mode after the tree, with the test controls held low as sign-off holds them
-set ::clock_tree_built 1
-source $::env(CONSTRAINTS_DIR)/func.sdc
+# functional mode, with the test controls held low as sign-off holds them
+# After the tree, the stage's own constraints are kept (port budgets from the mean arrival),
+# since OpenSTA crashes once an input delay with a reference pin is replaced.
+if {[regexp {^[456]_} $::env(REPORT_DB)]} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+} else {
+  source $::env(CONSTRAINTS_DIR)/func.sdc
+}
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 if {[string match 5_* $::env(REPORT_DB)] || [string match 6_* $::env(REPORT_DB)]} {

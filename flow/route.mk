@@ -5,6 +5,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Repair after the tree and after global routing removes buffers that it finds slow (full-1:
+# 17 and 12), and no later repair_design follows: one removal left the BIST write-data select of
+# 91 loads behind one BUFx3, 576 ps of slew and -57 ps of setup at sign-off. Removal stays off.
+export SKIP_BUFFER_REMOVAL = 1
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 60
 

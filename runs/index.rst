@@ -71,3 +71,12 @@ standard-cell and macro area that the placer reports.
      - 0
      - 0 (router and drc)
      - 28,539 (global route)
+   * - ir-1
+     - 252e6c7 (full-1's layout, grid replaced)
+     - static drop only
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not checked
+     - full-1's
