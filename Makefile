@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build
-THREADS ?= 4
+# Every stage runs at this thread count: the placer, repair and router give the same result
+# again only at the same count.
+THREADS := 8
 PYTHON ?= python3
 
 DESIGN := strsort
@@ -24,7 +26,7 @@ PLACE_INPUTS := $(RESULTS)/2_floorplan.hash flow/scan_stitch.tcl flow/pins.tcl f
 CTS_INPUTS := $(RESULTS)/3_place.hash flow/cts_pre.tcl flow/cts_post.tcl flow/route.mk
 GRT_INPUTS := $(RESULTS)/4_cts.hash flow/grt_pre.tcl flow/route.mk
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.hash flow/route.mk
-ECO_INPUTS := $(RESULTS)/5_3_route.hash flow/eco.tcl flow/bank_gates.tcl
+ECO_INPUTS := $(RESULTS)/5_3_route.hash flow/eco.tcl flow/bank_gates.tcl flow/port_taps.tcl
 FINAL_INPUTS := $(RESULTS)/5_route.hash flow/final_pre.tcl flow/route.mk
 
 # A stage reruns when the hash of its inputs' content differs from the one stored beside its
@@ -102,18 +104,22 @@ stage-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$(basename $(STAGE_DB))_report \
 	  REPORT_DB=$(STAGE_DB) REPORT_SDC=$(patsubst %.odb,%.sdc,$(STAGE_DB))
 
-# the project's own checks on the final netlist
+# the project's own checks on the final netlist (the chain list as the ECO stage leaves it)
 scan-shift: final
-	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v $(REPORTS)/3_scan_chains.txt \
+	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v $(REPORTS)/5_eco_scan_chains.txt \
 	  --work $(OUT)/scan_shift --jobs $(THREADS)
 
 four-state: final
 	$(PYTHON) scripts/four_state.py $(RESULTS)/6_final.v --work $(OUT)/four_state
 
 # the whole sign-off: every check of the sign-off command in both modes, then the project's own
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: final
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
-	$(MAKE) own-checks
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 own-checks: final
 	@steps=0; failed=0; \

@@ -159,6 +159,10 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
+# port registers back near the mean clock arrival, before repair sees the new clock times
+source $flow_dir/port_taps.tcl
+lappend changed {*}[port_taps]
+
 source $flow_dir/bank_gates.tcl
 # Slew is repaired on the extracted wires: on full-1 the placement estimate showed 1 slew miss
 # where sign-off counted 119. Nets that repair adds carry no parasitics until the next extraction.

@@ -100,8 +100,9 @@ full load (`power-ratio`), insertion delay and skew per clock branch (`clock-rep
 utilization and SLVT share (`layout-figures`). Other targets: `make report` (placed timing), `make
 stage-report STAGE_DB=4_cts.odb` (functional timing of a stage's database), `make image` and `make
 final-image` (layout pictures). Outputs go to build/, and a stage reruns only when the content of its
-inputs changes. `THREADS` sets the tool threads (default 4). Detailed routing of the full block needs
-about 42 GB of memory.
+inputs changes. Every stage runs at 8 threads (`THREADS` in the Makefile), since the placer, repair and router
+repeat their results only at one thread count. Detailed routing of the full block needs about 42 GB
+of memory, and so does the ECO stage's router: run nothing else large beside either.
 
 Required tools, as installed on the build machine: the `signoff` command (the project's sign-off,
 configured in signoff/strsort.toml with the specification's limits in signoff/strsort.limits.toml),
