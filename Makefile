@@ -26,7 +26,7 @@ PLACE_INPUTS := $(RESULTS)/2_floorplan.hash flow/scan_stitch.tcl flow/pins.tcl f
 CTS_INPUTS := $(RESULTS)/3_place.hash flow/cts_pre.tcl flow/cts_post.tcl flow/route.mk
 GRT_INPUTS := $(RESULTS)/4_cts.hash flow/grt_pre.tcl flow/route.mk
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.hash flow/route.mk
-ECO_INPUTS := $(RESULTS)/5_3_route.hash flow/eco.tcl flow/bank_gates.tcl flow/port_taps.tcl
+ECO_INPUTS := $(RESULTS)/5_3_route.hash flow/eco.tcl flow/eco_route.tcl flow/bank_gates.tcl flow/port_taps.tcl
 FINAL_INPUTS := $(RESULTS)/5_route.hash flow/final_pre.tcl flow/route.mk
 
 # A stage reruns when the hash of its inputs' content differs from the one stored beside its
@@ -69,9 +69,11 @@ grt: cts
 route: grt
 	$(call stage,5_3_route,$(ROUTE_INPUTS),5_3_fillcell.odb,do-5_2_route do-5_3_fillcell)
 
-# the last repairs on the routed wires, and the chain ends
+# the last repairs on the routed wires, the chain ends and the port registers' clocks; the
+# router then runs in a process of its own
 eco: route
-	$(call stage,5_route,$(ECO_INPUTS),5_route.odb,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call stage,5_route,$(ECO_INPUTS),5_route.odb,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route)
 
 final: eco
 	$(call stage,6_final,$(FINAL_INPUTS),6_final.gds,do-finish do-gds)

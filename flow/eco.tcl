@@ -216,18 +216,12 @@ foreach net $changed {
   }
 }
 global_route -end_incremental
-# the flow's own router settings, and its antenna repair
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# The router runs in a process of its own (flow/eco_route.tcl): in this one the extracted
+# parasitics and the timing graph hold about 3.5 GB more, and full-2's router alone peaked near
+# 44 GB of the machine's 47.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
