@@ -221,7 +221,7 @@ report_worst_slack -min
 report_tns
 
 # The router runs in a process of its own (flow/eco_route.tcl): in this one the extracted
-# parasitics and the timing graph hold about 3.5 GB more, and full-2's router alone peaked near
+# parasitics and the timing graph hold about 3.5 GB more, and full-1's router alone peaked near
 # 44 GB of the machine's 47.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
