@@ -69,11 +69,19 @@ grt: cts
 route: grt
 	$(call stage,5_3_route,$(ROUTE_INPUTS),5_3_fillcell.odb,do-5_2_route do-5_3_fillcell)
 
-# the last repairs on the routed wires, the chain ends and the port registers' clocks; the
-# router then runs in a process of its own
+# The ECO stage: the last repairs on the routed wires, the chain ends and the port registers'
+# clocks, then the router in a process of its own (ECO=on). It is off by default: on this
+# machine (47 GB) the router's first pass on the repaired database grew past the memory and was
+# killed, in full-2 at 49 GB after six minutes at 8 threads, and in a trial on full-1 at 4 threads.
+# Off, the routed database goes to the final stage as it is, as the stock flow does.
+ECO ?= off
 eco: route
+ifeq ($(ECO),on)
 	$(call stage,5_route,$(ECO_INPUTS),5_route.odb,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route)
+else
+	$(call stage,5_route,$(RESULTS)/5_3_route.hash,5_route.odb,do-5_route do-5_route.sdc)
+endif
 
 final: eco
 	$(call stage,6_final,$(FINAL_INPUTS),6_final.gds,do-finish do-gds)
@@ -106,9 +114,9 @@ stage-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$(basename $(STAGE_DB))_report \
 	  REPORT_DB=$(STAGE_DB) REPORT_SDC=$(patsubst %.odb,%.sdc,$(STAGE_DB))
 
-# the project's own checks on the final netlist (the chain list as the ECO stage leaves it)
+# the project's own checks on the final netlist (the chain list as the ECO stage, if on, leaves it)
 scan-shift: final
-	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v $(REPORTS)/5_eco_scan_chains.txt \
+	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v $(REPORTS)/$(if $(filter on,$(ECO)),5_eco_scan_chains.txt,3_scan_chains.txt) \
 	  --work $(OUT)/scan_shift --jobs $(THREADS)
 
 four-state: final

@@ -63,3 +63,43 @@ hold. Functional timing of the stage (``make stage-report STAGE_DB=5_1_grt.odb``
 
 No pin is over the 320 ps slew limit. Against full-1 at the same stage (-51.1 ps, TNS -1.47 ns,
 128 slew misses) the frozen RTL and the flow changes leave three endpoints within 3.1 ps.
+
+Detailed route
+--------------
+
+2 hours 6 minutes at 8 threads (full-1: 2 hours 34 minutes), clean after six passes, no antenna
+violation::
+
+    [INFO DRT-0199]   Number of violations = 44462.
+    [INFO DRT-0199]   Number of violations = 7008.
+    [INFO DRT-0199]   Number of violations = 5238.
+    [INFO DRT-0199]   Number of violations = 230.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 15:51:39, elapsed time = 02:05:59, memory = 40567.74 (MB), peak = 45786.75 (MB)
+
+The first pass still has most of its violations on M2 (15,144 end-of-line keep-outs of 44,462),
+against 17,709 of 54,922 in full-1. The peak of 45.8 GB in the second pass left about 2 GB of the
+machine free: nothing else ran beside it.
+
+ECO stage
+---------
+
+flow/eco.tcl on the routed database, with parasitics extracted from it (its own lines)::
+
+    worst slack max -51.32
+    worst slack min -12.20
+    tns max -695.84
+    [INFO FLW-0961] clk: mean arrival at the slow corner 533.7 ps over 17302 registers
+    [INFO FLW-0963] u_control_registers.u_core_ahb_reset.stage1$_DFF_P_: 83.2 ps from the mean, moved from clknet_leaf_2_clk_regs to clknet_2_3_0_clk_regs (its registers 12.5 ps)
+    [INFO RSZ-0034] Found 6 slew violations.
+    [INFO RSZ-0051] Resized 27 instances: 8 up, 0 up match, 0 down, 19 VT
+    [INFO RSZ-0032] Inserted 745 hold buffers.
+    [INFO FLW-0934] 1822 nets rerouted by the ECO
+    worst slack max 0.04
+    worst slack min 10.01
+
+Setup lost 48 ps from global routing to the routed wires. The chain walk found every chain ending
+on a flop of its own clock. The port-register step moved the reset synchronizer's first stage,
+83.2 ps late at SS, to the net above its leaf; it warned on 236 registers of the AXI read data
+that stand 43 to 47.5 ps early, inside the 50 ps limit, with no nearer net of their gating in reach.
