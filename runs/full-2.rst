@@ -1,10 +1,11 @@
 full-2: the frozen RTL through routing, ECO and the whole sign-off
 ==================================================================
 
-Run of ``make`` from synthesis on the frozen RTL (commit 927e77b) with the flow of commit cef45a6
-(the stage hashes then matched on commit 84dc816, which changed only the ECO stage, the
-Makefile and the README), at 8 threads, into an empty build folder. It is the first pass in which
-each stage ran from the Makefile without a stage hash written by hand.
+Run of ``make`` from synthesis on the frozen RTL (commit 927e77b), at 8 threads, into an empty
+build folder. The stages through detailed routing ran while the flow changes below were being
+committed; their input hashes equal those of commit c0988c4, on which ``make signoff`` then ran the final stage and
+the sign-off with the ECO stage off. It is the first pass in which every stage ran from the
+Makefile without a stage hash written by hand.
 
 Changes against full-1, each from a report of full-1 or freeze-1:
 
@@ -103,3 +104,75 @@ Setup lost 48 ps from global routing to the routed wires. The chain walk found e
 on a flop of its own clock. The port-register step moved the reset synchronizer's first stage,
 83.2 ps late at SS, to the net above its leaf; it warned on 236 registers of the AXI read data
 that stand 43 to 47.5 ps early, inside the 50 ps limit, with no nearer net of their gating in reach.
+
+The router then ran on the repaired database in a process of its own (flow/eco_route.tcl). Its
+first pass grew to 43.6 GB in under six minutes, and the kernel stopped it::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        elapsed time = 00:02:30, memory = 20409.52 (MB).
+        elapsed time = 00:05:51, memory = 43574.54 (MB).
+    Out of memory: Killed process 3913 (openroad.bin) total-vm:49951984kB, anon-rss:49015512kB
+
+So the ECO's repairs never reached a routed database. The stage is now off by default (``ECO=on``
+keeps it), and the final stage takes the routed database as it is: the sign-off figures below are
+those of the routed database without the ECO, and they carry its setup, hold and port-register
+misses. A router that fits in the machine (fewer workers at once, or routing only the changed
+nets' region) has not been found.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` with the tree at commit c0988c4 (ECO off): the final
+stage on the routed database, then ``signoff run`` with every check in both modes and every corner
+(signoff 1.6d), which wrote runs/signoff.csv, then ``make own-checks``. The verdict line::
+
+    SIGNOFF FAIL strsort (not signed off): 21 passed; failed: rtl, grid, lvs, record; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+rtl and record failed only because their pending rows (from full-1) no longer had a failing item
+under them; both rows are gone, and a run of ``--only grid,lvs,rtl,record`` with the new pending
+list is recorded below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, goals
+     - pass; rtl and equiv now compare the frozen RTL with the final netlist
+   * - placement, macros, routing, drc, corners, parasitics, sdc, constrained, exceptions
+     - pass (routing: no router marker, open or short; the DRC deck clean on its 112 windows)
+   * - power
+     - pass, 50.65 mW
+   * - grid, lvs
+     - fail: 47 VDD pins cut off in seven row pieces between banks b1 and b2
+   * - ir
+     - open: VSS 1.74%; VDD not solved (not in one piece)
+   * - slack
+     - open: setup -51.3 ps at SS (75 endpoints, TNS -0.70 ns), hold -9.5 ps at FF (34 endpoints)
+   * - electrical
+     - open: 17 pins over 320 ps of slew, worst 359 ps
+   * - clocks
+     - open: one port register 83.2 ps from the mean at SS; 5 clock pins at up to 65.8 ps at TT
+
+The tool's own lines::
+
+    fail connected/VDD: 47 pins and shapes are cut off: PHY_EDGE_ROW_312_7_Left_792/VDD, PHY_EDGE_ROW_313_7_Left_793/VDD, ...
+    fail opens: 1 of 131711 nets open: VDD (PHY_EDGE_ROW_314_7_Left_794/VDD on M1 at 224.046 87.210 um does not reach port VDD)
+    error drop/VDD: VDD is not in one piece; see the check grid
+    fail setup/func/SS: -0.051324 ns (at least 0), u_record_buffer.fetch_read_bank[1]$_SDFFE_PP0P_/QN to u_refetch_unit.item_pointer[138]$_DFFE_PP_/D; 75 of 36417 endpoints miss, by 0.6958 ns in all
+    fail hold/func/FF: -0.009494 ns (at least 0), u_writeback.in_pointer[6]$_DFF_P_/QN to fin_pointer[5]$_DFFE_PP_/SI; 34 of 36430 endpoints miss, by 0.104 ns in all
+    fail slew/func/SS: 17 pins over; worst _171916_/B 0.3589 ns (at most 0.32), _171981_/B 0.3587 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.083214 ns (at most 0.05), u_control_registers.u_core_ahb_reset.stage1$_DFF_P_/CLK at 0.6169, mean 0.5337; 1 of 776 port registers over
+    fail slew/func/TT: 65.805 ps (at most 60), u_writeback.beat_block[2]$_DFF_P_/CLK; 5 of 17608 pins over
+    figures: ... synth_cells=1.2466e+05 die_area_um2=52914 core_area_um2=50962 cell_area_um2=17462 wire_length_um=1.0412e+06 power_mw=50.651 period_ns=1 setup_slack_ns=-0.051324 hold_slack_ns=-0.009494
+
+Cause of the grid miss, read from the database: the rows ROW_312_7 to ROW_318_7 run from x 223.992
+to 227.286 um at y 86.4 to 88.29 um, inside the 2 um halos of banks b1 (x up to 221.974) and b2
+(from 229.338), above the channel blockage, which ends at the banks' top edge (y 86.16). The only
+M5 VDD strap in reach runs at x 223.884 to 224.004 and overlaps the rows by 12 nm, so pdngen put
+no via there; VSS has a strap across them. flow/bank_gates.tcl moved bank b2's clock gate to the
+left of the bank's clock pin, into the channel, and legalization put it into these rows. The fix
+for the next pass is a channel blockage up to the halos' top edge; it needs a new floorplan.
+
+The slack, slew and port-register misses are those that the ECO stage's repairs met on the same
+wires before its router was killed.

@@ -80,3 +80,12 @@ standard-cell and macro area that the placer reports.
      - not routed again
      - not checked
      - full-1's
+   * - full-2
+     - 927e77b (flow c0988c4, ECO off)
+     - GDS and whole sign-off run
+     - -51.3 (sign-off, SS); -3.1 at global routing
+     - -696
+     - -9.5 (sign-off, FF)
+     - 0
+     - 0 (router and drc); VDD open at seven row pieces (grid, lvs)
+     - 28,882 (global route)

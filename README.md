@@ -9,18 +9,26 @@ The block is implemented flat in ASAP7 at a 1.0 GHz core clock, with eight 256x1
 32x46 stack SRAM. The specification is doc/specification.rst and the ports and registers are in
 doc/interface.rst.
 
-<img src="runs/full-1.png" width="420" alt="routed strsort">
+<img src="runs/full-2.png" width="420" alt="routed strsort">
 
-The picture is the routed block of full-1: buffer A's four banks in the south-west, buffer B's in
+The picture is the routed block of full-2: buffer A's four banks in the south-west, buffer B's in
 the south-east, the stack at the centre of the south edge, the AXI pins on the north edge and the AHB
 and test pins on the west edge.
 
 ## Status
 
-The block is not signed off. The first full pass, full-1 on commit 252e6c7, reached a clean GDS
-(no router, DRC or LVS violation) and a whole sign-off run in both modes. Setup, hold, slew, clock
-slew, IR drop and the run record miss, and the layout predates the frozen RTL; each miss stands in
-signoff/pending with its figure and cause (runs/full-1.rst).
+The block is not signed off. The second full pass, full-2, laid out the frozen RTL (commit
+927e77b) with the flow of commit c0988c4 from an empty build folder, reached GDS with no router
+violation and a clean DRC deck, and went through a whole sign-off run in both modes with `make
+signoff SIGNOFF_ARGS=--record` (runs/full-2.rst). Its misses stand in signoff/pending with figure
+and cause:
+
+- Seven row pieces between banks b1 and b2 have no VDD via, and bank b2's clock gate sits in
+  them: grid and LVS fail, and the VDD drop could not be solved (VSS: 1.74%).
+- Without the ECO stage, setup misses by 51.3 ps (75 endpoints), hold by 9.5 ps (34 scan inputs),
+  slew on 17 pins (359 ps), one port register by 83 ps and clock-pin slew on 5 pins (65.8 ps at
+  TT). The ECO stage's repairs met setup, hold and the port register on the extracted wires, but
+  its router ran out of the machine's memory, so the stage is off by default.
 
 RTL freeze: commit 927e77b. The last RTL changes, each called for by a run of the first full pass,
 took the depth character of the lanes and of the three pivot records off the SRAM read cycle and
@@ -29,48 +37,48 @@ the RTL after this commit need a review finding, a failing test or a report that
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | signoff run --only lock,design,bench,coverage,mutants, commit 927e77b |
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | -57.2 ps, 657 endpoints, TNS -7.12 ns (sign-off on full-1); +0.03 ps after the tree on the frozen RTL (freeze-1, flow SDC) | runs/full-1.rst (252e6c7), runs/freeze-1.rst (927e77b) |
+| Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | full-2 sign-off (bench), RTL 927e77b |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | -51.3 ps, 75 endpoints, TNS -0.70 ns (sign-off, no ECO); -3.1 ps at global routing | runs/full-2.rst, flow d5dbd7a |
 | Placement bar | WNS no worse than -50 ps at SS after placement | -41.7 ps, TNS -1,132 ps | runs/place-4.rst, commit 252e6c7 |
-| Hold at FF, 8 ps uncertainty | no negative slack | -5.1 ps, 8 endpoints (sign-off on full-1) | runs/full-1.rst, commit 252e6c7 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 119 pins over 320 ps at SS, worst 576 ps | runs/full-1.rst, commit 252e6c7 |
-| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | 69.3 ps on 9 pins; one port register at 63 ps; insertion 537 ps mean at SS, 149 ps spread | runs/full-1.rst, commit 252e6c7 |
-| Placed standard cells | about 50,000 (estimate) | 122,260 synthesized in full-1, 124,664 at freeze; far above, see Open items | runs/full-1.rst, runs/freeze-1.rst |
-| SLVT share of cells | at most 28% | 0% | scripts/layout_figures.tcl on full-1 |
-| Starting utilization | 52% | 52% at floorplan, 57% at global routing | runs/place-4.rst, runs/full-1.rst |
-| Outline | 1.4 wide by 1 tall | die 270.6 by 193.3 um (1.400 to 1) | scripts/layout_figures.tcl on full-1 |
-| Full-load power | reported | 50.2 mW (partition phase, TT, banks at 3.5 mW) | signoff run --only power,ir on full-1 |
-| Idle power against full load | at most 15% | 14.6% | scripts/power_ratio.py on full-1 |
-| Refetch-bound power against full load | at most 45% | 44.3% | scripts/power_ratio.py on full-1 |
-| Static IR drop at the measured full load | at most 2.4% per rail | 4.35% VDD, 3.80% VSS, at the stack | signoff run --only power,ir on full-1 |
-| DRC, LVS, antennas, routing | clean | clean | signoff run on full-1 |
-| Scan chains | every chain shifts | 17 of 17 (16 chains and the report) | scripts/scan_shift.py on full-1 |
-| Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on full-1 |
-| RTL line and branch coverage | 90% each | 99.4% lines, 98.4% branches | signoff run --only coverage,mutants, commit 927e77b |
-| Mutants caught | sign-off's bars | 30 of 30, and 19 of 20 in control logic | signoff run --only coverage,mutants, commit 927e77b |
+| Hold at FF, 8 ps uncertainty | no negative slack | -9.5 ps, 34 scan inputs (sign-off, no ECO) | runs/full-2.rst |
+| Slew, capacitance, fanout | Liberty and SDC limits | 17 pins over 320 ps at SS, worst 359 ps; capacitance and fanout pass | runs/full-2.rst |
+| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | 65.8 ps on 5 of 17,608 pins; one port register (hresetn synchronizer) at 83.2 ps at SS | runs/full-2.rst |
+| Placed standard cells | about 50,000 (estimate) | 124,664 synthesized; far above, see Open items | runs/full-2.rst |
+| SLVT share of cells | at most 28% | see runs/full-2.rst (own checks) | runs/full-2.rst |
+| Starting utilization | 52% | 52% at floorplan, 54.5% placed, 57% at global routing | runs/full-2.rst |
+| Outline | 1.4 wide by 1 tall | die 272.2 by 194.4 um (1.400 to 1) | runs/full-2.rst |
+| Full-load power | reported | see runs/full-2.rst (power passes) | full-2 sign-off |
+| Idle and refetch-bound power against full load | at most 15% and 45% | see runs/full-2.rst (own checks) | runs/full-2.rst |
+| Static IR drop at the measured full load | at most 2.4% per rail | VSS 1.74%; VDD not solved (grid miss); 1.82% and 1.80% with this grid on full-1's layout | runs/full-2.rst, runs/ir-1.rst |
+| DRC, routing | clean | clean (router and deck) | full-2 sign-off |
+| LVS, supply grid | clean, in one piece | VDD open at seven row pieces between banks b1 and b2 | full-2 sign-off |
+| Scan chains | every chain shifts | see runs/full-2.rst (own checks) | runs/full-2.rst |
+| Control outputs after reset | never unknown | see runs/full-2.rst (own checks) | runs/full-2.rst |
+| RTL line and branch coverage | 90% each | 99.4% lines, 98.4% branches | full-2 sign-off (coverage) |
+| Equivalence and gate simulation | final netlist equals the RTL | rtl, equiv and gatesim pass on the frozen RTL | full-2 sign-off |
 
 Open items:
 
-- full-1 misses setup (-57.2 ps), slew (576 ps) through one BIST write-data net of 91 loads, hold
-  (-5.1 ps), clock-pin slew (69.3 ps at TT) and IR drop (4.35%) at the stack. The ECO stage, which
-  repairs slew before timing on the routed database, has not been run, and its incremental routing
-  is untested. The stack needs a better feed from the grid.
-- The layout of full-1 is of commit 252e6c7; the frozen RTL (927e77b) has been taken through the
-  clock tree only (freeze-1), where hold repair stopped at -38.4 ps.
-- The whole run was made with `signoff run` on full-1 after its stage hashes were written by hand,
-  not by `make signoff` from a clean checkout, and without `--record`, so runs/signoff.csv is
-  missing.
-- Detailed routing needs about 44 GB and 2.5 hours at 8 threads. Global routing now leaves more of
-  M2 and M3 free, which no run has tried yet.
+- The supply grid misses VDD at seven row pieces between banks b1 and b2 (x 224.0 to 227.3 um,
+  y 86.4 to 88.3 um), where the channel blockage stops at the banks' top edge but the halos reach
+  2 um higher: the only M5 VDD strap there overlaps the rows by 12 nm and gets no via. Bank b2's
+  clock gate was legalized into them. The blockage must reach the halos' top edge; no run has the
+  fix yet.
+- The ECO stage (flow/eco.tcl, flow/port_taps.tcl, flow/eco_route.tcl) is off by default: in
+  full-2 its repairs met setup (+0.04 ps), hold (+10.01 ps), the 6 slew nets and the port register
+  on the extracted wires, but the router's first pass on the repaired database reached 49 GB and
+  was killed. Detailed routing of the whole block peaks at 45.8 GB of the machine's 47; a router
+  run that fits (routing only the changed region, or fewer workers) has not been found.
+- Setup lost 48 ps from global routing to the routed wires in full-2; no repair ran after
+  detailed routing.
+- Clock-pin slew at TT is 65.8 ps on 5 pins of one writeback leaf whose sinks lie up to 60 um from
+  its buffer; no step splits such leaves.
 - The engine synthesizes to about 125,000 cells, well above the estimate of 50,000. Most of them
   serve the 17,500 scan flops of the fetch table, the pointer buffer and the writeback queue. With
   two lanes instead of four the count would fall by only about 640 flops, so `LANES` stays at 4.
 - The stack's Liberty view alone gives 2.8 mW for an access every cycle against the
   specification's 1 mW, and sign-off takes no negative `macro_mw`, so power and IR count the stack
   high. Memory power rests on the kit's typical-only fakeram views and is an estimate.
-- The scan chains of full-1 end on flops fed from `hclk` in chains 2 and 4, which sign-off's
-  crossing check does not flag. The stitching script is fixed (50 of 50 checks on the frozen RTL's
-  placement).
 - One mutant survives, in the data register of the BIST-done handshake: it changes the register only
   in a window in which nothing reads it, so no port shows it.
 - That every event path of a crossing is one flop longer than the foreign reset's path rests on
@@ -79,7 +87,7 @@ Open items:
 - The fetch unit writes a table entry's pointer one cycle after the entry is allocated. This is safe
   because the first R beat of that ID reaches the table at least three cycles after allocation, but
   no assertion checks it.
-- The timing-driven placer reports a worst slack of -2.2 to -3.2 ns in the flow's SDC, where the test
+- The timing-driven placer reports a worst slack of -2.2 ns in the flow's SDC, where the test
   controls are free; that path has not been read.
 
 ## Using the repository
@@ -93,16 +101,17 @@ lock,design,bench,coverage,mutants`, the flow through placement with `scripts/ch
 the placed database, and `signoff run --early` on that database.
 
 The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` and `final`
-(GDS). `make signoff` builds through `final` and runs the whole sign-off, `signoff run
-signoff/strsort.toml`, in both modes, then `make own-checks`: the scan shift simulation
+(GDS). The ECO stage's repairs and routing run only with `ECO=on`; by default the routed database
+goes to `final` as it is (see Open items). `make signoff` builds through `final` and runs the whole sign-off, `signoff run
+signoff/strsort.toml`, in both modes (`SIGNOFF_ARGS=--record` renews runs/signoff.csv), then `make own-checks`: the scan shift simulation
 (`scan-shift`), the four-state reset simulation (`four-state`), idle and refetch-bound power against
 full load (`power-ratio`), insertion delay and skew per clock branch (`clock-report`) and the outline,
 utilization and SLVT share (`layout-figures`). Other targets: `make report` (placed timing), `make
 stage-report STAGE_DB=4_cts.odb` (functional timing of a stage's database), `make image` and `make
 final-image` (layout pictures). Outputs go to build/, and a stage reruns only when the content of its
 inputs changes. Every stage runs at 8 threads (`THREADS` in the Makefile), since the placer, repair and router
-repeat their results only at one thread count. Detailed routing of the full block needs about 42 GB
-of memory, and so does the ECO stage's router: run nothing else large beside either.
+repeat their results only at one thread count. Detailed routing of the full block peaks at about 46 GB
+of memory: run nothing else large beside it.
 
 Required tools, as installed on the build machine: the `signoff` command (the project's sign-off,
 configured in signoff/strsort.toml with the specification's limits in signoff/strsort.limits.toml),
