@@ -74,8 +74,11 @@ $stack setPlacementStatus FIRM
 
 # routing channels
 # Hard placement blockages keep cells out of the gap between neighbouring banks, from the core
-# edge to the top of the bank row, so that the pin escapes find their tracks free.
-set top [expr {[$core yMin] + [[$bank_a0 getMaster] getHeight]}]
+# edge to the top of the banks' row halo, so that the pin escapes find their tracks free. In
+# full-2 the blockage stopped at the banks' top edge, and the row pieces left in the gap below the
+# halo's top edge got no VDD via (their only VDD strap overlapped them by 12 nm).
+set micron [$block getDbUnitsPerMicron]
+set top [expr {[$core yMin] + [[$bank_a0 getMaster] getHeight] + round($::env(MACRO_ROWS_HALO_Y) * $micron)}]
 foreach {west east} {bank_a0 bank_a1 bank_a1 bank_a2 bank_a2 bank_a3 bank_b0 bank_b1 bank_b1 bank_b2 bank_b2 bank_b3} {
   set left [[[bank $west] getBBox] xMax]
   set right [[[bank $east] getBBox] xMin]

@@ -172,7 +172,10 @@ to 227.286 um at y 86.4 to 88.29 um, inside the 2 um halos of banks b1 (x up to 
 M5 VDD strap in reach runs at x 223.884 to 224.004 and overlaps the rows by 12 nm, so pdngen put
 no via there; VSS has a strap across them. flow/bank_gates.tcl moved bank b2's clock gate to the
 left of the bank's clock pin, into the channel, and legalization put it into these rows. The fix
-for the next pass is a channel blockage up to the halos' top edge; it needs a new floorplan.
+for the next pass is a channel blockage up to the halos' top edge, now in flow/macros.tcl. The
+floorplan stage alone, run again on full-2's synthesized netlist in a scratch folder, then leaves
+no row narrower than 10 um, against 42 in full-2's floorplan (seven rows in each of the six
+channels; the other channels' pieces happened to meet a VDD strap).
 
 The slack, slew and port-register misses are those that the ECO stage's repairs met on the same
 wires before its router was killed.

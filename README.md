@@ -62,8 +62,9 @@ Open items:
 - The supply grid misses VDD at seven row pieces between banks b1 and b2 (x 224.0 to 227.3 um,
   y 86.4 to 88.3 um), where the channel blockage stops at the banks' top edge but the halos reach
   2 um higher: the only M5 VDD strap there overlaps the rows by 12 nm and gets no via. Bank b2's
-  clock gate was legalized into them. The blockage must reach the halos' top edge; no run has the
-  fix yet.
+  clock gate was legalized into them. flow/macros.tcl now extends the blockage to the halos' top
+  edge: a floorplan of the same netlist then has no row narrower than 10 um (42 in full-2's
+  floorplan, six channels of seven rows). No placed or routed run has the fix yet.
 - The ECO stage (flow/eco.tcl, flow/port_taps.tcl, flow/eco_route.tcl) is off by default: in
   full-2 its repairs met setup (+0.04 ps), hold (+10.01 ps), the 6 slew nets and the port register
   on the extracted wires, but the router's first pass on the repaired database reached 49 GB and
