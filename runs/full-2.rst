@@ -179,3 +179,52 @@ channels; the other channels' pieces happened to meet a VDD strap).
 
 The slack, slew and port-register misses are those that the ECO stage's repairs met on the same
 wires before its router was killed.
+
+With the new pending list, ``signoff run --only grid,lvs,rtl,record`` on the same database::
+
+    OPEN  grid         6 of 7 items passed, 109 s
+    OPEN  lvs          6 of 7 items passed, 242 s
+    PASS  rtl          6 of 6 items passed, 289 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: the checks that ran gave no figure
+
+The record check takes its figures from the other checks, so it can't run under ``--only`` with
+these four; the whole run above wrote runs/signoff.csv and compared nothing, and the next whole run
+compares against it.
+
+Own checks
+----------
+
+``make own-checks`` ran scan-shift, four-state and power-ratio on the final netlist and extracted
+SPEF. The commit that extended the channel blockages (1391b6c) landed while power-ratio ran, so
+the clock-report target saw a changed floorplan input and began to rebuild the floorplan in the
+same build folder; that rebuild was stopped by hand. The clock and layout figures were then taken
+with the targets' own commands on full-2's final database and SPEF. Results::
+
+    scan shift: 17 passed, 0 failed (16 chains and the chain report)
+    four-state: 24 passed, 0 failed
+    idle       ...  cells 2.838 mW, macros 3.850 mW
+    full       ...  cells 19.074 mW, macros 25.286 mW
+    PASS idle 14.9% of full load (limit 15%)
+    PASS partial 44.0% of full load (limit 45%)
+    layout_figures: PASS SLVT share 0.0 %, at most 28 %
+    layout_figures: PASS outline 1.400 to 1, within 2 % of 1.4 to 1
+    standard cells 130587, core utilization 56.7 %, standard-cell area 17461.6 um2, macro area 11303.9 um2
+
+Clock insertion (scripts/clock_report.tcl, no derates)::
+
+    corner domain                      sinks    min ps    max ps   mean ps   skew ps
+    slow   clk                         17311     495.8     629.0     544.3     133.2
+    slow   hclk                          306      97.0     101.3      98.9       4.3
+    slow   clk ungated                   928     577.5     629.0     602.6      51.5
+    slow   bank gates                      8     560.6     605.1     593.6      44.6
+    fast   clk                         17311     286.3     397.2     320.3     110.9
+
+Idle power stands 0.1 point under its limit. The build folder's floorplan and first placement
+steps are now those of commit 1391b6c, so a rebuild there starts from the floorplan.
+
+.. image:: full-2.png
+   :width: 420
+
+The picture shows the banks of buffers A and B on the south edge, the stack between them, and the
+notches above each channel where the row pieces of the grid miss sat.

@@ -42,18 +42,18 @@ the RTL after this commit need a review finding, a failing test or a report that
 | Placement bar | WNS no worse than -50 ps at SS after placement | -41.7 ps, TNS -1,132 ps | runs/place-4.rst, commit 252e6c7 |
 | Hold at FF, 8 ps uncertainty | no negative slack | -9.5 ps, 34 scan inputs (sign-off, no ECO) | runs/full-2.rst |
 | Slew, capacitance, fanout | Liberty and SDC limits | 17 pins over 320 ps at SS, worst 359 ps; capacitance and fanout pass | runs/full-2.rst |
-| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | 65.8 ps on 5 of 17,608 pins; one port register (hresetn synchronizer) at 83.2 ps at SS | runs/full-2.rst |
-| Placed standard cells | about 50,000 (estimate) | 124,664 synthesized; far above, see Open items | runs/full-2.rst |
-| SLVT share of cells | at most 28% | see runs/full-2.rst (own checks) | runs/full-2.rst |
-| Starting utilization | 52% | 52% at floorplan, 54.5% placed, 57% at global routing | runs/full-2.rst |
-| Outline | 1.4 wide by 1 tall | die 272.2 by 194.4 um (1.400 to 1) | runs/full-2.rst |
-| Full-load power | reported | see runs/full-2.rst (power passes) | full-2 sign-off |
-| Idle and refetch-bound power against full load | at most 15% and 45% | see runs/full-2.rst (own checks) | runs/full-2.rst |
+| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | 65.8 ps on 5 of 17,608 pins; one port register (hresetn synchronizer) at 83.2 ps at SS; insertion 544 ps mean at SS, 133 ps spread | runs/full-2.rst |
+| Placed standard cells | about 50,000 (estimate) | 124,664 synthesized, 130,587 routed; far above, see Open items | runs/full-2.rst |
+| SLVT share of cells | at most 28% | 0% (130,587 cells: 21.9% LVT, 78.1% RVT) | scripts/layout_figures.tcl on full-2 |
+| Starting utilization | 52% | 52% at floorplan, 54.5% placed, 56.7% routed | runs/full-2.rst |
+| Outline | 1.4 wide by 1 tall | die 272.2 by 194.4 um (1.400 to 1); core 50,962 um2, standard cells 17,462 um2, macros 11,304 um2 | scripts/layout_figures.tcl on full-2 |
+| Full-load power | reported | 50.65 mW (sign-off, partition phase, TT, banks at 3.5 mW) | full-2 sign-off |
+| Idle and refetch-bound power against full load | at most 15% and 45% | 14.9% and 44.0% | scripts/power_ratio.py on full-2 |
 | Static IR drop at the measured full load | at most 2.4% per rail | VSS 1.74%; VDD not solved (grid miss); 1.82% and 1.80% with this grid on full-1's layout | runs/full-2.rst, runs/ir-1.rst |
 | DRC, routing | clean | clean (router and deck) | full-2 sign-off |
 | LVS, supply grid | clean, in one piece | VDD open at seven row pieces between banks b1 and b2 | full-2 sign-off |
-| Scan chains | every chain shifts | see runs/full-2.rst (own checks) | runs/full-2.rst |
-| Control outputs after reset | never unknown | see runs/full-2.rst (own checks) | runs/full-2.rst |
+| Scan chains | every chain shifts | 17 of 17 (16 chains and the report) | scripts/scan_shift.py on full-2 |
+| Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on full-2 |
 | RTL line and branch coverage | 90% each | 99.4% lines, 98.4% branches | full-2 sign-off (coverage) |
 | Equivalence and gate simulation | final netlist equals the RTL | rtl, equiv and gatesim pass on the frozen RTL | full-2 sign-off |
 
