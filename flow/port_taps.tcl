@@ -6,7 +6,7 @@
 # moved to the clock net of the same gating nearest the mean (a leaf, or the net that feeds a
 # leaf's buffer) with a pin within port_tap_radius of it, if that net lies within port_tap_target
 # of the mean; each net takes at most port_tap_per_net such registers. Needs the parasitics of the routed wires, and returns the nets it changed.
-# The measure is sign-off's own SDC helper, which the functional SDC sources too.
+# The measure is sign-off's own SDC procedures, which the functional SDC sources too.
 
 source /opt/signoff/sdc.tcl
 
