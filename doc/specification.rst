@@ -4,8 +4,8 @@ strsort specification
 strsort is the string sort engine of the Batangas-SRT text-analytics accelerator, which carries 16 of
 them beside its parsing and hashing units. It sorts a batch of up to 1,024 null-terminated strings in
 host memory by multikey quicksort and writes the sorted array of string pointers back to host memory.
-The block is implemented flat in ASAP7 with a 1.0 GHz core clock, with about 50,000 placed standard
-cells (an estimate until the first synthesis) and nine SRAM macros. It reads and writes host memory
+The block is implemented flat in ASAP7 with a 1.0 GHz core clock, with about 125,000 standard cells
+(the first synthesis; the statement of work estimated 50,000) and nine SRAM macros. It reads and writes host memory
 through an AXI4 master with 256-bit data and 40-bit addresses, and is controlled through an AHB-Lite
 slave with a done interrupt. The ports and registers are specified in the strsort interface document.
 
@@ -695,16 +695,22 @@ over the core.
    * - Stack
      - 6.08 x 11.2 = 68 um2
    * - Standard cells
-     - About 8,500 um2 for 50,000 instances (estimate, set by the first synthesis)
+     - 15,249 um2 for 124,664 cells, the synthesis of the frozen RTL at four lanes
    * - Core area at 52%
-     - (8,500 + 11,304) / 0.52 = 38,100 um2
+     - (15,249 + 11,304) / 0.52 = 51,063 um2 (50,962 um2 once snapped to rows and sites)
    * - Core at 1.4:1
-     - 230 x 165 um, 611 rows of 0.27 um
+     - 268.1 x 190.1 um, 704 rows of 0.27 um
    * - Die
-     - 234 x 169 um, with a 2 um margin on every side of the core
+     - 272.2 x 194.4 um = 52,913 um2, with a margin of about 2 um on every side of the core
+
+The planned size is about 125,000 synthesized cells at four lanes, most of them the flop tables of the
+fetch unit, the pointer buffer and the writeback queue. The statement of work's 50,000 placed
+instances was its estimate before the first synthesis. The outline is fixed at RTL freeze, and the
+specification's limit on the die area is 53,000 um2: the die does not grow to relieve routing or
+memory.
 
 The eight banks stand in one row along the south edge, buffer A in the west half and buffer B in the
-east half, with 81 um of the core height above them. Each group is mirrored so that its pins face the
+east half, with 106 um of the core height above them. Each group is mirrored so that its pins face the
 center, A in MY and B in R0. Bank a3 and bank b0 then face the center directly, and the other six banks
 each face the back of a neighbour across a channel.
 
@@ -713,7 +719,7 @@ bank has 267 signal pins, and each pin leaves its edge on M4 and turns onto a ve
 or M7 in the channel beside it. With 20.8 M5 and 15.6 M7 tracks per um, one track per pin takes
 267 / 36.5 = 7.3 um, so each channel is 7.34 um wide (136 sites). M5 to M7 also cross over the banks,
 and the 1,312 M6 tracks over each bank's height remain for the crossbar. The row takes
-8 x 16.72 + 6 x 7.34 = 178 um of the 230 um core width, and leaves a center gap of about 52 um
+8 x 16.72 + 6 x 7.34 = 178 um of the 268 um core width, and leaves a center gap of about 90 um
 between the two groups.
 
 The read aligner, the lanes and the write compactor fill that center gap and the band just above the
@@ -900,6 +906,6 @@ macro figures are estimates.
 Cells and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-About 50,000 placed instances are expected with four lanes, and ``LANES`` is set from the first
-synthesis (2 to 4 are accepted). LVT is the main threshold voltage, RVT is used for leakage, and SLVT
+About 125,000 synthesized cells are planned with four lanes (the statement of work estimated 50,000
+placed instances), and ``LANES`` is set from the first synthesis (2 to 4 are accepted). LVT is the main threshold voltage, RVT is used for leakage, and SLVT
 for the critical paths only, on at most 28% of the cells.
