@@ -23,7 +23,7 @@ SETTINGS := flow/config.mk
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/func.sdc constraints/flow.sdc flow/synth.tcl $(SETTINGS)
 FLOORPLAN_INPUTS := $(RESULTS)/1_synth.hash flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SETTINGS)
 PLACE_INPUTS := $(RESULTS)/2_floorplan.hash flow/scan_stitch.tcl flow/pins.tcl flow/bank_gates.tcl flow/supplies.tcl $(SETTINGS)
-CTS_INPUTS := $(RESULTS)/3_place.hash flow/cts_pre.tcl flow/cts_post.tcl flow/route.mk
+CTS_INPUTS := $(RESULTS)/3_place.hash flow/cts_pre.tcl flow/cts_post.tcl flow/delay_trim.tcl flow/port_taps.tcl flow/route.mk
 GRT_INPUTS := $(RESULTS)/4_cts.hash flow/grt_pre.tcl flow/route.mk
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.hash flow/route.mk
 ECO_INPUTS := $(RESULTS)/5_3_route.hash flow/eco.tcl flow/eco_route.tcl flow/bank_gates.tcl flow/port_taps.tcl
@@ -45,7 +45,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco final report stage-report check early image final-image signoff own-checks scan-shift four-state power-ratio clock-report layout-figures ci clean
+.PHONY: synth floorplan place cts grt route eco final report stage-report check grid early image final-image signoff own-checks scan-shift four-state power-ratio clock-report layout-figures ci clean
 
 synth:
 	$(call stage,1_synth,$(SYNTH_INPUTS),1_synth.odb,do-yosys do-1_synth)
@@ -66,8 +66,13 @@ cts: place
 grt: cts
 	$(call stage,5_1_grt,$(GRT_INPUTS),5_1_grt.odb,do-5_1_grt)
 
+# The router runs with jemalloc (Debian's libjemalloc2). On full-2's global routes at 8 threads it
+# held 12.3 GB at a tenth of the first pass against 13.9 GB with glibc's allocator, and got there
+# in 80 s instead of 134 s.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 route: grt
-	$(call stage,5_3_route,$(ROUTE_INPUTS),5_3_fillcell.odb,do-5_2_route do-5_3_fillcell)
+	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
+	$(call stage,5_3_route,$(ROUTE_INPUTS),5_3_fillcell.odb,LD_PRELOAD=$(JEMALLOC) do-5_2_route do-5_3_fillcell)
 
 # The ECO stage: the last repairs on the routed wires, the chain ends and the port registers'
 # clocks, then the router in a process of its own (ECO=on). It is off by default: on this
@@ -94,6 +99,10 @@ report: place
 check: place
 	cd $(OUT) && openroad -no_splash -python -exit $(CURDIR)/scripts/check_floorplan.py \
 	  $(OUT)/placed.odb $(CURDIR)/flow/config.mk
+
+# the supply grid's connectivity on both rails
+grid: place
+	GRID_DB=$(OUT)/placed.odb openroad -no_splash -exit scripts/grid_check.tcl
 
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/placed.odb
@@ -158,6 +167,7 @@ ci:
 	for step in "$(PYTHON) model/strsort_model.py check" \
 	            "signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci" \
 	            "$(MAKE) check" \
+	            "$(MAKE) grid" \
 	            "$(MAKE) early"; do \
 	  steps=$$((steps + 1)); \
 	  echo "ci: $$step"; \

@@ -25,3 +25,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# clock gates that drive a tree at four times the drive
+# A gate from the RTL is ICGx1, and the tree builder hangs a whole branch on it. In full-2 the
+# estimate put such a gate's delay 20 to 27 ps above the extracted one, so that hold repair
+# before routing saw a launch clock later than sign-off did (34 scan inputs at -9.5 ps).
+set tree_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+if {$tree_gate eq "NULL"} {
+  utl::error FLW 954 "ICGx4_ASAP7_75t_R is not in the libraries"
+}
+set count 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {[llength [[$output getNet] getITerms]] <= 2} continue
+  if {![$gate swapMaster $tree_gate]} {
+    utl::error FLW 955 "[$gate getName] could not take ICGx4_ASAP7_75t_R"
+  }
+  incr count
+}
+utl::info FLW 956 "$count clock gates driving a tree are now ICGx4"

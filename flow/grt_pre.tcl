@@ -1,5 +1,9 @@
-# clock wires on M5 for the repair after global routing
-set_wire_rc -clock -layer M5
+# setup margin for the repair after global routing
+# In full-2 sign-off's slack was a median of 26 ps below this stage's estimate on the 75 failing
+# endpoints (coupling on long data nets, vias on M2 and M3, and a clock estimate up to 67 ps long
+# behind ICGx1 gates), so this repair aims 30 ps above zero. The clock's own wires take the
+# layers' RC from the global routes here, so no wire RC is set for them.
+set ::env(SETUP_SLACK_MARGIN) 30
 
 # layer adjustments
 # After the first pass of detailed routing in full-1, 48,000 of 55,000 violations lay on M2 and

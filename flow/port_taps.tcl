@@ -10,10 +10,10 @@
 
 source /opt/signoff/sdc.tcl
 
-set port_tap_limit 42e-12
-set port_tap_target 30e-12
-set port_tap_radius 45.0
-set port_tap_per_net 4
+set ::port_tap_limit 42e-12
+set ::port_tap_target 30e-12
+set ::port_tap_radius 45.0
+set ::port_tap_per_net 4
 
 # the clock port and the clock gates above a clock net, through buffers and inverters
 proc clock_gating {net} {

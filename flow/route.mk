@@ -13,6 +13,9 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 60
 
 # global route
+# Extraction put one data net's far pins 15% above the estimate's slew in full-2 (359 ps against
+# 312 ps and the limit of 320), so repair keeps 20% below the limit.
+export SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
