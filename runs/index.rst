@@ -89,3 +89,21 @@ standard-cell and macro area that the placer reports.
      - 0
      - 0 (router and drc); VDD open at seven row pieces (grid, lvs)
      - 28,882 (global route)
+   * - route-mem-1
+     - full-2's global routes (flow c0988c4)
+     - first pass of detailed routing, stopped at 20 GB
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - full-3
+     - 927e77b (flow 67b84b3, ECO off)
+     - GDS and whole sign-off run
+     - -50.5 (sign-off, SS); -13.4 at global routing
+     - not read
+     - -1.0 (sign-off, FF)
+     - 0
+     - 0 (router and drc); grid and lvs pass
+     - not read

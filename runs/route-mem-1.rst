@@ -58,7 +58,8 @@ placement of full-3, so their times show only the order of magnitude.
 Half the threads save about 14% of the memory, so the workers are not what holds it: the router's
 own record of the routed wires grows with the routed area. jemalloc saves 11% at 8 threads and
 reached the same point in 60% of the time. The flow now preloads jemalloc for detailed routing
-and keeps 8 threads. Full-3 gives the whole run's peak with it.
+and keeps 8 threads. In full-3 the whole detailed routing then took 1 h 56 min and peaked at
+40.0 GB (45.8 GB in full-2), which leaves 7 GB of the machine free, 1 GB short of the aim.
 
 What was not tried: routing the die in parts, or a router build with other data structures. The
 ECO stage's router was not run again.
