@@ -88,6 +88,19 @@ parasitics, reads a worst slack of -34.0 ps (compactor_write_data[253]) in the c
 +244.1 ps in the path-delay group (rst_n to m_axi_wvalid). No path of the placed design is near
 -2.2 ns, so the figure is the placer's intermediate estimate.
 
+Supply check in CI
+------------------
+
+`make grid` (scripts/grid_check.tcl, a CI step after placement) runs the flow's own connectivity
+check on VDD and VSS. On full-2's placement it failed, as it should::
+
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+    [INFO PSM-0040] All shapes on net VSS are connected.
+    grid_check: FAIL unconnected shapes or supply pins on VDD
+
+The same check on full-3's global placement, before legalization, also fails (cells off their rows),
+so CI keeps it on the detailed placement.
+
 Open
 ----
 
