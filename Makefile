@@ -45,7 +45,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route eco final report stage-report check grid early image final-image signoff own-checks scan-shift four-state power-ratio clock-report layout-figures ci clean
+.PHONY: synth floorplan place cts grt route eco final report stage-report check grid early image final-image signoff own-checks scan-shift four-state bist bist-fault power-ratio clock-report layout-figures ci clean
 
 synth:
 	$(call stage,1_synth,$(SYNTH_INPUTS),1_synth.odb,do-yosys do-1_synth)
@@ -131,6 +131,13 @@ scan-shift: final
 four-state: final
 	$(PYTHON) scripts/four_state.py $(RESULTS)/6_final.v --work $(OUT)/four_state
 
+bist: final
+	$(PYTHON) scripts/bist_netlist.py $(RESULTS)/6_final.v --work $(OUT)/bist --jobs $(THREADS)
+
+# a stuck-at bit in bank b1's read data, which only bank b1 may report
+bist-fault: final
+	$(PYTHON) scripts/bist_netlist.py $(RESULTS)/6_final.v --work $(OUT)/bist --jobs $(THREADS) --fault bank_b1
+
 # the whole sign-off: every check of the sign-off command in both modes, then the project's own
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -142,7 +149,7 @@ signoff: final
 
 own-checks: final
 	@steps=0; failed=0; \
-	for step in scan-shift four-state power-ratio clock-report layout-figures; do \
+	for step in scan-shift four-state bist power-ratio clock-report layout-figures; do \
 	  steps=$$((steps + 1)); \
 	  echo "own-checks: $$step"; \
 	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "own-checks: failed: $$step"; fi; \

@@ -1,7 +1,7 @@
 # Scripts
 
 The scripts check the placed and final block beyond what the flow reports. `check_floorplan.py`
-reads the placed database in OpenROAD. `scan_shift.py` and `four_state.py` simulate a gate-level
+reads the placed database in OpenROAD. `scan_shift.py`, `four_state.py` and `bist_netlist.py` simulate a gate-level
 netlist, either the synthesized `1_2_yosys.v` or one written by OpenROAD (`6_final.v`, or
 `write_verilog` from a placed database). Each prints one PASS or FAIL line for every check and ends
 with a line of the form `N passed, N failed`. The exit status is 0 only when nothing failed. A missing
@@ -69,3 +69,26 @@ from these lists stops the run. The run takes about 25 seconds for the placed bl
 `--force-x INSTANCE` holds every output of one instance at X, which shows the check failing, for
 example on the flop of `irq` (`--force-x 'irq$_SDFF_PN0_'`). `--cycles`, `--reset-cycles` and
 `--hreset-cycles` change the lengths, which may not go below the specification's minimum.
+
+## Memory BIST
+
+`bist_netlist.py NETLIST` runs the memory BIST of the nine macros through the AHB port with Verilator
+and the AHB master of the top-level bench. Both resets are low from the start, `rst_n` for 32 `clk`
+cycles and `hresetn` for 8 `hclk` cycles, with `clk` at 1 ns and `hclk` at 4 ns. The testbench reads
+BIST_STATUS until BUSY falls, writes BIST_CONTROL with START, and reads BIST_STATUS until DONE is
+set and then until BUSY falls. It then runs BIST again with INVERT. The AXI inputs are idle and the
+test inputs low. The fakeram models are changed in the work folder so that a write replaces the
+word, as a real memory does: the kit's model ORs it into the old word, and March C- reads that back
+as a fault in every macro.
+
+Each macro passes when its FAIL bit (bits 16:8) is 0 after the first run and 1 after the INVERT run.
+The run itself fails when a BUSY bit does not fall, START is refused, DONE does not come within
+8,640 `clk` cycles or comes before the 2,880 that March C- takes, FAIL disagrees with the macro bits,
+or an AHB transfer is answered otherwise than the strsort interface document gives. The first read
+with DONE may still show BUSY, and the bits are taken from the read after BUSY has fallen.
+
+`--fault MACRO` holds one bit of that macro's read data at 0 (`--fault-bit`, bit 0 by default). The
+fault is chosen at run time, so it uses the same build. Its macro then fails and the other eight
+pass, and the exit status is 0 only when exactly the planted macro fails March C- and all nine fail
+with INVERT. The Verilator build of the routed block (130,587 instances) takes 2 to 2.5 minutes on 4 threads,
+and 5.5 minutes beside a detailed routing run. The simulation takes about a second.
