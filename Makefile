@@ -45,7 +45,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan global-place place cts grt route eco final report stage-report check grid early image final-image signoff own-checks scan-shift four-state bist bist-fault power-ratio power-windows clock-report layout-figures fetch-check handoff ci clean
+.PHONY: synth floorplan global-place place cts grt route eco final report stage-report check grid early image final-image signoff own-checks scan-shift four-state bist bist-fault power-ratio stage-power power-windows clock-report layout-figures fetch-check handoff ci clean
 
 synth:
 	$(call stage,1_synth,$(SYNTH_INPUTS),1_synth.odb,do-yosys do-1_synth)
@@ -180,6 +180,16 @@ POWER_RUN ?=
 power-ratio: final
 	$(PYTHON) scripts/power_ratio.py --netlist $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef \
 	  --work $(OUT)/power_ratio $(if $(POWER_RUN),--run '$(POWER_RUN)')
+
+# power ratios of a placed or clock tree database, with parasitics estimated from placement, for
+# example STAGE_DB=4_cts.odb; figures for comparing flow or RTL changes before routing
+stage-power:
+	@test -f $(RESULTS)/$(STAGE_DB) || { echo "stage-power: no $(RESULTS)/$(STAGE_DB)"; exit 1; }
+	rm -rf $(OUT)/stage_power && mkdir -p $(OUT)/stage_power
+	STAGE_POWER_DB=$(RESULTS)/$(STAGE_DB) STAGE_POWER_OUT=$(OUT)/stage_power \
+	  openroad -no_splash -threads 4 -exit scripts/stage_parasitics.tcl > $(OUT)/stage_power/parasitics.log 2>&1
+	$(PYTHON) scripts/power_ratio.py --netlist $(OUT)/stage_power/netlist.v --spef $(OUT)/stage_power/estimated.spef \
+	  --work $(OUT)/stage_power/power $(if $(POWER_RUN),--run '$(POWER_RUN)')
 
 # the bench's power windows against the engine's state, on the RTL alone
 power-windows:

@@ -155,3 +155,9 @@ table for the documents as `power_table.rst` (a list-table) and `power_table.md`
 the threshold-voltage ECO the whole script took 23 minutes: the gate-level build 7 minutes on 4
 threads, the two simulations 6 and 5 minutes, and each OpenSTA session 1 to 2 minutes. No process
 held more than 3.4 GB. `--jobs` sets how many OpenSTA sessions run at once (1 by default).
+
+`make stage-power STAGE_DB=4_cts.odb` measures a database before routing in the same way.
+`stage_parasitics.tcl` writes its netlist without taps, fillers and decaps and its parasitics as
+estimated from placement (clock wires on M5, as the tree builder assumes), and the script runs on
+those. On full-6's clock tree stage it read 18.1% and 55.2%, against 17.8% and 54.6% on the routed
+full-3, so the figures serve to compare changes, not to judge the limits (runs/power-2.rst).
