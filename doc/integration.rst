@@ -7,9 +7,9 @@ one hard block, laid out flat in ASAP7 with nine SRAM macros, with an AXI4 maste
 for its registers. The ports, registers and programming sequence are given in the strsort
 interface document, and the function, resets and clocking in the strsort specification.
 
-The measured figures below come from run full-3, the frozen RTL laid out without the ECO stage,
-and its whole sign-off run in both modes. Each figure names its run. The closing run full-6
-replaces them.
+The measured figures below come from rel-1, the closing run: commit b888cfe built from a clean
+checkout into an empty build folder through GDS, with the whole sign-off in both modes, the
+project's own checks and the hand-off views of its final database. Each figure names its run.
 
 Outline
 -------
@@ -19,14 +19,14 @@ Outline
    :widths: 34 66
 
    * - Item
-     - full-3
+     - rel-1
    * - Die
      - 272.180 x 194.408 um (52,914 um2), 1.400 wide to 1 tall
    * - Core
      - 268.110 x 190.080 um (50,962 um2), from (2.052, 2.160) to (270.162, 192.240) um in die
        coordinates
    * - Standard cells
-     - 130,087 cells, 17,424 um2 (56.6% of the core with the macros)
+     - 130,375 cells, 17,445 um2 (56.6% of the core with the macros), of which 40 are SLVT
    * - Macros
      - 11,304 um2. Eight fakeram_256x128 banks in one row along the south edge and the
        fakeram_32x46 stack at the centre of that edge, each with a 2 um halo inside the block.
@@ -50,7 +50,7 @@ pins start above the bank row, whose obstructions cover M1 to M4.
      - Layer
      - Ports
      - Pins
-     - Extent (full-3)
+     - Extent (rel-1)
    * - North
      - M5
      - ``m_axi_*``, ``rst_n``, ``clk``
@@ -66,13 +66,13 @@ pins start above the bank row, whose obstructions cover M1 to M4.
      - M9
      - ``VDD``, ``VSS``
      - 2
-     - 34 straps of each net, see Supply
+     - 33 straps of VDD and 34 of VSS, see Supply
 
 The flow fixes ``clk`` at the centre of the north edge (x 136.092 um, a 0.024 x 0.24 um pin) above
 its clock root. The pin placer sets every other position within its edge in each run, so the
-positions are taken from the closing run's abstract and not from full-3. In full-3 the pins of each
-bus are interleaved with those of other buses along the edge, and the closest pins stand 0.096 um
-apart on both edges.
+positions are those of the abstract handed off from rel-1. The pins of each bus are interleaved
+with those of other buses along the edge, and the closest pins stand 0.096 um apart on both edges
+(rel-1).
 
 Supply
 ------
@@ -99,8 +99,11 @@ switch.
      - vertical
      - 1.6 um
      - 8 um
-     - The block's supply pins, from y 2.151 to 192.249 um. VDD centred at x = 1.252 + 8k um and
-       VSS at x = 6.052 + 8k um, k = 0 to 33.
+     - The block's supply pins, from y 2.151 to 192.249 um. VDD centred at x = 9.252 + 8k um
+       (k = 0 to 32) and VSS at x = 6.052 + 8k um (k = 0 to 33).
+
+In the abstract the supply pins carry the M8 straps as well as the M9 straps, and neither layer
+carries an obstruction.
 
 The chip's bumps land on the M9 pins. The block assumes bumps on a 50 um pitch, centred on its die
 in 6 columns and 4 rows, with VDD and VSS in a checkerboard and VDD at the lower left. A bump of
@@ -131,7 +134,7 @@ bumps outwards (bumps, package and chip grid) is not included.
    :widths: 40 30 30
 
    * - Figure (sign-off, TT, 0.7 V)
-     - full-3
+     - rel-1
      - Limit
    * - Static drop, VSS
      - 1.73% (12.1 mV)
@@ -143,7 +146,7 @@ bumps outwards (bumps, package and chip grid) is not included.
      - the stack macro, at (136.096, 7.584) um
      -
    * - Power in the drop window
-     - 50.18 mW, of which 31.53 mW macros and 4.50 mW clock
+     - 50.31 mW, of which 31.55 mW macros and 4.52 mW clock
      -
 
 The drop window is the first partition pass's distribute sweep of the throughput workload, where all
@@ -170,25 +173,28 @@ synchronizer or a handshake inside the block. The chip need not balance one agai
    * - ``clk``
      - 1.0 ns
      - North, M5, centre
-     - full-3: 508.1 ps (467.1 to 541.4)
-     - full-3: 381.4 ps (351.5 to 410.0)
-     - full-3: 309.3 ps (285.4 to 337.8)
+     - rel-1: 509.7 ps (465.9 to 542.4)
+     - rel-1: 382.9 ps (350.5 to 410.7)
+     - rel-1: 310.5 ps (284.4 to 336.8)
    * - ``hclk``
      - 4.0 ns
      - West, M4
-     - full-3: 97.6 ps (95.1 to 99.9)
-     - full-3: 72.6 ps (70.0 to 74.9)
-     - full-3: 58.1 ps (55.5 to 60.5)
+     - rel-1: 97.2 ps (95.3 to 98.8)
+     - rel-1: 72.2 ps (70.3 to 74.0)
+     - rel-1: 57.8 ps (55.8 to 59.8)
 
 Insertion is the clock arrival at the register clock pins (17,302 on ``clk``, 306 on ``hclk``),
-midway between early and late, on full-3's extracted wires. The skew within the block is thus
-74.3 ps on ``clk`` at SS (58.5 ps at TT, 52.4 ps at FF) and at most 5.0 ps on ``hclk`` (full-3).
+midway between early and late, on rel-1's extracted wires. The skew within the block is thus
+76.6 ps on ``clk`` at SS (60.1 ps at TT, 52.4 ps at FF) and at most 4.0 ps on ``hclk`` (rel-1).
+The project's clock report, which drops the derates and also counts the nine memories' clock pins,
+gives 519.6 ps mean and 81.4 ps spread on ``clk`` at SS, and 316.0 ps and 50.8 ps at FF (rel-1).
 The ``clk`` insertion at SS lies above the 350 to 450 ps that the specification expected. It takes
 nothing from the port budgets, which count from the mean arrival.
 
 The registers on port paths are held within 50 ps of the mean on ``clk`` and 200 ps on ``hclk``.
-In full-3 the worst stood 31.3 ps from the mean on ``clk`` and 2.5 ps on ``hclk`` (functional mode,
-SS). Clock-pin slew at TT is limited to 60 ps (see Known misses).
+In rel-1 the worst stood 31.5 ps from the mean on ``clk`` and 1.8 ps on ``hclk`` (functional mode,
+SS). Clock-pin slew at TT is limited to 60 ps, and the worst register clock pin reads 59.63 ps in
+rel-1.
 
 Inside the block both clocks are timed with a setup uncertainty of 30 ps on ``clk`` and 120 ps on
 ``hclk``, a hold uncertainty of 8 ps on both, 5% on-chip variation on cells and nets, and 10% more
@@ -250,14 +256,58 @@ pin. At the chip level the block's registers are therefore taken as clocked one 
 Sign-off drives every input with BUFx4_ASAP7_75t_L. A minimum outside delay of 0 ps means the
 block's hold checks take no credit from the chip's wires. ``rst_n`` reaches ``m_axi_arvalid``,
 ``m_axi_awvalid`` and ``m_axi_wvalid`` through a gate at the port (see Resets), so these three
-outputs have a combinational arc from ``rst_n``. In full-3 the worst output setup slack was
-+250.5 ps at SS, on that arc into ``m_axi_wvalid``, and the worst output hold slack +40.4 ps at FF
-(``m_axi_wdata[84]``).
+outputs have a combinational arc from ``rst_n``.
+
+The slack left inside these budgets, in the functional mode except for the scan ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - Setup at SS (rel-1)
+     - Hold at FF (rel-1)
+   * - ``m_axi_*`` outputs
+     - +234.0 ps (``m_axi_wvalid``)
+     - +39.5 ps (``m_axi_wdata[88]``)
+   * - ``rst_n`` to ``m_axi_*valid``
+     - +251.5 ps (``m_axi_wvalid``)
+     -
+   * - ``s_ahb_*`` outputs
+     - +1,492.0 ps (``s_ahb_hreadyout``)
+     - +55.7 ps (``s_ahb_hrdata[2]``)
+   * - ``irq``
+     - +1,515.9 ps
+     - +60.1 ps
+   * - ``scan_out``, shift mode
+     - +5,663.0 ps (``scan_out[0]``)
+     - +42.7 ps (``scan_out[7]``)
+   * - ``m_axi_*`` inputs
+     - +37.6 ps (``m_axi_awready``)
+     - +9.9 ps (``m_axi_bresp[1]``)
+   * - ``s_ahb_*`` inputs
+     - +1,057.2 ps (``s_ahb_haddr[9]``)
+     - +18.9 ps (``s_ahb_hwdata[29]``)
+   * - ``hresetn``
+     - +1,046.4 ps
+     - +29.0 ps
+   * - ``scan_in``, shift mode
+     - +5,630.5 ps (``scan_in[4]``)
+     - +8.8 ps (``scan_in[1]``)
+   * - ``rst_n`` into the block
+     - +685.9 ps against its 1,000 ps bound
+     -
+
+Sign-off reports the worst path of each endpoint. An output port is an endpoint, so its figures are
+exact. For the inputs the table gives the lowest slack among the endpoints whose worst path starts
+at a port of the group, so a path from an input that ends where another path is worse does not
+appear.
 
 The Liberty models of the block are written per corner (SS, TT and FF) from the functional mode's
 SDC without a driving cell, in one session per corner. The models therefore hold ``test_mode`` and
 ``scan_en`` at 0, and the chip's own drivers take the place of the BUFx4 above. Scan shift is timed
-in the block's shift mode only, with both clocks at 10 ns.
+in the block's shift mode only, with both clocks at 10 ns. The run record handoff-2 compares the
+models with the flat block at each corner and lists what they leave out.
 
 Resets
 ------
@@ -312,8 +362,8 @@ The block is full scan, with 16 chains stitched after placement and split by clo
 
    * - Chains
      - Clock
-     - Flops (full-3)
-     - At ``scan_out`` (full-3 scan shift simulation)
+     - Flops (rel-1)
+     - At ``scan_out`` (rel-1 scan shift simulation)
    * - Even, 0 to 14
      - ``clk``
      - 1,153 each
@@ -327,7 +377,7 @@ The block is full scan, with 16 chains stitched after placement and split by clo
      - 306
      - The data returns true after 306 shift cycles
 
-All 17,608 flops of full-3 are on a chain.
+All 17,608 flops of rel-1 are on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +404,8 @@ Memory BIST
 
 The memory BIST runs March C- on the eight banks in parallel and then on the stack, on ``clk``, and
 is started and read through the AHB slave. A run takes 2,880 ``clk`` cycles and a few more for its
-start and end. It overwrites both record buffers and the stack, and it raises no interrupt.
+start and end (2,916 to DONE in rel-1's simulation of the final netlist). It overwrites both
+record buffers and the stack, and it raises no interrupt.
 
 .. list-table::
    :header-rows: 1
@@ -404,46 +455,75 @@ A run:
 
 To show that the comparators can fail, write 0x3 (START and INVERT) instead. Every macro must then
 report FAIL, and BIST_STATUS reads 0x0001_FF06. ``hresetn`` during a run lets it finish and drops
-its result, and ``rst_n`` ends it without DONE.
+its result, and ``rst_n`` ends it without DONE. In rel-1's simulation of the final netlist all
+nine macros passed, and with INVERT BIST_STATUS read 0x0001_FF06.
+
+Sign-off margins
+----------------
+
+Rel-1 passes sign-off in both modes (``SIGNOFF PASS strsort: 28 passed``). Its smallest margins,
+which a chip-level change could use up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - rel-1
+     - Limit
+   * - Setup at SS, functional mode
+     - +5.6 ps, into ``u_refetch_unit.item_pointer[130]``
+     - no negative slack
+   * - Hold at FF, both modes
+     - +4.1 ps, into ``counts_done`` (scan input)
+     - no negative slack
+   * - Clock-pin slew at TT
+     - 59.63 ps (0.37 ps under the limit), ``u_refetch_unit.entry_partial[174]``
+     - at most 60 ps
+   * - Port registers from the mean, ``clk`` at SS
+     - 31.5 ps
+     - at most 50 ps
+
+The block's own hold margin at FF (+4.1 ps in rel-1) is small. A top that times the block flat,
+with its netlist and SPEF, should expect the hold figures inside the block to read a few ps
+differently from the block alone, since the chip's clock tree, drivers and loads take the place of
+the block's SDC at its pins. No such top-level figure has been measured.
 
 Known misses
 ------------
 
-Full-3 is not signed off. The threshold-voltage ECO and a change of the clock tree in full-6 are
-aimed at the first three rows.
+These remain open for the block as handed off:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Item
-     - full-3
+     - Measured
      - Target
-   * - Setup at SS, functional mode
-     - -50.5 ps, 9 of 36,417 endpoints, TNS -96.2 ps, worst into bank_a0's write data
-     - no negative slack
-   * - Hold at FF, both modes
-     - -1.0 ps, 2 endpoints (``fin_pointer[58]`` and ``[68]`` scan inputs)
-     - no negative slack
-   * - Clock-pin slew at TT
-     - 61.75 ps on 5 of 17,608 pins of the BIST leaf
-     - at most 60 ps
-   * - Stack power in sign-off
-     - 2.8 mW from the stack's Liberty view
-     - 1 mW in the specification, so power and drop read high at the stack
-   * - Synthesized size
-     - 124,664 cells, 130,087 after routing
-     - about 50,000 in the statement of work, within the fixed outline
-   * - ``clk`` insertion at SS
-     - 508.1 ps mean
-     - 350 to 450 ps expected by the specification
    * - Idle and refetch-bound power, standard cells, against full load over the partition phase
-     - 17.8% and 54.6% (full-3 with the threshold-voltage ECO)
+     - 17.8% and 54.5% (rel-1 power-ratio check)
      - at most 15% and 45%
    * - Hold through the Liberty models at the top
-     - the models carry only the late clock-to-output, so an output's hold reads 39 to 61 ps
-       optimistic at the top (full-3 with the threshold-voltage ECO, handoff-1)
+     - the models carry only the late clock-to-output, so an output's hold reads 9.6 to 63.6 ps
+       optimistic at the top, most on ``m_axi_wvalid`` at SS, and an input's hold 3.9 to 39.2 ps
+       by the derates left out (rel-1 hand-off)
      - flat timing of the top with the block's netlist and SPEF for hold
+   * - Stack power in sign-off
+     - 2.8 mW from the stack's Liberty view (run record macro-power)
+     - 1 mW in the specification, so power and drop read high at the stack
+   * - Synthesized size
+     - 124,655 synthesized, 130,375 after routing (rel-1 sign-off)
+     - about 50,000 in the statement of work, within the fixed outline
+   * - ``clk`` insertion at SS
+     - 509.7 ps mean (rel-1)
+     - 350 to 450 ps expected by the specification
+
+Three attempts on the power ratios, each measured at the clock tree stage and kept out of the
+design, are described in the run record power-2. Smaller clock tree cells alone reach neither limit.
+Clock gating of the idle sequencer, the refetch unit's queue and the pointer loader, an RTL change
+after the freeze, takes idle power well under its limit. With the smaller tree as well, the
+refetch-bound ratio is estimated at 45.1% after routing (power-2, attempt 3), still above its limit.
 
 These were not checked, or rest on estimates:
 
@@ -451,7 +531,7 @@ These were not checked, or rest on estimates:
   their power and its share of the drop are estimates.
 - The kit has no LVS deck and no antenna rules. LVS traced the metal and vias to the cells' pins
   without device extraction, with the macros as black boxes.
-- The DRC deck ran on 112 of the die's 560 windows in full-3, and 17 rules that the kit's own
+- The DRC deck ran on 112 of the die's 560 windows in rel-1, and 17 rules that the kit's own
   blocks also break were not judged.
 - Equivalence with the RTL was proved with ``scan_en`` and ``test_mode`` at 0 only, and
   ``scan_out`` was not compared. The chains are covered by the scan shift simulation.
@@ -461,6 +541,6 @@ These were not checked, or rest on estimates:
 - That every crossing's event path is one flop longer than the foreign reset's path rests on a
   reading of the RTL.
 - The fetch unit writes a table entry's pointer one cycle after allocation, which is safe because
-  the first R beat of that ID arrives three cycles later at the earliest. An assertion outside
+  the first R beat of that ID arrives four cycles after allocation at the earliest. An assertion outside
   sign-off's bench checks it (the project's fetch table check).
 - Power activity comes from a simulation without cell delays, so glitch power is left out.

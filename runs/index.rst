@@ -161,3 +161,42 @@ standard-cell and macro area that the placer reports.
      - 0
      - 0 (router and drc)
      - 17,445 (cells, sign-off)
+   * - rel-1
+     - b888cfe, clean checkout, empty build folder (release 1.0)
+     - GDS, whole sign-off run and hand-off views: SIGNOFF PASS
+     - +5.6 (sign-off, SS); -51.0 before the ECO
+     - 0
+     - +4.1 (sign-off, FF)
+     - 0
+     - 0 (router and drc)
+     - 17,445 (cells, sign-off)
+   * - power-2
+     - three changes against b888cfe, as patches (runs/power-2/)
+     - clock tree stage, power at TT on estimated wires
+     - -1.34, -7.55 and -1.76 (flow, after the tree)
+     - not read
+     - +9.56, -42.26 and +9.63 (flow, after the tree)
+     - not routed
+     - not routed
+     - not read
+   * - handoff-1
+     - full-3 with the threshold-voltage ECO
+     - hand-off views, read back and compared with the flat block
+     - not timed (views compared)
+     - not timed
+     - not timed
+     - 0
+     - not read
+     - not read
+   * - handoff-2
+     - rel-1's final database (b888cfe)
+     - hand-off views, read back and compared with the flat block
+     - not timed (views compared)
+     - not timed
+     - not timed
+     - 0
+     - not read
+     - not read
+
+runs/macro-power.rst derives the memories' power figures for the drop analysis from their Liberty views
+and the specification. It is a calculation, not a run of the flow, and has no row.

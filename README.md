@@ -9,76 +9,86 @@ The block is implemented flat in ASAP7 at a 1.0 GHz core clock, with eight 256x1
 32x46 stack SRAM. The specification is doc/specification.rst and the ports and registers are in
 doc/interface.rst.
 
-<img src="runs/full-6.png" width="420" alt="routed strsort">
+<img src="runs/rel-1.png" width="420" alt="routed strsort">
 
-The picture is the routed block of full-6: buffer A's four banks in the south-west, buffer B's in
+The picture is the routed block of rel-1: buffer A's four banks in the south-west, buffer B's in
 the south-east, the stack at the centre of the south edge, the AXI pins on the north edge and the
 AHB and test pins on the west edge.
 
 ## Status
 
-Sign-off passes: `make signoff SIGNOFF_ARGS=--record` on a clean checkout gave `SIGNOFF PASS
-strsort: 28 passed` (run full-6b, commit 8a166d6, runs/full-6.rst). The block is not yet signed
-off as the specification defines it, because one of the project's own checks fails: idle and
-refetch-bound power against full load over the partition phase (see Open items and
-signoff/pending). Also not met: that run reused synthesis through detailed routing from full-6,
-which ran from an empty build folder at commit 0d76a1a and failed sign-off on clock-pin slew alone
-(60.75 ps at TT). The ECO stage of commit 8a166d6 then swapped three clock drivers to SLVT, and
-only the ECO, final and sign-off stages ran again. A whole run of 8a166d6 from an empty build
-folder has not been made.
+Release 1.0 is commit b888cfe, built by run rel-1: `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout into an empty build folder, with the project's own checks (the memory BIST on the final
+netlist among them), then `make handoff` and `signoff run --release` on its final database
+(runs/rel-1.rst, runs/handoff-2.rst). Sign-off gave `SIGNOFF PASS strsort: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, and the release run `SIGNOFF PASS
+strsort: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Five of the six own
+checks passed, so `make signoff` exited with an error. Every figure in the table below was compared
+with rel-1's reports.
+
+Release 1.0 is not signed off as the specification defines it. One target is missed, and stands in
+signoff/pending: idle and refetch-bound power against full load over the partition phase, 17.8% and
+54.5% against 15% and 45% (project's own power-ratio check). Three attempts are recorded in
+runs/power-2.rst, each built through the clock tree stage and kept as a patch: clock gating in the
+RTL takes idle to about 7 to 9%, and with a smaller clock tree refetch-bound power to 45.5% at that
+stage, which no attempt brought under its limit. None of them was routed.
 
 RTL freeze: commit 927e77b. The last RTL changes, each called for by a run of the first full pass,
 took the depth character of the lanes and of the three pivot records off the SRAM read cycle and
 split the write address carry (runs/place-4.rst, runs/full-1.rst, runs/freeze-1.rst). Changes to
 the RTL after this commit need a review finding, a failing test or a report that calls for them.
 
-| Target | Specification | Measured | Run and commit |
+| Target | Specification | Measured | Run (rel-1 is commit b888cfe) |
 |---|---|---|---|
-| Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | full-6b (bench), RTL 927e77b |
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | +5.6 ps (sign-off); -51.0 ps on the routed wires before the ECO stage, -7.2 ps at global routing | full-6b |
+| Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | rel-1 (bench), RTL 927e77b |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | +5.6 ps (sign-off); -51.0 ps on the routed wires before the ECO stage, -7.2 ps at global routing | rel-1 |
 | Placement bar | WNS no worse than -50 ps at SS after placement | -41.7 ps, TNS -1,132 ps | runs/place-4.rst, commit 252e6c7 |
-| Hold at FF, 8 ps uncertainty | no negative slack | +4.1 ps (sign-off, both modes) | full-6b |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (sign-off electrical) | full-6b |
-| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | 59.63 ps worst clock pin; port registers within 31.5 ps; insertion 510 ps mean at SS, 77 ps spread | full-6b |
-| Placed standard cells | about 125,000 synthesized at four lanes (the statement of work estimated 50,000) | 124,655 synthesized, 130,375 placed | full-6b |
-| SLVT share of cells | at most 28% | 0.03% (40 cells after the ECO stage) | full-6b (ECO stage report) |
-| Starting utilization | 52% | 52% at floorplan, 56.6% routed | full-6b |
-| Outline | 1.4 wide by 1 tall, die at most 53,000 um2 | die 272.2 by 194.4 um = 52,914 um2 (1.400 to 1); core 50,962 um2, macros 11,304 um2 | full-6b |
-| Full-load power | reported | 33.21 mW over the partition phase at TT (15.06 mW standard cells, 18.15 mW memory, an estimate); sign-off's distribute-sweep window 50.31 mW on full-6b | scripts/power_ratio.py on full-3 with the threshold-voltage ECO; full-6b sign-off |
-| Idle and refetch-bound power against full load | at most 15% and 45% | 17.8% and 54.6%, both over (against the distribute sweep, the peak: 14.4% and 44.2%) | scripts/power_ratio.py on full-3 with the threshold-voltage ECO |
-| Static IR drop at the measured full load | at most 2.4% per rail | 1.73% (12.1 mV) on VSS, 1.58% on VDD | full-6b |
-| DRC, routing | clean | clean (router and deck) | full-6b |
-| LVS, supply grid | clean, in one piece | pass (lvs and grid) | full-6b |
-| Scan chains | every chain shifts | 16 of 16 chains, and the chain report | scripts/scan_shift.py on full-6b |
-| Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on full-6b |
-| Memory BIST on the final netlist | every macro passes, and fails with INVERT | 9 of 9 macros pass March C- and fail with INVERT | scripts/bist_netlist.py on full-6b |
-| RTL line and branch coverage | 90% each | 99.4% lines, 98.4% branches | full-6b (coverage) |
-| Equivalence and gate simulation | final netlist equals the RTL | rtl, equiv and gatesim pass | full-6b |
+| Hold at FF, 8 ps uncertainty | no negative slack | +4.1 ps (sign-off, both modes) | rel-1 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (sign-off electrical) | rel-1 |
+| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | 59.63 ps worst clock pin; port registers within 31.5 ps; insertion 510 ps mean at SS, 77 ps spread | rel-1 |
+| Placed standard cells | about 125,000 synthesized at four lanes (the statement of work estimated 50,000) | 124,655 synthesized, 130,375 placed | rel-1 |
+| SLVT share of cells | at most 28% | 0.03% (40 cells after the ECO stage) | rel-1 (ECO stage report) |
+| Starting utilization | 52% | 52% at floorplan, 56.6% routed | rel-1 |
+| Outline | 1.4 wide by 1 tall, die at most 53,000 um2 | die 272.2 by 194.4 um = 52,914 um2 (1.400 to 1); core 50,962 um2, macros 11,304 um2 | rel-1 |
+| Full-load power | reported | 33.26 mW over the partition phase at TT (15.12 mW standard cells, 18.15 mW memory, an estimate); sign-off's distribute-sweep window 50.31 mW | rel-1 (power-ratio own check and sign-off) |
+| Idle and refetch-bound power against full load | at most 15% and 45% | 17.8% and 54.5%, both over (against the distribute sweep, the peak: 14.4% and 44.1%) | rel-1 (power-ratio own check) |
+| Static IR drop at the measured full load | at most 2.4% per rail | 1.73% (12.1 mV) on VSS, 1.58% on VDD | rel-1 |
+| DRC, routing | clean | clean (router and deck) | rel-1 |
+| LVS, supply grid | clean, in one piece | pass (lvs and grid) | rel-1 |
+| Scan chains | every chain shifts | 16 of 16 chains, and the chain report | scripts/scan_shift.py on rel-1 |
+| Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on rel-1 |
+| Memory BIST on the final netlist | every macro passes, and fails with INVERT | 9 of 9 macros pass March C- and fail with INVERT | scripts/bist_netlist.py on rel-1 |
+| RTL line and branch coverage | 90% each | 99.4% lines, 98.4% branches | rel-1 (coverage) |
+| Equivalence and gate simulation | final netlist equals the RTL | rtl, equiv and gatesim pass | rel-1 |
 
-Power in the loads of the specification, generated by scripts/power_ratio.py on full-3 with the
-threshold-voltage ECO (memory power is an estimate):
+Power in the loads of the specification, generated by scripts/power_ratio.py (`make power-ratio
+POWER_RUN=rel-1`) on rel-1's final netlist and extracted parasitics (memory power is an estimate):
 
 | Load | Bench run and window (ns) | How the window was found | Standard cells (mW) | Memory, estimate (mW) | Total (mW) | Ratio to full load (limit) |
 |---|---|---|---|---|---|---|
-| Idle | `+test=workload`, before `workload_random`, 47 to 2046 | 500 `hclk` cycles after reset, before START. The monitor sees the sequencer idle and every root and bank gate off. | 2.684 | 9.290 | 11.974 | 17.8% (15%) |
-| Full (partition phase) | `+test=workload`, `workload_random`, 7089 to 16206 | Last R beat of the load to the rise of `irq`. The monitor sees every pass inside it and no state other than `LOAD`, `PASS`, `FINISH` and `IDLE`. | 15.058 | 18.149 | 33.207 | reference |
-| Distribute sweep, 160 cycles (sign-off's power and IR window) | `+test=workload`, `workload_random`, 7409 to 7569 | 320 to 480 `clk` cycles after the last R beat of the load. The monitor places it in the first distribute sweep, with all eight banks accessed. | 18.580 | 30.726 | 49.306 | 123.4% (no limit) |
-| Refetch-bound | `+test=workload`, `workload_refetch`, 37319 to 38169 | Longest stretch of string reads in flight after the load. The monitor sees `REFETCH`, with the datapath gate off and the fetch and memory gates on. | 8.218 | 10.283 | 18.501 | 54.6% (45%) |
+| Idle | `+test=workload`, before `workload_random`, 47 to 2046 | 500 `hclk` cycles after reset, before START. The monitor sees the sequencer idle and every root and bank gate off. | 2.691 | 9.290 | 11.981 | 17.8% (15%) |
+| Full (partition phase) | `+test=workload`, `workload_random`, 7089 to 16206 | Last R beat of the load to the rise of `irq`. The monitor sees every pass inside it and no state other than `LOAD`, `PASS`, `FINISH` and `IDLE`. | 15.115 | 18.149 | 33.264 | reference |
+| Distribute sweep, 160 cycles (sign-off's power and IR window) | `+test=workload`, `workload_random`, 7409 to 7569 | 320 to 480 `clk` cycles after the last R beat of the load. The monitor places it in the first distribute sweep, with all eight banks accessed. | 18.690 | 30.726 | 49.416 | 123.7% (no limit) |
+| Refetch-bound | `+test=workload`, `workload_refetch`, 37319 to 38169 | Longest stretch of string reads in flight after the load. The monitor sees `REFETCH`, with the datapath gate off and the fetch and memory gates on. | 8.238 | 10.283 | 18.521 | 54.5% (45%) |
 
 Open items:
 
 - Against full load as the specification defines it, the average over the partition phase, idle
-  power is 17.8% (limit 15%) and refetch-bound power 54.6% (limit 45%) on full-3 with the
-  threshold-voltage ECO (signoff/pending). The figures of 14.4% and 44.2% recorded before were
-  taken against the 160-cycle distribute window, which draws 123.4% of the partition phase's
-  standard-cell power. Flow changes alone reach neither limit; gating the idle sequencer, the
-  refetch unit's item queue and the pointer loader would, by estimate, and needs RTL changes after
-  freeze (runs/power-1.rst).
-- Release 1.0 has not been made: `make handoff` and `signoff run --release` have not run on a
-  closing database, and the handoff views were built only from full-3 with the ECO.
+  power is 17.8% (limit 15%) and refetch-bound power 54.5% (limit 45%) in rel-1
+  (signoff/pending). Three attempts were built through the clock tree stage and measured there
+  with `make stage-power` (runs/power-2.rst): smaller clock tree cells gave 16.6% and 54.0%,
+  clock gating of the idle sequencer, the refetch unit's item queue and event registers and the
+  pointer loader gave 8.8% and 47.1%, and both together 6.8% and 45.5%. Each is a reviewed patch in
+  runs/power-2/, not applied. The refetch-bound load keeps the `clk` trunk, the ungated registers
+  and the memory clock running, as full load does, so smaller or fewer clock cells lower both.
+  Neither the gating nor the smaller tree has been routed, and the gating's hold at the clock tree
+  stage (-42 ps without the smaller tree) has not been followed through routing.
 - The Liberty models of `make handoff` carry only the late clock-to-output, so an output's hold
-  reads 39 to 61 ps optimistic at the top (runs/handoff-1.rst). Hold at the top needs flat timing
-  with the block's netlist and SPEF until the models carry early arcs.
+  reads 40 ps (FF) to 64 ps (SS) optimistic at the top on `m_axi_wvalid` (runs/handoff-2.rst). Hold
+  at the top needs flat timing with the block's netlist and SPEF until the models carry early arcs.
+- The shift-mode SDC that `make handoff` writes takes `clk`'s port reference from another register
+  than sign-off does, one whose clock arrives 17.6 ps later at SS; the cause was not traced
+  (runs/handoff-2.rst). The functional SDC matches sign-off's.
 - The ECO stage repairs setup, hold and clock-pin slew by threshold voltage only. A miss on a path
   whose cells are all RVT already, such as an input port path, cannot be slowed that way, so the
   flow keeps 10 ps of extra input hold margin. Buffer repairs after routing (`ECO=route`) need a
@@ -103,7 +113,6 @@ Open items:
   inside the design, so the assertion is not part of sign-off's bench or of gate simulation.
 - CI took 28.6 min on a clean clone beside a flow run, against the specification's aim of 20 min;
   global placement of the 125,000 cells takes 12 of them (runs/ci-1.rst).
-- The integration notes (doc/integration.rst) still give full-3's figures.
 
 ## Using the repository
 
@@ -132,9 +141,10 @@ refetch-bound power against full load (`power-ratio`), insertion delay and skew 
 writes the integrators' views from the final stage's results (GDS, netlists with and without
 supplies, LEF abstract, Liberty at SS, TT and FF, SPEF, and the SDC of each mode) into
 build/strsort/handoff, reads them back and compares the models with the flat block
-(runs/handoff-1.rst); doc/integration.rst is written for the integrators. Other targets: `make
+(runs/handoff-2.rst); doc/integration.rst is written for the integrators. Other targets: `make
 report` (placed timing), `make stage-report STAGE_DB=4_cts.odb` (functional timing of a stage's
-database), `make image` and `make final-image` (layout pictures), `make bist-fault` (BIST with a
+database), `make stage-power STAGE_DB=4_cts.odb` (the power ratios of a placed or clock tree
+database on wires estimated from placement, for comparing changes before routing), `make image` and `make final-image` (layout pictures), `make bist-fault` (BIST with a
 stuck bit planted in bank b1). Outputs go to build/, and a stage reruns only when the content of
 its inputs changes. Every stage runs at 8 threads (`THREADS` in the Makefile), since the placer,
 repair and router repeat their results only at one thread count. Detailed routing of the full
