@@ -129,6 +129,15 @@ failed``), so ``make signoff`` exited with an error.
    * - layout figures
      - 1.400 to 1, 56.6% utilization, 40 SLVT cells of 130,375
 
+``make bist-fault`` then ran the same BIST build with bit 0 of bank b1's read data held at 0 in its
+simulation model. Only bank b1 failed March C-, and every macro still failed with INVERT::
+
+    fault: rd_out[0] of u_record_buffer.bank_b1.u_macro held at 0
+    BIST_STATUS 00002006, DONE after 2916 clk cycles; with INVERT 0001ff06, DONE after 2916
+    FAIL bank_b1: fails March C-, fails with INVERT
+    fault check passed: planted in bank_b1, March C- failed bank_b1
+    8 passed, 1 failed
+
 The power-ratio check, at TT on the routed netlist and its extracted parasitics, read standard-cell
 power of 2.691 mW idle, 15.115 mW over the partition phase, 18.690 mW in the distribute sweep and
 8.238 mW refetch-bound. Against full-3 with the ECO (runs/power-1.rst) the ratios moved by a tenth
