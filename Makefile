@@ -45,7 +45,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan global-place place cts grt route eco final report stage-report check grid early image final-image signoff own-checks scan-shift four-state bist bist-fault power-ratio stage-power power-windows clock-report layout-figures fetch-check handoff ci clean
+.PHONY: synth floorplan global-place place cts grt route eco final report stage-report check grid early image final-image signoff own-checks scan-shift four-state bist bist-fault power-ratio stage-power power-windows clock-report layout-figures fetch-check gating-check handoff ci clean
 
 synth:
 	$(call stage,1_synth,$(SYNTH_INPUTS),1_synth.odb,do-yosys do-1_synth)
@@ -205,6 +205,14 @@ layout-figures: final
 # the bench with the fetch table check bound into the fetch unit, which sign-off's bench may not hold
 fetch-check:
 	$(PYTHON) scripts/fetch_check.py --work $(OUT)/fetch_check --jobs $(THREADS)
+
+# the bench twice for the clock gates added after the RTL freeze: beside the frozen RTL, every
+# output compared in every cycle, and with the new gates held open, no register behind them
+# changing at an edge whose enable is low. GATING_REFERENCE is a copy of the project at the freeze.
+GATING_REFERENCE ?=
+gating-check:
+	@test -n "$(GATING_REFERENCE)" -a -f "$(GATING_REFERENCE)/design.json" || { echo "gating-check: GATING_REFERENCE names no copy of the project at the freeze"; exit 1; }
+	$(PYTHON) scripts/gating_check.py --reference $(GATING_REFERENCE) --work $(OUT)/gating_check --jobs $(THREADS)
 
 # views of the block for the accelerator's integrators, from a finished results folder
 HANDOFF_DB ?= build/strsort/orfs/results/asap7/strsort/base

@@ -4,11 +4,13 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the
 requirements and the plan. Each finding was shown with a concrete failing case, and the plan was fixed
 before the RTL was written. Findings R1 to R12 are from that review. Cases S1 to S3 came from a second
-review of the plan and were settled before the unit RTL.
+review of the plan and were settled before the unit RTL. Cases G1 to G8 are from a review of the clock
+gating added after the RTL freeze (specification, section Clock gating), and G9 and G10 were found by
+the gating check while that change was built.
 
-The last column names the testbench run that covers each case (plusarg ``+test=NAME``) or the sign-off
-check. Severity is High where a batch can give a wrong result, hang or break a limit, and Medium where
-only a figure or a margin suffers.
+The last column names the testbench run that covers each case (plusarg ``+test=NAME``), the sign-off
+check, or the project's own check (``make gating-check``, Scripts, section Gating check). Severity is High where a batch can give a wrong result, hang or break a limit, Medium where only a
+figure or a margin suffers, and Low where an estimate, or a register value that nothing reads, is off.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +146,88 @@ only a figure or a margin suffers.
      - The last pivot index is base + count - 2 when count mod 4 is 1. The middle index is moved by one
        where it shares a bank with either end, and a subarray of two uses its two records.
      - ``test=edges``, ``test=review``
+   * - G1
+     - BIST START from idle leaves INVERT behind. ``cmd_bist_start`` moves the ungated state from IDLE
+       to BIST_START, but a data gate enabled by ``state != IDLE``, ``cmd_start`` and ``abort`` is off at
+       that edge, so ``bist_invert`` keeps its old value and BIST with INVERT reports every macro
+       passing.
+     - High
+     - ``cmd_bist_start`` is in the data gate's enable.
+     - ``test=bist``, ``make gating-check``
+   * - G2
+     - START from idle with a registered data gate enable. ``cmd_start`` is a one-cycle pulse, so an
+       enable registered a cycle ahead is low at the IDLE to START edge. The configuration is not
+       captured, ``batch_count`` stays 0, and every batch ends with DONE and no pointer written.
+     - High
+     - The enable is combinational from ``cmd_start`` and ``cmd_bist_start``, and the gate stands
+       beside the sequencer, not at the root. Its clock gating check is timed at the gate.
+     - ``test=workload``, ``make gating-check``, clock gating check of the flow
+   * - G3
+     - A data gate enable without ``core_rst``. At power-up with the state at the IDLE code, the gated
+       registers see no edge during ``rst_n``, so ``sweep_rd_en``, ``stack_ce`` and ``stack_we`` keep
+       their power-up values until the first START, and a bank gate can stay open in idle.
+     - High
+     - ``core_rst`` is ORed into every new enable, as into the root and bank gates.
+     - ``test=resets``, ``make power-windows`` (every bank gate off in the idle window)
+   * - G4
+     - Halt as the pointer loader issues a burst. With ``clk_loader`` on the load states alone, an abort
+       or READ_ERROR that raises ``halt`` at the edge that raises ``ptr_ar_valid`` leaves the loader one
+       more edge, at which ``ptr_ar_ready`` is still low. The request then stays valid, the AXI master
+       takes the same burst every second cycle and the batch never ends.
+     - High
+     - Bit 4 is set in START, LOAD_START, LOAD, HALT_DRAIN and HALT_WAIT. A bench case puts the halt in
+       each cycle around a pointer request, by 14 aborts and by 12 read errors. On a copy with bit 4 on
+       the load states alone it stops with 96 pointers in flight.
+     - ``test=review``, ``make gating-check``
+   * - G5
+     - A shared gate for the fetch unit's event registers enabled on allocation, completion and the
+       reissue request. The allocation stage loads on ``item_pop`` and the reissue address over three
+       states, so the first string of every load is read from the previous string's address, and a
+       page-split second read goes to a stale one.
+     - High
+     - The enable is ``item_pop``, ``complete_next``, the states REISSUE_POINTER, REISSUE_SUM and
+       REISSUE_PAGE, and ``core_rst``. The gate clocks 227 flops: the six registers named (213) and
+       the allocation stage's flags and ``complete_id``. A copy without REISSUE_PAGE in the enable
+       fails the gating check in four bench runs.
+     - ``test=edges``, ``make gating-check``
+   * - G6
+     - A bench check that no gated register changes while its gate is off cannot fail, because a flop
+       without an edge does not change. The power window monitor also took four root enables, so the
+       idle window ignored ``clk_loader`` and the sequencer's gate.
+     - Medium
+     - The gating check runs the bench beside the frozen RTL and compares every output in every cycle,
+       and runs it again with the new gates held open, where no register behind them may change at an
+       edge whose enable is low. The monitor takes five root enables, requires the data gate and
+       ``clk_loader`` off in the idle window and ``clk_loader`` off in the refetch-bound window.
+     - ``make gating-check``, ``make power-windows``
+   * - G7
+     - The refetch-bound estimate meets 45% only at its best end. The limit is 6.776 mW against the
+       8.218 mW of full-3 with the threshold-voltage ECO, and scaling the ``clk_fetch`` tree and flops
+       by the flops that stop toggling gives at most about 1.65 mW saved, about 44%.
+     - Medium
+     - None in the RTL. The limit is taken as met only on a measured ratio from a routed run with the
+       gating, and the miss stays on the sign-off pending list until then.
+     - Power ratio on a routed run
+   * - G8
+     - The idle estimate of 8% needs 1.479 mW removed, while the sequencer's 760 gated flops account for
+       about 0.973 mW at the measured mean per flop, which gives about 11%. The ``clk`` trunk is not
+       removed by a gate beside the sequencer.
+     - Low
+     - None needed. About 11% is quoted until measured, within the 15% limit.
+     - Power ratio on a routed run
+   * - G9
+     - The sweep tag and the read buffer select loaded in every idle cycle from the cursor and the
+       pass registers. After a reset they left their reset values in the first idle cycles, a change
+       that the data gate holds back, so the gated registers differed from the ungated design's. Only
+       the valid bit is read in idle, so no port showed it.
+     - Low
+     - The tag and the buffer select load only with a read.
+     - ``make gating-check``
+   * - G10
+     - A pointer left in the loader's buffer by a halted batch would move at the edge after the next
+       START, because ``halt`` fell on entering START and the loader's gate holds that edge back.
+       ``batch_start`` resets the loader at the following edge, so no port showed it.
+     - Low
+     - ``halt`` of an earlier batch is cleared in START, so that it holds the loader until
+       ``batch_start`` arrives.
+     - ``make gating-check``

@@ -110,7 +110,7 @@ Units
      - Clock
      - Function
    * - ``sequencer``
-     - ``clk``
+     - ``clk``, data gate
      - Descriptor stack (``sram_32x46`` instance ``stack``) with a registered top entry, pivot
        selection, sweep control, refetch commands, root clock gate enables, DONE, error and abort
        handling.
@@ -129,7 +129,7 @@ Units
      - Class counters, class pointers, the crossbar from the lanes into the eight banks with a write
        queue per bank, pivot capture for the continuing child, and the tap of finished records.
    * - ``pointer_loader``
-     - ``clk_fetch``
+     - ``clk_loader``
      - Pointer bursts and the 64-entry pointer buffer.
    * - ``refetch_unit``
      - ``clk_fetch``
@@ -507,7 +507,7 @@ ends, because CORE_RESET is shown until the second or third edge and the busy le
 Clock gating
 ------------
 
-The ``clk`` root has four root clock gates beside it. The sequencer computes each enable one cycle
+The ``clk`` root has five root clock gates beside it. The sequencer computes each enable one cycle
 early (``root_enable_next``), and the top registers it on the ungated trunk beside the gate, ORed with
 ``core_rst``. The enable therefore does not lose the tree's insertion delay while crossing the block.
 A unit on a gated clock receives no command in a cycle whose edge is gated, and it holds its state
@@ -527,7 +527,7 @@ while gated.
      - During every sweep, pivot read and queue drain
    * - 1
      - ``clk_fetch``
-     - ``pointer_loader``, ``refetch_unit``
+     - ``refetch_unit``
      - During load and refetch, and until the AXI master is idle after a halt
    * - 2
      - ``clk_memory``
@@ -537,33 +537,54 @@ while gated.
      - ``clk_bist``
      - ``mbist``
      - While BIST runs
+   * - 4
+     - ``clk_loader``
+     - ``pointer_loader``
+     - From START to the end of the load, and until the AXI master is idle after a halt
 
-The sequencer, ``record_buffer`` and the ``clk`` half of the crossings run on the ungated ``clk``.
+Bit 4 is set in the states START, LOAD_START, LOAD, HALT_DRAIN and HALT_WAIT. START lets
+``batch_start`` reach the loader, and the halt states let it drop a burst request that it raised in
+the cycle of the halt, once the AXI master has taken it.
+
+The sequencer's state register, its DONE pulse, the root enables, ``record_buffer`` and the ``clk``
+half of the crossings run on the ungated ``clk``. The sequencer's other registers are clocked by a
+gate of their own beside the sequencer, enabled by ``core_rst``, by any state other than IDLE, and by
+``cmd_start`` and ``cmd_bist_start``. This enable is combinational, because ``cmd_start`` and
+``cmd_bist_start`` are one-cycle pulses that cannot be known a cycle early. In IDLE the gate opens
+only at the edge that takes START or BIST START. The sweep tag and the read buffer select load only
+with a read, and ``halt`` of an earlier batch is cleared in START, so that no register behind a gate
+would change at an edge that the gate holds back.
+
 Below the root gates, further gates are enabled only by the access or the data they clock.
 
 - Each bank has its own gate, enabled by an access to it.
 - The fetch table's entries are clocked in 12 groups of 4, each group enabled when one of its entries
   is allocated or takes the first beat of a two-beat or split read.
+- The fetch unit's item queue has a gate for each of its 4 slots, enabled by a push at the tail.
+- The fetch unit's allocation stage, completed record and reissue address share one gate, enabled by
+  ``item_pop``, by ``complete_next`` and in the three states that form the reissue address.
 - The pointer buffer's 16 rows are each enabled by a write to the row.
 - The AXI port registers of AR, AW, W and R load only with a valid transfer, and the writeback
   queue's 8 groups of 4 entries and its beat and response registers only when written.
 
-``scan_en`` drives the test enable of every clock gate, so every flop shifts in scan shift.
+``core_rst`` is ORed into every enable, and ``scan_en`` drives the test enable of every clock gate,
+so every flop shifts in scan shift.
 
 Power loads
 ~~~~~~~~~~~
 
 Three loads are defined for the power budget.
 
-- Idle: no batch and both clocks running. All four root gates and every bank gate are off.
-- Refetch-bound: lanes waiting on memory, as in the load or a refetch. ``clk_fetch`` and
-  ``clk_memory`` are on and ``clk_datapath`` is off. Only the banks that a fetch reads or writes are
+- Idle: no batch and both clocks running. All five root gates, the sequencer's data gate and every
+  bank gate are off.
+- Refetch-bound: lanes waiting on memory, as in a refetch. ``clk_fetch`` and ``clk_memory`` are on,
+  and ``clk_datapath`` and ``clk_loader`` are off. Only the banks that a fetch reads or writes are
   clocked.
 - Full: the average over the partition phase of the throughput batch. ``clk_datapath`` and
-  ``clk_memory`` are on, ``clk_fetch`` is off, and in every sweep the four source banks are read and
-  the target banks written.
+  ``clk_memory`` are on, ``clk_fetch`` and ``clk_loader`` are off, and in every sweep the four source
+  banks are read and the target banks written.
 
-The design holds 17,605 flops, counted in the RTL with Yosys (synthesis may change the count
+The design holds 17,607 flops, counted in the RTL with Yosys (synthesis may change the count
 slightly). The table gives those clocked in every cycle of each load, and those behind a gate of
 their own that open only with an access or a transfer.
 
@@ -577,11 +598,18 @@ their own that open only with an access or a transfer.
      - Refetch
      - Full
      - Gated further
-   * - ``sequencer``, ``record_buffer``, ``clk`` half of the crossings, root enables
+   * - ``sequencer`` state, DONE and root enables, ``record_buffer``, ``clk`` half of the crossings,
+       root enable registers
      - ``clk``
-     - 917
-     - 917
-     - 917
+     - 101
+     - 101
+     - 101
+     -
+   * - ``sequencer`` data registers
+     - data gate
+     -
+     - 818
+     - 818
      -
    * - ``control_registers`` and ``ahb_slave``, ``hclk`` side
      - ``hclk``
@@ -596,17 +624,17 @@ their own that open only with an access or a transfer.
      - 3,049
      -
    * - ``pointer_loader``
-     - ``clk_fetch``
+     - ``clk_loader``
      -
-     - 203
      -
-     - 2,560 in 16 rows
+     -
+     - 203 from START to the end of the load, 2,560 in 16 rows
    * - ``refetch_unit``
      - ``clk_fetch``
      -
-     - 936
+     - 413
      -
-     - 5,694 in 12 entry groups and the beat stage
+     - 5,694 in 12 entry groups and the beat stage, 296 in 4 item slots, 227 on the event gate
    * - ``axi_master``
      - ``clk_memory``
      -
@@ -627,17 +655,16 @@ their own that open only with an access or a transfer.
      - 31 while BIST runs
    * - Every cycle
      -
-     - 1,229
-     - 2,465
-     - 4,375
+     - 413
+     - 1,741
+     - 4,377
      -
 
-Idle thus clocks 7% of the flops and the refetch-bound load 14%, against 25% at full load. The
-ungated part of ``refetch_unit`` holds its command state, its item queue and the record being written.
-Its 48 table entries (5,424 payload flops) are clocked only by the group being allocated or taking a
-first beat. Note that by flop count alone the refetch-bound load clocks 56% of the flops that full load
-clocks, so meeting 45% rests on the switching of the datapath and the crossbar at full load. The
-measured ratio decides.
+Idle thus clocks 2% of the flops and the refetch-bound load 10%, against 25% at full load. The part
+of ``refetch_unit`` that ``clk_fetch`` clocks in every cycle holds its command state and the record
+being written. Its 48 table entries (5,424 payload flops) are clocked only by the group being
+allocated or taking a first beat. By flop count alone the refetch-bound load clocks 40% of the flops
+that full load clocks. The measured ratio decides.
 
 Modes
 -----
@@ -882,7 +909,9 @@ The AXI port budgets count from the mean clock arrival at the registers, so the 
 and never sit behind a bank gate, and their distance from the mean arrival is held by sign-off's
 clock check. Every input is driven by BUFx4_ASAP7_75t_L, and the output loads are 3 fF on AXI, 10 fF
 on AHB and ``irq``, and 5 fF on the scan ports. The class pointer update and the root gate enables
-each close in one cycle.
+each close in one cycle. The enables of the sequencer's data gate and of the fetch unit's slot and
+event gates are combinational, and each closes against the clock at its gate, which arrives ahead of
+the registers below it.
 
 Power
 ~~~~~
@@ -897,8 +926,9 @@ read beat of the load of the throughput batch to the rise of ``irq``. The idle w
 ``hclk`` cycles after reset, before the first START, and the refetch-bound window is the longest
 stretch of string reads in flight after the load of a batch that refetches. The power-ratio check
 confirms from the engine's state that the partition window holds every pass of the batch, that the
-sequencer is idle with every root and bank gate off in the idle window, and that it is in a refetch
-with the datapath gate off in the refetch-bound window (Scripts, section Power ratio).
+sequencer is idle with its data gate and every root and bank gate off in the idle window, and that it
+is in a refetch with the datapath and loader gates off in the refetch-bound window (Scripts, section
+Power ratio).
 
 Power is taken at sign-off's power corner (TT) on the routed netlist with its extracted parasitics.
 Memory power is the power of the fakeram views plus the fixed addition on each bank that sign-off

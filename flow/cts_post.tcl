@@ -12,6 +12,27 @@ estimate_parasitics -placement
 # 60 um, move to a BUFx12 at their centre. Where every pin is that far, all of them move, and the
 # driver keeps only the new buffer (full-3: the twelve pins of clknet_3_3__leaf_clk_bist lay
 # 46 to 68 um from their buffer, 61.75 ps of slew at TT, and this step had left them alone).
+proc clock_output {driver} {
+  set master [[$driver getMaster] getName]
+  return [expr {[string match ICG* $master] ? [$driver findITerm GCLK] : [$driver findITerm Y]}]
+}
+
+# the register clock pins on a driver's net, or none where it drives anything else
+proc leaf_loads {driver} {
+  set output [clock_output $driver]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return {} }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} continue
+    set load_master [[$iterm getInst] getMaster]
+    if {![$load_master isSequential] || [string match ICG* [$load_master getName]] || [$load_master isBlock]} {
+      return {}
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -19,21 +40,10 @@ set split 0
 foreach driver [$block getInsts] {
   set master [[$driver getMaster] getName]
   if {![string match BUFx12_ASAP7_75t_L $master] && ![string match ICG* $master]} continue
-  set output [expr {[string match ICG* $master] ? [$driver findITerm GCLK] : [$driver findITerm Y]}]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set loads [leaf_loads $driver]
+  if {[llength $loads] < 2} continue
+  set output [clock_output $driver]
   set net [$output getNet]
-  set loads {}
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $output} continue
-    set load_master [[$iterm getInst] getMaster]
-    if {![$load_master isSequential] || [string match ICG* [$load_master getName]] || [$load_master isBlock]} {
-      set leaf 0
-      break
-    }
-    lappend loads $iterm
-  }
-  if {!$leaf || [llength $loads] < 2} continue
   lassign [$driver getLocation] driver_x driver_y
   set far {}
   set farthest 0
@@ -69,10 +79,71 @@ foreach driver [$block getInsts] {
 global_connect
 estimate_parasitics -placement
 
+# leaf buffers sized to their clusters
+# Every leaf buffer is a BUFx12 (CTS_BUF_LIST names no other), though none drives more than twenty
+# registers. Each leaf that drives registers alone takes the smallest of leaf_cells whose worst
+# clock-pin slew at the slow corner, on estimated wires, stays within leaf_slew_limit (ps). The
+# estimate is well below the routed figure for some nets, so the limit is low: on full-6's routes
+# at TT, the 500 leaves that this limit resizes read at most 36.1 ps with their smaller cells, but
+# one group_clk leaf that the estimate put at 33.9 ps as BUFx12 read 60.75 ps.
+set leaf_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set leaf_slew_limit 40.0
+
+proc worst_clock_slew {loads} {
+  set worst 0.0
+  foreach iterm $loads {
+    set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+  }
+  return $worst
+}
+
+set pending {}
+foreach driver [$block getInsts] {
+  if {[[$driver getMaster] getName] ne "BUFx12_ASAP7_75t_L"} continue
+  set loads [leaf_loads $driver]
+  if {[llength $loads] > 0} { lappend pending [list $driver $loads] }
+}
+set leaf_count [llength $pending]
+set resized {}
+foreach cell $leaf_cells {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 985 "$cell is not in the libraries"
+  }
+  foreach leaf $pending { [lindex $leaf 0] swapMaster $master }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set failed {}
+  foreach leaf $pending {
+    if {[worst_clock_slew [lindex $leaf 1]] > $leaf_slew_limit} {
+      lappend failed $leaf
+    } else {
+      lappend resized $leaf
+    }
+  }
+  foreach leaf $failed { [lindex $leaf 0] swapMaster $leaf_buffer }
+  utl::info FLW 986 "[expr {[llength $pending] - [llength $failed]}] of [llength $pending] leaf buffers now $cell"
+  set pending $failed
+}
+
+# A leaf put back to BUFx12 loads its parent net more, so the small ones are checked again.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set restored 0
+foreach leaf $resized {
+  if {[worst_clock_slew [lindex $leaf 1]] > $leaf_slew_limit} {
+    [lindex $leaf 0] swapMaster $leaf_buffer
+    incr restored
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 987 "[expr {[llength $resized] - $restored}] of $leaf_count leaf buffers resized, $restored put back"
+
 # delay chains and port registers against the mean arrival
 set flow_dir [file dirname [info script]]
 source $flow_dir/delay_trim.tcl
 trim_delay_chains clk
+small_delay_chains clk
 source $flow_dir/port_taps.tcl
 port_taps
 estimate_parasitics -placement

@@ -147,3 +147,127 @@ proc trim_delay_chains {clock} {
     estimate_parasitics -placement
   }
 }
+
+# delay chains rebuilt from small buffers
+# The tree builder makes every delay buffer of the root buffer's cell, a BUFx12 that draws about
+# 7 uW a stage at 1 GHz for 18 ps of delay. Each run of single-load delay buffers keeps its last
+# stage, which drives the branch, and takes small_delay_cell for the others. Stages are then added
+# or bypassed until the slow-corner arrival at the last stage's input is back within half a stage
+# of what it was. The small cell is LVT like the rest of the tree, yet its chains still lose more
+# delay from SS to FF than BUFx12 chains: in the power-flow trial the ungated registers moved from
+# 15 ps after the mean of clk at FF to 4 ps before it, which hold repair then covered.
+set ::small_delay_cell BUFx2_ASAP7_75t_L
+
+proc small_single_load {inst} {
+  set loads {}
+  foreach other [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$other isInputSignal]} { lappend loads $other }
+  }
+  if {[llength $loads] != 1} { return "" }
+  return [lindex $loads 0]
+}
+
+proc small_delay_runs {} {
+  set block [ord::get_db_block]
+  set runs {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set parent [trim_driver [$inst findITerm A]]
+    if {$parent ne "" && [string match delaybuf_* [$parent getName]] && [small_single_load $parent] ne ""} continue
+    set run [list $inst]
+    while {1} {
+      set load [small_single_load [lindex $run end]]
+      if {$load eq "" || ![string match delaybuf_* [[$load getInst] getName]]} break
+      lappend run [$load getInst]
+    }
+    if {[llength $run] >= 2} { lappend runs $run }
+  }
+  return $runs
+}
+
+proc small_add_stage {after index} {
+  set block [ord::get_db_block]
+  set net [[$after findITerm Y] getNet]
+  set load [small_single_load $after]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::small_delay_cell] delaybuf_small_$index]
+  set output [odb::dbNet_create $block delaynet_small_$index]
+  $output setSigType CLOCK
+  $load disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $load connect $output
+  $buffer setLocation {*}[$after getLocation]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc small_bypass {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach other [$output getITerms] {
+    if {[$other getInst] eq $inst} continue
+    $other disconnect
+    $other connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc small_delay_chains {clock} {
+  set small [[ord::get_db] findMaster $::small_delay_cell]
+  if {$small eq "NULL"} {
+    utl::error FLW 975 "$::small_delay_cell is not in the libraries"
+  }
+  set index 0
+  set added 0
+  set swapped 0
+  foreach run [small_delay_runs] {
+    set last [lindex $run end]
+    set stages [lrange $run 0 end-1]
+    sta::worst_slack_cmd max
+    set target [trim_slow_arrival "[$last getName]/A" $clock]
+    if {$target eq "" || [trim_slow_arrival "[[lindex $stages 0] getName]/A" $clock] eq ""} continue
+    foreach inst $stages {
+      if {![$inst swapMaster $small]} {
+        utl::error FLW 976 "[$inst getName] could not take $::small_delay_cell"
+      }
+      incr swapped
+    }
+    estimate_parasitics -placement
+
+    # stages added or bypassed at the end, one estimate at a time
+    for {set pass 0} {$pass < 8} {incr pass} {
+      sta::worst_slack_cmd max
+      set start [trim_slow_arrival "[[lindex $stages 0] getName]/A" $clock]
+      set now [trim_slow_arrival "[$last getName]/A" $clock]
+      if {$start eq "" || $now eq ""} {
+        utl::error FLW 979 "[[lindex $run 0] getName]: no arrival of $clock on its chain after the swap"
+      }
+      set step [expr {($now - $start) / [llength $stages]}]
+      if {$step <= 0} break
+      set count [expr {round(($target - $now) / $step)}]
+      if {$count == 0} break
+      if {$count > 0} {
+        for {set i 0} {$i < $count} {incr i} {
+          lappend stages [small_add_stage [lindex $stages end] [incr index]]
+          incr added
+        }
+      } else {
+        set count [expr {min(-$count, [llength $stages] - 1)}]
+        if {$count == 0} break
+        foreach inst [lrange $stages end-[expr {$count - 1}] end] {
+          small_bypass $inst
+          incr added -1
+        }
+        set stages [lrange $stages 0 end-$count]
+      }
+      estimate_parasitics -placement
+    }
+    sta::worst_slack_cmd max
+    set now [trim_slow_arrival "[$last getName]/A" $clock]
+    utl::info FLW 977 [format "%s: %d delay buffers now %d %s, %.1f ps against %.1f ps at its last stage" \
+      [[lindex $run 0] getName] [expr {[llength $run] - 1}] [llength $stages] $::small_delay_cell \
+      [expr {$now * 1e12}] [expr {$target * 1e12}]]
+  }
+  utl::info FLW 978 "$swapped delay buffers now $::small_delay_cell, $added stages added"
+}

@@ -5,12 +5,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree builder's dummy loads balance the estimate only, and cts_post.tcl trims the delay chains
+# against the built tree anyway. CTS_ARGS replaces the flow's whole argument list, so it is
+# repeated here with -dont_use_dummy_load added.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
 # Repair after the tree and after global routing removes buffers that it finds slow (full-1:
 # 17 and 12), and no later repair_design follows: one removal left the BIST write-data select of
 # 91 loads behind one BUFx3, 576 ps of slew and -57 ps of setup at sign-off. Removal stays off.
 export SKIP_BUFFER_REMOVAL = 1
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 60
 
 # global route
 # Extraction put one data net's far pins 15% above the estimate's slew in full-2 (359 ps against

@@ -170,16 +170,37 @@ module refetch_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (item_push) begin
-      if (refetch_mode) begin
-        item_index[item_tail] <= read_data_index;
-        item_pointer[item_tail] <= fetch_rd_data[63:24];
-        item_length[item_tail] <= fetch_rd_data[23:0];
-      end else begin
-        item_index[item_tail] <= load_index;
-        item_pointer[item_tail] <= load_pointer;
-        item_length[item_tail] <= LENGTH_UNKNOWN;
+  // each slot on a gate of its own, opened by a push at the tail
+  for (genvar slot = 0; slot < ITEM_SLOTS; slot++) begin : g_item
+    logic               slot_clk;
+    logic               slot_push;
+    logic [INDEX_W-1:0] index_q;
+    logic [ADDR_W-1:0]  pointer_q;
+    logic [DEPTH_W-1:0] length_q;
+
+    assign slot_push = item_push & (item_tail == 2'(slot));
+    assign item_index[slot] = index_q;
+    assign item_pointer[slot] = pointer_q;
+    assign item_length[slot] = length_q;
+
+    clock_gate u_item_gate (
+      .clk         (clk),
+      .enable      (slot_push | rst),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (slot_push) begin
+        if (refetch_mode) begin
+          index_q <= read_data_index;
+          pointer_q <= fetch_rd_data[63:24];
+          length_q <= fetch_rd_data[23:0];
+        end else begin
+          index_q <= load_index;
+          pointer_q <= load_pointer;
+          length_q <= LENGTH_UNKNOWN;
+        end
       end
     end
   end
@@ -211,6 +232,7 @@ module refetch_unit
   logic                   free_any;
   logic [AXI_ID_W-1:0]    free_id;
   logic                   complete_valid;
+  logic                   event_clk;
 
   assign ar_slot_free = ~fetch_ar_valid | fetch_ar_ready;
   assign alloc_fire = alloc_valid & ~alloc_known & ~halt & free_any & ar_slot_free & ~reissue_request;
@@ -228,7 +250,7 @@ module refetch_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (item_pop) begin
       alloc_index <= item_index[item_head];
       alloc_pointer <= item_pointer[item_head];
@@ -409,7 +431,7 @@ module refetch_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (complete_next) begin
       complete_id <= select_id;
       complete_prefix <= merged;
@@ -488,20 +510,37 @@ module refetch_unit
   end
 
   always_ff @(posedge clk) begin
-    case (reissue_state)
-      REISSUE_IDLE: begin
-        for (int e = ENTRIES - 1; e >= 0; e--) begin
-          if (reissue_pending[e]) begin
-            reissue_id <= AXI_ID_W'(e);
-          end
+    if (reissue_state == REISSUE_IDLE) begin
+      for (int e = ENTRIES - 1; e >= 0; e--) begin
+        if (reissue_pending[e]) begin
+          reissue_id <= AXI_ID_W'(e);
         end
       end
+    end
+  end
+
+  always_ff @(posedge event_clk) begin
+    case (reissue_state)
       REISSUE_POINTER: reissue_address <= entry_pointer[reissue_id];
       REISSUE_SUM: reissue_address <= reissue_address + {{(ADDR_W-DEPTH_W){1'b0}}, window};
       REISSUE_PAGE: reissue_address <= {reissue_address[ADDR_W-1:12] + 1'b1, 12'h000};
       default: ;
     endcase
   end
+
+  // The allocation stage, the completed record and the reissue address share one gate, opened
+  // by the events that load them.
+  logic event_enable;
+
+  assign event_enable = rst | item_pop | complete_next
+                        | (reissue_state inside {REISSUE_POINTER, REISSUE_SUM, REISSUE_PAGE});
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_enable),
+    .test_enable (test_enable),
+    .gated_clk   (event_clk)
+  );
 
   // read requests
 

@@ -3,6 +3,7 @@ module sequencer
 (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             test_enable,
 
   // commands from the register block
   input  logic                             cmd_start,
@@ -63,7 +64,7 @@ module sequencer
   output logic [DESC_W-1:0]                stack_rdata,
 
   // root clock gates
-  output logic [3:0]                       root_enable_next,
+  output logic [4:0]                       root_enable_next,
 
   // sweep reads
   output logic [3:0]                       sweep_rd_en,
@@ -312,13 +313,57 @@ module sequencer
     end
   end
 
+  // Data registers are clocked while the sequencer is busy, and in idle only at the edge that
+  // takes START or BIST START. The enable is combinational because cmd_start is a one-cycle pulse.
+  logic data_enable;
+  logic data_clk;
+
+  assign data_enable = rst | (state != IDLE) | cmd_start | cmd_bist_start;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  // state, done pulse and root enables on the ungated clock
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       wait_count <= '0;
+      core_done <= 1'b0;
+      root_enable_next <= '0;
+    end else begin
+      state <= state_next;
+      wait_count <= (state_next != state) ? 3'd0 : ((wait_count == 3'd7) ? wait_count : wait_count + 3'd1);
+      core_done <= 1'b0;
+      if (state == IDLE && !abort && cmd_start && cmd_config_error) begin
+        core_done <= 1'b1;
+      end
+      if (state == HALT_WAIT && state_next == IDLE && !aborting) begin
+        core_done <= 1'b1;
+      end
+      if (state == FINISH && state_next == IDLE) begin
+        core_done <= 1'b1;
+      end
+
+      // Root gate enables follow the next state, so each gate opens one edge before the
+      // command that it serves reaches its unit.
+      root_enable_next[0] <= state_next inside {PASS, HALT_DRAIN};
+      root_enable_next[1] <= state_next inside {START, LOAD_START, LOAD, REFETCH_START, REFETCH,
+                                                HALT_DRAIN, HALT_WAIT};
+      root_enable_next[2] <= state_next inside {START, LOAD_START, LOAD, PASS, REFETCH_START,
+                                                REFETCH, FINISH, HALT_DRAIN, HALT_WAIT};
+      root_enable_next[3] <= state_next inside {BIST_START, BIST_RUN};
+      root_enable_next[4] <= state_next inside {START, LOAD_START, LOAD, HALT_DRAIN, HALT_WAIT};
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (rst) begin
       aborting <= 1'b0;
       fetch_busy <= 1'b0;
-      core_done <= 1'b0;
       core_error <= '0;
       batch_start <= 1'b0;
       batch_src_addr <= '0;
@@ -333,11 +378,7 @@ module sequencer
       fetch_src_buffer <= 1'b0;
       bist_go <= 1'b0;
       bist_invert <= 1'b0;
-      root_enable_next <= '0;
     end else begin
-      state <= state_next;
-      wait_count <= (state_next != state) ? 3'd0 : ((wait_count == 3'd7) ? wait_count : wait_count + 3'd1);
-      core_done <= 1'b0;
       batch_start <= 1'b0;
       fetch_start <= 1'b0;
       bist_go <= 1'b0;
@@ -346,17 +387,19 @@ module sequencer
       if (state == IDLE && !abort && cmd_start) begin
         core_error <= {2'b00, cmd_config_error};
         aborting <= 1'b0;
-        if (cmd_config_error) begin
-          core_done <= 1'b1;
-        end else begin
+        if (!cmd_config_error) begin
           batch_src_addr <= cmd_src_addr;
           batch_dst_addr <= cmd_dst_addr;
           batch_count <= cmd_count;
-          halt <= 1'b0;
         end
       end
+
+      // Halt of an earlier batch is held until the units take batch_start, because the loader's
+      // gate does not pass the edge after START, at which a pointer left from that batch would
+      // otherwise move.
       if (state == START) begin
         batch_start <= 1'b1;
+        halt <= 1'b0;
       end
 
       // fetch commands
@@ -397,12 +440,6 @@ module sequencer
         halt <= 1'b1;
         aborting <= abort;
       end
-      if (state == HALT_WAIT && state_next == IDLE && !aborting) begin
-        core_done <= 1'b1;
-      end
-      if (state == FINISH && state_next == IDLE) begin
-        core_done <= 1'b1;
-      end
 
       // bist
       if (state == IDLE && state_next == BIST_START) begin
@@ -411,15 +448,6 @@ module sequencer
       if (state == BIST_START) begin
         bist_go <= 1'b1;
       end
-
-      // Root gate enables follow the next state, so each gate opens one edge before the
-      // command that it serves reaches its unit.
-      root_enable_next[0] <= state_next inside {PASS, HALT_DRAIN};
-      root_enable_next[1] <= state_next inside {START, LOAD_START, LOAD, REFETCH_START, REFETCH,
-                                                HALT_DRAIN, HALT_WAIT};
-      root_enable_next[2] <= state_next inside {START, LOAD_START, LOAD, PASS, REFETCH_START,
-                                                REFETCH, FINISH, HALT_DRAIN, HALT_WAIT};
-      root_enable_next[3] <= state_next inside {BIST_START, BIST_RUN};
     end
   end
 
@@ -528,7 +556,7 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (rst) begin
       children_ready <= 1'b0;
       continue_valid <= 1'b0;
@@ -552,7 +580,7 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (state == PASS && counts_done) begin
       continue_base <= child_desc[continue_select].base;
       continue_stale <= child_desc[continue_select].stale;
@@ -580,7 +608,7 @@ module sequencer
 
   assign push_now = push_pending != '0 && refill_stage == 2'd0 && !(state == PASS && counts_done);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (rst) begin
       top_valid <= 1'b0;
       top_setup <= '0;
@@ -632,7 +660,7 @@ module sequencer
   end
 
   // pivot indices of the top entry, two cycles after it loads
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (top_setup == 2'd0) begin
       top_count <= COUNT_W'(top.count_m1) + COUNT_W'(1);
       top_end <= COUNT_W'(top.base) + COUNT_W'(top.count_m1) + COUNT_W'(1);
@@ -654,7 +682,7 @@ module sequencer
   );
 
   // pass registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (rst) begin
       pass_idle <= 1'b0;
     end else begin
@@ -666,7 +694,7 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (start_continue) begin
       pass_base <= continue_base;
       pass_count <= continue_count;
@@ -685,7 +713,7 @@ module sequencer
   end
 
   // used from the end of the count sweep on
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     pass_depth_next <= pass_depth + 1'b1;
   end
 
@@ -698,7 +726,7 @@ module sequencer
   // pivot characters of a refetched subarray from the fetch writes
   logic [2:0][7:0] snoop_char;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (state == REFETCH && fetch_wr_en && fetch_wr_buffer == pass_buffer) begin
       for (int j = 0; j < 3; j++) begin
         if (fetch_wr_index == pass_pivot_index[j]) begin
@@ -732,7 +760,7 @@ module sequencer
   logic [COUNT_W-1:0]     replay_cursor;
   logic [COUNT_W-1:0]     replay_remaining;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (rst) begin
       replay_hold <= 1'b0;
     end else begin
@@ -780,7 +808,7 @@ module sequencer
   tag_t tag_character;
   tag_t tag_class;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (rst) begin
       issue_mode <= ISSUE_NONE;
       first_pending <= 1'b0;
@@ -799,14 +827,19 @@ module sequencer
 
       sweep_rd_en <= '0;
       tag_issue.valid <= 1'b0;
-      tag_issue.pivot <= mode_now == ISSUE_PIVOT;
-      tag_issue.distribute <= mode_now == ISSUE_DISTRIBUTE;
-      tag_issue.first <= first_now;
-      tag_issue.last <= last_now;
-      tag_issue.index <= INDEX_W'(cursor_now);
-      sweep_rd_buffer <= buffer_now;
-      for (int k = 0; k < LANES; k++) begin
-        tag_issue.mask[k] <= COUNT_W'(k) < remaining_now;
+
+      // The tag and the buffer select load only with a read, so that they hold while the data
+      // gate is off and stay equal to what an ungated clock would leave in them.
+      if (mode_now != ISSUE_NONE) begin
+        tag_issue.pivot <= mode_now == ISSUE_PIVOT;
+        tag_issue.distribute <= mode_now == ISSUE_DISTRIBUTE;
+        tag_issue.first <= first_now;
+        tag_issue.last <= last_now;
+        tag_issue.index <= INDEX_W'(cursor_now);
+        sweep_rd_buffer <= buffer_now;
+        for (int k = 0; k < LANES; k++) begin
+          tag_issue.mask[k] <= COUNT_W'(k) < remaining_now;
+        end
       end
 
       unique case (mode_now)
@@ -884,7 +917,7 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (rst) begin
       pivot_from_capture <= 1'b0;
       pivot_from_snoop <= 1'b0;

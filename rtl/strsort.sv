@@ -109,15 +109,16 @@ module strsort
   );
 
   // root clock gates
-  logic [3:0] root_enable_next;
-  logic [3:0] root_enable_q;
+  logic [4:0] root_enable_next;
+  logic [4:0] root_enable_q;
   logic clk_datapath;
   logic clk_fetch;
   logic clk_memory;
   logic clk_bist;
+  logic clk_loader;
 
   always_ff @(posedge clk) begin
-    root_enable_q <= root_enable_next | {4{core_rst}};
+    root_enable_q <= root_enable_next | {5{core_rst}};
   end
 
   clock_gate u_gate_datapath (
@@ -146,6 +147,13 @@ module strsort
     .enable      (root_enable_q[3]),
     .test_enable (scan_en),
     .gated_clk   (clk_bist)
+  );
+
+  clock_gate u_gate_loader (
+    .clk         (clk),
+    .enable      (root_enable_q[4]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_loader)
   );
 
   // batch and fetch commands
@@ -280,7 +288,7 @@ module strsort
 
   // pointer loader
   pointer_loader u_pointer_loader (
-    .clk            (clk_fetch),
+    .clk            (clk_loader),
     .rst            (core_rst),
     .test_enable    (scan_en),
     .batch_start    (batch_start),
@@ -444,6 +452,7 @@ module strsort
   sequencer u_sequencer (
     .clk               (clk),
     .rst               (core_rst),
+    .test_enable       (scan_en),
     .cmd_start         (cmd_start),
     .cmd_src_addr      (cmd_src_addr),
     .cmd_dst_addr      (cmd_dst_addr),

@@ -150,7 +150,7 @@ if {$untraced} { stop "$untraced sinks have a clock net that leads to no clock p
 if {$untimed} { stop "$untimed sinks have no clock arrival at one of the corners" }
 
 # table
-set domains {clk hclk {clk ungated} clk_datapath clk_fetch clk_memory clk_bist {bank gates}}
+set domains {clk hclk {clk ungated} clk_datapath clk_fetch clk_memory clk_bist clk_loader {bank gates}}
 foreach group $domains {
   if {![info exists members($group)]} { stop "no sinks found for $group" }
 }

@@ -20,8 +20,8 @@ MIN_ANNOTATED = 0.95
 # windows of the workload run: bench figure, load, how the window is found (Markdown)
 WINDOWS = {
     "idle": ("idle", "Idle",
-             "500 `hclk` cycles after reset, before START. The monitor sees the sequencer idle and every "
-             "root and bank gate off."),
+             "500 `hclk` cycles after reset, before START. The monitor sees the sequencer idle with its data "
+             "gate off, and every root and bank gate off."),
     "partition": ("partition", "Full (partition phase)",
                   "Last R beat of the load to the rise of `irq`. The monitor sees every pass inside it and no "
                   "state other than `LOAD`, `PASS`, `FINISH` and `IDLE`."),
@@ -30,7 +30,7 @@ WINDOWS = {
                    "first distribute sweep, with all eight banks accessed."),
     "partial": ("partial", "Refetch-bound",
                 "Longest stretch of string reads in flight after the load. The monitor sees `REFETCH`, with "
-                "the datapath gate off and the fetch and memory gates on."),
+                "the datapath and loader gates off and the fetch and memory gates on."),
 }
 BATCHES = {"idle": "before `workload_random`", "partition": "`workload_random`",
            "distribute": "`workload_random`", "partial": "`workload_refetch`"}

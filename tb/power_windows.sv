@@ -27,12 +27,14 @@ module power_windows;
     string state;
     string mode;
     logic [7:0] bank_enable;
-    logic [3:0] root_enable;
+    logic [4:0] root_enable;
+    logic data_enable;
     bit holds [KINDS];
 
     state = strsort_tb.dut.u_sequencer.state.name();
     mode = strsort_tb.dut.u_sequencer.issue_mode.name();
     root_enable = strsort_tb.dut.root_enable_q;
+    data_enable = strsort_tb.dut.u_sequencer.data_enable;
     bank_enable = {strsort_tb.dut.u_record_buffer.bank_b3.ce, strsort_tb.dut.u_record_buffer.bank_b2.ce,
                    strsort_tb.dut.u_record_buffer.bank_b1.ce, strsort_tb.dut.u_record_buffer.bank_b0.ce,
                    strsort_tb.dut.u_record_buffer.bank_a3.ce, strsort_tb.dut.u_record_buffer.bank_a2.ce,
@@ -48,10 +50,10 @@ module power_windows;
     previous_mode = mode;
 
     // loads of the specification
-    holds[IDLE] = state == "IDLE" && root_enable == '0 && bank_enable == '0;
+    holds[IDLE] = state == "IDLE" && root_enable == '0 && bank_enable == '0 && !data_enable;
     holds[FULL_LOAD] = state == "PASS" && mode == "ISSUE_DISTRIBUTE" && distribute_sweeps == 1
                        && root_enable[2:0] == 3'b101;
-    holds[REFETCH] = state == "REFETCH" && root_enable[2:0] == 3'b110;
+    holds[REFETCH] = state == "REFETCH" && root_enable[2:0] == 3'b110 && !root_enable[4];
     holds[PARTITION] = state == "PASS";
 
     // stretches of each load

@@ -297,6 +297,29 @@ module strsort_tb;
     finish_bench();
   end
 
+  // pointer requests and first string beats of the last batch, in clk cycles from its START
+  longint clk_count = 0;
+  longint launch_clk = 0;
+  int pointer_request_clk [$];
+  int string_beat_clk [$];
+  int string_ordinal [64];
+
+  always @(posedge clk) begin
+    clk_count++;
+    if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1) begin
+      if (m_axi_arid == 6'd48) begin
+        pointer_request_clk.push_back(int'(clk_count - launch_clk));
+      end else begin
+        string_ordinal[m_axi_arid] = string_beat_clk.size();
+        string_beat_clk.push_back(-1);
+      end
+    end
+    if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1 && m_axi_rid < 6'd48
+        && string_ordinal[m_axi_rid] < string_beat_clk.size())
+      if (string_beat_clk[string_ordinal[m_axi_rid]] < 0)
+        string_beat_clk[string_ordinal[m_axi_rid]] = int'(clk_count - launch_clk);
+  end
+
   // interrupt and port monitors
   always @(posedge irq) begin
     if (checks_on) begin
@@ -447,6 +470,9 @@ module strsort_tb;
     memory.begin_batch(case_source, batch_entries(case_count, case_config_error), case_destination, batch_entries(case_count, case_config_error));
     reg_write(CONTROL, {30'h0, irq_enable, 1'b1}, outcome);
     start_time = ahb.data_phase_time;
+    launch_clk = clk_count;
+    pointer_request_clk.delete();
+    string_beat_clk.delete();
   endtask
 
   // waits for irq, or polls DONE when the interrupt is off
@@ -1305,6 +1331,65 @@ module strsort_tb;
       reset_from_random_state(iteration);
   endtask
 
+  // An abort or a read error that raises halt in the cycle in which the pointer loader issues a
+  // burst. The loader must keep its clock until the AXI master has taken the burst, or the
+  // request stays valid and the batch never ends. The undisturbed batch gives the cycle of a
+  // pointer request while string beats arrive, and the trials put the halt in each cycle
+  // around it, by hresetn and by an error on a string read whose beat comes then.
+  task automatic halt_at_pointer_burst();
+    int target = -1;
+    int first_beat = -1;
+    int reference_beats [$];
+    int ordinals [$];
+    int cycles;
+    string what;
+
+    run_clean("stack_deep");
+    reference_beats = string_beat_clk;
+    foreach (reference_beats[ordinal])
+      if (reference_beats[ordinal] >= 0 && (first_beat < 0 || reference_beats[ordinal] < first_beat))
+        first_beat = reference_beats[ordinal];
+    foreach (pointer_request_clk[index])
+      if (target < 0 && first_beat >= 0 && pointer_request_clk[index] > first_beat + 8)
+        target = pointer_request_clk[index];
+    if (target < 0) begin
+      fail("stack_deep: no pointer request after the first string beat");
+      return;
+    end
+
+    for (int offset = target - 12; offset <= target + 1; offset++) begin
+      what = $sformatf("hresetn %0d cycles after START, pointer request at %0d", offset, target);
+      void'(load_case("stack_deep"));
+      memory.backpressure = 0;
+      memory.clear_errors_injected();
+      program_batch(case_count, case_source, case_destination);
+      launch(1);
+      while (clk_count - launch_clk < longint'(offset))
+        @(posedge clk);
+      #(0.3 * period);
+      hresetn = 0;
+      repeat (HRESETN_MIN_HCLK) @(posedge hclk);
+      #(1.0);
+      hresetn = 1;
+      memory.halt_check_cycle = memory.cycle + memory.halt_grace;
+      wait_not_busy(8000, what);
+      if (!memory.quiet())
+        fail({"BUSY fell before the aborted batch completed its transfers, ", what});
+      expect_idle_status(what);
+      expect_no_traffic(200, what);
+    end
+
+    foreach (reference_beats[ordinal])
+      if (reference_beats[ordinal] >= target - 12 && reference_beats[ordinal] <= target + 1)
+        ordinals.push_back(ordinal + 1);
+    if (ordinals.size() == 0)
+      fail($sformatf("stack_deep: no string beat within 12 cycles of the pointer request at %0d", target));
+    foreach (ordinals[index])
+      run_batch("stack_deep", STRING_READ_ERROR, ordinals[index], 1, 0, cycles);
+    $display("halt at a pointer request %0d cycles after START: 14 aborts and %0d read errors", target, ordinals.size());
+    run_clean("count4");
+  endtask
+
   task automatic test_review();
     int cycles;
     logic [31:0] data;
@@ -1368,6 +1453,9 @@ module strsort_tb;
 
     // hresetn during a batch, then START refused until the core is idle
     reset_ahb_in_traffic();
+
+    // P3: halt as the pointer loader issues a burst
+    halt_at_pointer_burst();
   endtask
 
   // run

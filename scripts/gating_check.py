@@ -1,0 +1,169 @@
+import argparse
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import gate_models
+from fetch_check import models
+from gate_models import Failure
+
+REPOSITORY = gate_models.REPOSITORY
+LOCKSTEP = REPOSITORY / "tb" / "gating_lockstep.sv"
+HOLD = REPOSITORY / "tb" / "gate_hold_check.sv"
+PREFIX = "frozen_"
+# clock gate instances added after the freeze, held open in the hold run
+NEW_GATES = ("u_data_gate", "u_item_gate", "u_event_gate", "u_gate_loader")
+OPEN_GATES = 7
+RUN_SECONDS = 300
+
+results = []
+
+
+def check(name, passed, detail):
+    results.append(passed)
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
+
+
+def frozen_copy(reference, work):
+    """The reference RTL with every module and package renamed, so that it can run beside the design."""
+    design = json.loads((reference / "design.json").read_text())
+    sources = [reference / path for path in design["files"]]
+    texts = {path: path.read_text() for path in sources}
+    names = set()
+    for text in texts.values():
+        names.update(re.findall(r"^\s*(?:module|package)\s+(\w+)", text, re.M))
+    if "strsort" not in names:
+        raise Failure(f"no module strsort in the reference RTL at {reference}")
+    pattern = re.compile(r"\b(" + "|".join(sorted(names, key=len, reverse=True)) + r")\b")
+    folder = work / "frozen"
+    folder.mkdir(parents=True, exist_ok=True)
+    copies = []
+    for path, text in texts.items():
+        copies.append(folder / path.name)
+        copies[-1].write_text(pattern.sub(lambda match: PREFIX + match[1], text))
+    return copies
+
+
+def open_gates(work, files):
+    """The clock gate models that models() wrote, changed so that the new gates pass every edge."""
+    text = files[0].read_text()
+    test = " || ".join(f'path.substr(index, index + {len(name) + 1}) == ".{name}."' for name in NEW_GATES)
+    opened = re.sub(r"  assign (\w+) = (\w+) & open;\n",
+                    "  reg held_open;\n"
+                    "  initial begin\n"
+                    "    string path;\n"
+                    "    path = $sformatf(\"%m\");\n"
+                    "    held_open = 0;\n"
+                    "    for (int index = 0; index + 1 < path.len(); index++)\n"
+                    f"      if ({test})\n"
+                    "        held_open = 1;\n"
+                    "    if (held_open)\n"
+                    "      $display(\"clock gate held open: %m\");\n"
+                    "  end\n"
+                    r"  assign \1 = \2 & (open | held_open);" "\n", text)
+    if opened == text or "module ICG" not in text:
+        raise Failure(f"{files[0]} holds no clock gate model that this script can open")
+    path = work / "clock_gates_open.v"
+    path.write_text(opened)
+    return [path] + files[1:]
+
+
+def build(work, sources, jobs, top):
+    gate_models.run(["verilator", "--binary", "--timing", "-j", str(jobs), "--timescale", "1ns/1ps",
+                     "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
+                     "--top-module", top, "--Mdir", str(work / "obj"), "-o", "bench",
+                     f"-I{REPOSITORY / 'rtl'}", f"-I{REPOSITORY / 'tb'}"] + [str(path) for path in sources],
+                    work / "build.log", timeout=3600)
+    return work / "obj" / "bench"
+
+
+def lockstep_summary(text):
+    summary = re.search(r"^gating lockstep: (\d+) clk edges, (.*)$", text, re.M)
+    if "gating lockstep in" not in text:
+        return None, "the lockstep was not bound"
+    if summary is None or int(summary[1]) == 0:
+        return None, "no clk edge was compared"
+    return True, f"{summary[1]} clk edges, {summary[2]}"
+
+
+def hold_summary(text):
+    opened = len(re.findall(r"^clock gate held open: ", text, re.M))
+    if opened != OPEN_GATES:
+        return None, f"{opened} clock gates held open, not {OPEN_GATES}"
+    expected = len(re.findall(r"^bind ", HOLD.read_text(), re.M))
+    found = re.findall(r"^gate hold check (.+?): (\d+) flops, (\d+) edges, (\d+) with the gate off$", text, re.M)
+    if len(found) != expected:
+        return None, f"{len(found)} of {expected} gate hold checks reported"
+    if any(int(edges) == 0 for _, _, edges, _ in found):
+        return None, "a gate hold check saw no edge"
+    return True, "; ".join(f"{name} {flops} flops off at {off} of {edges} edges" for name, flops, edges, off in found)
+
+
+def run_bench(kind, binary, plusargs, period, log, summary):
+    try:
+        result = subprocess.run([str(binary)] + plusargs.split() + [period], cwd=REPOSITORY, capture_output=True,
+                                text=True, timeout=RUN_SECONDS)
+        text = result.stdout + result.stderr
+        status = result.returncode
+    except subprocess.TimeoutExpired:
+        text, status = "", f"timed out after {RUN_SECONDS} s"
+    log.write_text(text)
+    name = f"{kind} " + plusargs.replace("+", "").replace(" ", ",")
+    failed = [line for line in text.splitlines() if re.search(r"BENCH FAIL|%Error|%Fatal", line)]
+    found, detail = summary(text)
+    if status != 0 or failed or re.search(r"^BENCH PASS$", text, re.M) is None:
+        check(name, False, failed[0] if failed else f"exit {status}, see {log}")
+    elif found is None:
+        check(name, False, f"{detail}, see {log}")
+    else:
+        check(name, True, detail)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="the bench with the frozen RTL in lockstep beside the design")
+    parser.add_argument("--reference", type=Path, required=True,
+                        help="a copy of the project at the RTL freeze, with its design.json")
+    parser.add_argument("--work", type=Path, default=REPOSITORY / "build" / "gating_check")
+    parser.add_argument("--jobs", type=int, default=4)
+    arguments = parser.parse_args()
+    work = arguments.work.resolve()
+    work.mkdir(parents=True, exist_ok=True)
+
+    builds = []
+    try:
+        gate_models.require("verilator")
+        design = json.loads((REPOSITORY / "design.json").read_text())
+        bench = design["bench"]
+        rtl = [REPOSITORY / path for path in design["files"]]
+        bench_files = [REPOSITORY / path for path in bench["files"]]
+
+        # the design with its gates beside the frozen RTL
+        lockstep = work / "lockstep"
+        lockstep.mkdir(exist_ok=True)
+        frozen = frozen_copy(arguments.reference.resolve(), lockstep)
+        sources = models(lockstep, rtl) + rtl + frozen + bench_files + [LOCKSTEP]
+        builds.append(("lockstep", build(lockstep, sources, arguments.jobs, bench["top"]), lockstep_summary))
+
+        # the design with its new gates held open, and a hold check on each of them
+        hold = work / "hold"
+        hold.mkdir(exist_ok=True)
+        sources = open_gates(hold, models(hold, rtl)) + rtl + bench_files + [HOLD]
+        builds.append(("hold", build(hold, sources, arguments.jobs, bench["top"]), hold_summary))
+    except Failure as failure:
+        check("build", False, str(failure))
+    else:
+        period = f"+period_ns={design['clocks'][0]['period_ns']}"
+        for kind, binary, summary in builds:
+            for index, plusargs in enumerate(bench["plusargs"]):
+                run_bench(kind, binary, plusargs, period, binary.parent.parent / f"run{index}.log", summary)
+
+    failed = results.count(False)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    return 0 if results and failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -111,6 +111,11 @@ Open items:
   runs the bench with it, at the bench's read latency and at the shortest; it failed on a copy whose
   pointer write came three cycles late (runs/fetch-check-1.rst). Sign-off's bench may not reach
   inside the design, so the assertion is not part of sign-off's bench or of gate simulation.
+- The clock gates added after the RTL freeze (the sequencer's data gate, the fetch unit's item slot
+  and event gates, the pointer loader's root gate) are checked by `make gating-check
+  GATING_REFERENCE=DIR`, which needs a copy of the project at the freeze and is therefore not in CI.
+  It runs the bench beside the frozen RTL, comparing every output in every cycle, and again with
+  the new gates held open, where no register behind them may change at an edge whose enable is low.
 - CI took 28.6 min on a clean clone beside a flow run, against the specification's aim of 20 min;
   global placement of the 125,000 cells takes 12 of them (runs/ci-1.rst).
 

@@ -108,6 +108,31 @@ copied with a write that overwrites, as for the power figures. The build takes a
 Sign-off's bench may not reach inside the design, so this file is not in `design.json`, and the
 netlist is flat, so the check has no place in gate simulation.
 
+## Gating check
+
+`gating_check.py --reference DIR` checks the clock gates added after the RTL freeze (the
+specification's section Clock gating): the sequencer's data gate, the fetch unit's four item slot
+gates and its event gate, and the pointer loader's root gate. DIR is a copy of the project at the
+freeze, from which the RTL of its `design.json` is taken with every module and package renamed. The
+script builds the bench of `design.json` twice and runs each of the bench's runs on both builds.
+
+| Build | Bound file | Fails when |
+|---|---|---|
+| lockstep | `tb/gating_lockstep.sv`, into the bench | any output of the design differs from the frozen RTL's at an edge of `clk` or `hclk` after the first reset |
+| hold | `tb/gate_hold_check.sv`, into `sequencer`, `refetch_unit` and `pointer_loader` | a register behind one of the seven new gates changes at an edge whose enable was low, outside reset |
+
+In the hold build the models of the seven new gates pass every edge of their clock, so a register
+behind one of them changes wherever the design without that gate would change it, and a change at an
+edge whose enable was low is an update that the gate would lose. Each gate model prints its instance
+when it is held open, and each hold check counts the edges at which its gate passed an edge with the
+enable low. A run fails unless all seven gates were held open and every check reported its edges. The
+lockstep build uses the gate models of the fetch table check, so it runs the design as it is gated.
+
+Each run prints the `clk` edges compared, or each register group's flops and the edges at which its
+gate was off. A run fails on `BENCH FAIL`, an `%Error` or `%Fatal` line, a missing `BENCH PASS` or a
+missing summary. The whole script takes about three minutes on 3 threads. `make gating-check
+GATING_REFERENCE=DIR` runs it.
+
 ## Power ratio
 
 `power_ratio.py --netlist NETLIST --spef SPEF` measures the power of the final netlist in four
@@ -118,10 +143,10 @@ power and IR checks take, is measured as well for comparison, and has no limit h
 
 | Window | Bench figures | Taken from (bench, ports) | Confirmed against (monitor, state) |
 |---|---|---|---|
-| idle | `idle_start_ns`, `idle_end_ns` | 500 `hclk` cycles after reset, before START | sequencer `IDLE`, all four root enables and all eight bank enables low |
+| idle | `idle_start_ns`, `idle_end_ns` | 500 `hclk` cycles after reset, before START | sequencer `IDLE`, its data gate enable, all five root enables and all eight bank enables low |
 | partition | `partition_start_ns`, `partition_end_ns` | last R beat of the load of `workload_random` to the rise of `irq` | holds the batch's whole `PASS` stretch, and no cycle in a state other than `LOAD`, `PASS`, `FINISH` and `IDLE` |
 | distribute | `full_load_start_ns`, `full_load_end_ns` | 320 to 480 `clk` cycles after the same R beat | state `PASS` in the batch's first `ISSUE_COUNT` to `ISSUE_DISTRIBUTE` sweep, root enables datapath and memory on and fetch off, every bank accessed |
-| partial | `partial_start_ns`, `partial_end_ns` | longest stretch of string reads in flight after the load of `workload_refetch` | state `REFETCH`, datapath root enable off, fetch and memory on |
+| partial | `partial_start_ns`, `partial_end_ns` | longest stretch of string reads in flight after the load of `workload_refetch` | state `REFETCH`, datapath and loader root enables off, fetch and memory on |
 
 The bench may not reach inside the design, since sign-off's design check fails a bench that does
 and the gate-level runs have no such names. The script therefore binds the monitor in
