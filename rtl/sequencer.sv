@@ -315,10 +315,14 @@ module sequencer
 
   // Data registers are clocked while the sequencer is busy, and in idle only at the edge that
   // takes START or BIST START. The enable is combinational because cmd_start is a one-cycle pulse.
+  // In LOAD and REFETCH, which wait for the fetch unit, they are clocked only at an edge where one
+  // of them can change (data_wait_activity, at the end of the module).
   logic data_enable;
   logic data_clk;
+  logic data_wait_activity;
 
-  assign data_enable = rst | (state != IDLE) | cmd_start | cmd_bist_start;
+  assign data_enable = rst | cmd_start | cmd_bist_start
+                     | ((state != IDLE) & (!(state inside {LOAD, REFETCH}) | data_wait_activity));
 
   clock_gate u_data_gate (
     .clk         (clk),
@@ -726,7 +730,8 @@ module sequencer
   // pivot characters of a refetched subarray from the fetch writes
   logic [2:0][7:0] snoop_char;
 
-  always_ff @(posedge data_clk) begin
+  // on the ungated clock: a fetch write can come at any edge of REFETCH
+  always_ff @(posedge clk) begin
     if (state == REFETCH && fetch_wr_en && fetch_wr_buffer == pass_buffer) begin
       for (int j = 0; j < 3; j++) begin
         if (fetch_wr_index == pass_pivot_index[j]) begin
@@ -766,8 +771,11 @@ module sequencer
     end else begin
       replay_hold <= replay_valid & (state == PASS);
     end
-    replay_cursor <= COUNT_W'(replay_index);
-    replay_remaining <= pass_end - COUNT_W'(replay_index);
+    // loaded only with a replay request, so that they hold while the data gate is off
+    if (replay_valid) begin
+      replay_cursor <= COUNT_W'(replay_index);
+      replay_remaining <= pass_end - COUNT_W'(replay_index);
+    end
   end
 
   always_comb begin
@@ -932,5 +940,17 @@ module sequencer
       end
     end
   end
+
+  // An edge in LOAD or REFETCH changes a data register only with one of these. Otherwise the
+  // registers hold: a tag moves down the read pipeline only while some tag in it is valid, a top
+  // entry's pivot indices settle while top_setup counts, and the rest load on pass events that
+  // come only in PASS.
+  assign data_wait_activity = fetch_start | fetch_done | halt_request | axi_read_error
+                            | axi_write_error | batch_start | bist_go
+                            | (push_pending != '0) | (refill_stage != '0)
+                            | (top_valid & (top_setup != 2'd2)) | stack_ce | stack_we
+                            | (issue_mode != ISSUE_NONE) | tag_issue.valid | tag_read.valid
+                            | tag_character.valid | tag_class.valid | replay_hold
+                            | pivot_from_capture | pivot_from_snoop;
 
 endmodule

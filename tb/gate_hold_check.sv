@@ -8,7 +8,7 @@
     continue_depth, continue_buffer, continue_count, push_desc, push_next, capture_depth, capture_index, \
     top_valid, top_setup, stack_pointer, refill_stage, stack_ce, stack_we, top, stack_addr, stack_wdata, \
     top_count, top_end, top_pivot_index, pass_idle, pass_base, pass_count, pass_end, pass_depth, pass_buffer, \
-    pass_pivot_index, pass_depth_next, snoop_char, replay_hold, replay_cursor, replay_remaining, issue_mode, \
+    pass_pivot_index, pass_depth_next, replay_hold, replay_cursor, replay_remaining, issue_mode, \
     first_pending, sweep_rd_en, sweep_rd_buffer, align_buffer, tag_issue, tag_read, tag_character, tag_class, \
     cursor, remaining, sweep_rd_row, pivot_from_capture, pivot_from_snoop, pivot, equal_final \
   }
