@@ -6,7 +6,9 @@ requirements and the plan. Each finding was shown with a concrete failing case, 
 before the RTL was written. Findings R1 to R12 are from that review. Cases S1 to S3 came from a second
 review of the plan and were settled before the unit RTL. Cases G1 to G8 are from a review of the clock
 gating added after the RTL freeze (specification, section Clock gating), and G9 and G10 were found by
-the gating check while that change was built.
+the gating check while that change was built. Cases G11 to G13 are from a review of the later change
+that closes the sequencer's data gate in LOAD and REFETCH, made by reading the RTL and the bench
+without running them.
 
 The last column names the testbench run that covers each case (plusarg ``+test=NAME``), the sign-off
 check, or the project's own check (``make gating-check``, Scripts, section Gating check). Severity is High where a batch can give a wrong result, hang or break a limit, Medium where only a
@@ -231,3 +233,35 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - ``halt`` of an earlier batch is cleared in START, so that it holds the loader until
        ``batch_start`` arrives.
      - ``make gating-check``
+   * - G11
+     - No bench run raises a halt while the sequencer is in REFETCH. Every abort, read error and write
+       error falls around START or DONE, or in a batch whose strings end before byte 8 and so never
+       refetch. A copy whose data gate takes ``halt_request`` in LOAD only loses ``halt`` and
+       READ_ERROR at the edge into HALT_DRAIN, and an aborted batch then raises DONE, yet every bench
+       run passes.
+     - Medium
+     - The review run gains 13 halts in the refetches of ``shared_prefix``: read errors on three reads
+       of the first refetch and on one at a read latency of 8, aborts by ``hresetn`` in the middle of
+       a refetch and in a sweep of seven cycles that reaches REFETCH's first cycle, and a write error.
+       A monitor that only the gating check binds confirms where each halt came. On the copy above the
+       gating check fails (``18 passed, 2 failed``) and two trials fail at the ports (``STATUS
+       00000002, expected 00000026``), while the bench as it was passes. An abort alone shows only in
+       the gating check, because the lost ``halt`` leaves no mark at the ports.
+     - ``test=review``, ``make gating-check``
+   * - G12
+     - The specification's sections Clock gating and Power loads still gave the data gate on in every
+       state but IDLE, and counted the pivot snoop characters behind it.
+     - Low
+     - Both sections give the enable in LOAD and REFETCH, the snoop characters on ``clk`` and the flop
+       counts of each load.
+     - None needed
+   * - G13
+     - Eleven of the 26 bits of the activity term are never needed in LOAD or REFETCH: the AXI read and
+       write errors come with ``axi_error``, ``stack_we`` only with ``stack_ce``, and ``batch_start``,
+       ``bist_go``, the issue mode, the first tag's valid bit, ``replay_hold`` and the two pivot flags
+       are cleared at the LOAD_START and REFETCH_START edges, which the gate passes. They cost one level
+       of logic on the gate's enable.
+     - Low
+     - Kept. The enable then does not depend on the argument that those edges clear them, and the clock
+       gating check of ``u_sequencer.u_data_gate`` is read on the routed run.
+     - Clock gating check on a routed run

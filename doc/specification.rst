@@ -548,11 +548,23 @@ the cycle of the halt, once the AXI master has taken it.
 
 The sequencer's state register, its DONE pulse, the root enables, ``record_buffer`` and the ``clk``
 half of the crossings run on the ungated ``clk``. The sequencer's other registers are clocked by a
-gate of their own beside the sequencer, enabled by ``core_rst``, by any state other than IDLE, and by
-``cmd_start`` and ``cmd_bist_start``. This enable is combinational, because ``cmd_start`` and
-``cmd_bist_start`` are one-cycle pulses that cannot be known a cycle early. In IDLE the gate opens
-only at the edge that takes START or BIST START. The sweep tag and the read buffer select load only
-with a read, and ``halt`` of an earlier batch is cleared in START, so that no register behind a gate
+gate of their own beside the sequencer, enabled by ``core_rst``, by ``cmd_start`` and
+``cmd_bist_start``, and by any state other than IDLE, LOAD and REFETCH. This enable is
+combinational, because ``cmd_start`` and ``cmd_bist_start`` are one-cycle pulses that cannot be
+known a cycle early. In IDLE the gate opens only at the edge that takes START or BIST START.
+
+In LOAD and REFETCH the sequencer waits for ``fetch_done``, and the gate opens only at an edge where
+one of its registers can change.
+
+- An event from outside: ``fetch_done``, an abort or AXI error, or an AXI read or write error.
+- A command pulse still high: ``fetch_start``, ``batch_start`` or ``bist_go``.
+- Work in flight: a pending push or stack refill, a stack access, a top entry whose pivot indices are
+  still being formed, an issue mode other than none, a valid tag in the read pipeline, a replay, or
+  a pivot load.
+
+The three pivot snoop characters, which load on a fetch write in REFETCH, run on the ungated ``clk``.
+The sweep tag, the read buffer select and the replay cursor load only with a read or a replay
+request, and ``halt`` of an earlier batch is cleared in START, so that no register behind a gate
 would change at an edge that the gate holds back.
 
 Below the root gates, further gates are enabled only by the access or the data they clock.
@@ -608,8 +620,14 @@ their own that open only with an access or a transfer.
    * - ``sequencer`` data registers
      - data gate
      -
-     - 818
-     - 818
+     -
+     - 794
+     - 794 in LOAD and REFETCH, at edges where one can change
+   * - ``sequencer`` pivot snoop characters
+     - ``clk``
+     - 24
+     - 24
+     - 24
      -
    * - ``control_registers`` and ``ahb_slave``, ``hclk`` side
      - ``hclk``
@@ -655,15 +673,15 @@ their own that open only with an access or a transfer.
      - 31 while BIST runs
    * - Every cycle
      -
-     - 413
-     - 1,741
+     - 437
+     - 947
      - 4,377
      -
 
-Idle thus clocks 2% of the flops and the refetch-bound load 10%, against 25% at full load. The part
+Idle thus clocks 2% of the flops and the refetch-bound load 5%, against 25% at full load. The part
 of ``refetch_unit`` that ``clk_fetch`` clocks in every cycle holds its command state and the record
 being written. Its 48 table entries (5,424 payload flops) are clocked only by the group being
-allocated or taking a first beat. By flop count alone the refetch-bound load clocks 40% of the flops
+allocated or taking a first beat. By flop count alone the refetch-bound load clocks 22% of the flops
 that full load clocks. The measured ratio decides.
 
 Modes

@@ -13,6 +13,7 @@ from gate_models import Failure
 REPOSITORY = gate_models.REPOSITORY
 LOCKSTEP = REPOSITORY / "tb" / "gating_lockstep.sv"
 HOLD = REPOSITORY / "tb" / "gate_hold_check.sv"
+REFETCH_HALTS = REPOSITORY / "tb" / "refetch_halts.sv"
 PREFIX = "frozen_"
 # clock gate instances added after the freeze, held open in the hold run
 NEW_GATES = ("u_data_gate", "u_item_gate", "u_event_gate", "u_gate_loader")
@@ -114,6 +115,11 @@ def run_bench(kind, binary, plusargs, period, log, summary):
     name = f"{kind} " + plusargs.replace("+", "").replace(" ", ",")
     failed = [line for line in text.splitlines() if re.search(r"BENCH FAIL|%Error|%Fatal", line)]
     found, detail = summary(text)
+    halts = re.search(r"^refetch halts: (\d+) wanted in REFETCH, (\d+) confirmed, (\d+) in its first cycle", text, re.M)
+    if halts is None:
+        found, detail = None, "the refetch halt monitor printed no summary"
+    elif int(halts[1]) > 0:
+        detail += f"; {halts[2]} halts in REFETCH, {halts[3]} in its first cycle"
     if status != 0 or failed or re.search(r"^BENCH PASS$", text, re.M) is None:
         check(name, False, failed[0] if failed else f"exit {status}, see {log}")
     elif found is None:
@@ -144,13 +150,13 @@ def main():
         lockstep = work / "lockstep"
         lockstep.mkdir(exist_ok=True)
         frozen = frozen_copy(arguments.reference.resolve(), lockstep)
-        sources = models(lockstep, rtl) + rtl + frozen + bench_files + [LOCKSTEP]
+        sources = models(lockstep, rtl) + rtl + frozen + bench_files + [LOCKSTEP, REFETCH_HALTS]
         builds.append(("lockstep", build(lockstep, sources, arguments.jobs, bench["top"]), lockstep_summary))
 
         # the design with its new gates held open, and a hold check on each of them
         hold = work / "hold"
         hold.mkdir(exist_ok=True)
-        sources = open_gates(hold, models(hold, rtl)) + rtl + bench_files + [HOLD]
+        sources = open_gates(hold, models(hold, rtl)) + rtl + bench_files + [HOLD, REFETCH_HALTS]
         builds.append(("hold", build(hold, sources, arguments.jobs, bench["top"]), hold_summary))
     except Failure as failure:
         check("build", False, str(failure))

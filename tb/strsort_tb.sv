@@ -297,11 +297,15 @@ module strsort_tb;
     finish_bench();
   end
 
-  // pointer requests and first string beats of the last batch, in clk cycles from its START
+  // pointer requests, string requests with their first and last beats, and B responses of the
+  // last batch, in clk cycles from its START
   longint clk_count = 0;
   longint launch_clk = 0;
   int pointer_request_clk [$];
+  int string_request_clk [$];
   int string_beat_clk [$];
+  int string_last_beat_clk [$];
+  int response_clk [$];
   int string_ordinal [64];
 
   always @(posedge clk) begin
@@ -311,14 +315,37 @@ module strsort_tb;
         pointer_request_clk.push_back(int'(clk_count - launch_clk));
       end else begin
         string_ordinal[m_axi_arid] = string_beat_clk.size();
+        string_request_clk.push_back(int'(clk_count - launch_clk));
         string_beat_clk.push_back(-1);
+        string_last_beat_clk.push_back(-1);
       end
     end
     if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1 && m_axi_rid < 6'd48
-        && string_ordinal[m_axi_rid] < string_beat_clk.size())
+        && string_ordinal[m_axi_rid] < string_beat_clk.size()) begin
       if (string_beat_clk[string_ordinal[m_axi_rid]] < 0)
         string_beat_clk[string_ordinal[m_axi_rid]] = int'(clk_count - launch_clk);
+      if (m_axi_rlast === 1'b1)
+        string_last_beat_clk[string_ordinal[m_axi_rid]] = int'(clk_count - launch_clk);
+    end
+    if (m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1)
+      response_clk.push_back(int'(clk_count - launch_clk));
   end
+
+  // Halts that a trial means to put in REFETCH. This bench may not reach inside the design, so
+  // the gating check binds tb/refetch_halts.sv into it, which confirms each halt against the
+  // sequencer's state. A trial of a sweep may halt in any state, but one trial of each sweep must
+  // halt in the first cycle of REFETCH.
+  localparam int HALT_ANYWHERE = 0;
+  localparam int HALT_IN_REFETCH = 1;
+  localparam int HALT_SWEEP = 2;
+  int halt_wanted = HALT_ANYWHERE;
+  int halt_trial = 0;
+  int halts_wanted_in_refetch = 0;
+  int halt_sweeps = 0;
+
+  // hresetn falls this many cycles before the first request of a refetch in the sweep
+  localparam int SWEEP_FROM = 14;
+  localparam int SWEEP_TO = 8;
 
   // interrupt and port monitors
   always @(posedge irq) begin
@@ -472,7 +499,10 @@ module strsort_tb;
     start_time = ahb.data_phase_time;
     launch_clk = clk_count;
     pointer_request_clk.delete();
+    string_request_clk.delete();
     string_beat_clk.delete();
+    string_last_beat_clk.delete();
+    response_clk.delete();
   endtask
 
   // waits for irq, or polls DONE when the interrupt is off
@@ -1390,6 +1420,121 @@ module strsort_tb;
     run_clean("count4");
   endtask
 
+  // hresetn alone at a given clk cycle after START, and the checks of an aborted batch
+  task automatic abort_at(string name, int offset, string what);
+    int rises = irq_rises;
+    void'(load_case(name));
+    memory.backpressure = 0;
+    memory.clear_errors_injected();
+    program_batch(case_count, case_source, case_destination);
+    launch(1);
+    while (clk_count - launch_clk < longint'(offset))
+      @(posedge clk);
+    #(0.3 * period);
+    hresetn = 0;
+    repeat (HRESETN_MIN_HCLK) @(posedge hclk);
+    #(1.0);
+    hresetn = 1;
+    memory.halt_check_cycle = memory.cycle + memory.halt_grace;
+    wait_not_busy(8000, what);
+    if (!memory.quiet())
+      fail({"BUSY fell before the aborted batch completed its transfers, ", what});
+    expect_idle_status(what);
+    expect_no_traffic(200, what);
+    if (irq !== 1'b0 || irq_rises != rises)
+      fail({"irq after an aborted batch, ", what});
+  endtask
+
+  // Read errors, aborts and a write error while shared_prefix refetches. The refetches are found
+  // from the ports of an undisturbed batch: a string request more than 64 cycles after the one
+  // before starts a refetch, and the refetch lasts until the last beat of its reads.
+  task automatic halt_in_refetch();
+    int first_ordinal [$];
+    int first_request [$];
+    int last_beat [$];
+    int reads [$];
+    int responses [$];
+    int write_ordinal = 0;
+    int refetch = 1;
+    int cycles;
+    string what;
+
+    run_clean("shared_prefix");
+    foreach (string_request_clk[index]) begin
+      if (index == 0 || string_request_clk[index] - string_request_clk[index - 1] > 64) begin
+        first_ordinal.push_back(index + 1);
+        first_request.push_back(string_request_clk[index]);
+        last_beat.push_back(-1);
+        reads.push_back(0);
+      end
+      reads[$]++;
+      if (string_last_beat_clk[index] > last_beat[$])
+        last_beat[$] = string_last_beat_clk[index];
+    end
+    responses = response_clk;
+    $display("shared_prefix: load and %0d refetches, %0d string reads", reads.size() - 1, string_request_clk.size());
+    if (reads.size() < 3) begin
+      fail("shared_prefix: fewer than two refetches seen at the ports");
+      return;
+    end
+
+    // Read errors on the first, a middle and the last read of the first refetch. At the memory's
+    // read latency they all come in the last fifth of the refetch, so the first read is also
+    // taken at a latency of 8 cycles, which puts its error near the refetch's start.
+    for (int step = 0; step < 4; step++) begin
+      int ordinal = first_ordinal[refetch] + (step == 1 ? reads[refetch] / 2 : step == 2 ? reads[refetch] - 1 : 0);
+      int latency = memory.read_latency;
+      if (step == 3)
+        memory.read_latency = 8;
+      halt_trial++;
+      halt_wanted = HALT_IN_REFETCH;
+      halts_wanted_in_refetch++;
+      run_batch("shared_prefix", STRING_READ_ERROR, ordinal, 1, 0, cycles);
+      halt_wanted = HALT_ANYWHERE;
+      memory.read_latency = latency;
+      $display("shared_prefix: read error on string read %0d, read %0d of %0d of refetch %0d, read latency %0d",
+               ordinal, ordinal - first_ordinal[refetch] + 1, reads[refetch], refetch, step == 3 ? 8 : latency);
+      run_clean("count4");
+    end
+
+    // hresetn in the middle of the first refetch, then swept across its first cycle
+    what = $sformatf("hresetn %0d cycles after START, in refetch %0d", first_request[refetch] + 100, refetch);
+    halt_trial++;
+    halt_wanted = HALT_IN_REFETCH;
+    halts_wanted_in_refetch++;
+    abort_at("shared_prefix", first_request[refetch] + 100, what);
+    halt_wanted = HALT_ANYWHERE;
+    halt_sweeps++;
+    for (int offset = first_request[refetch] - SWEEP_FROM; offset <= first_request[refetch] - SWEEP_TO; offset++) begin
+      what = $sformatf("hresetn %0d cycles after START, first refetch request at %0d", offset, first_request[refetch]);
+      halt_trial++;
+      halt_wanted = HALT_SWEEP;
+      abort_at("shared_prefix", offset, what);
+      halt_wanted = HALT_ANYWHERE;
+    end
+    run_clean("count4");
+
+    // a write error whose B response comes while a refetch waits for its reads
+    foreach (responses[index])
+      for (int group = 1; group < reads.size(); group++)
+        if (write_ordinal == 0 && responses[index] > first_request[group] + 2 && responses[index] < last_beat[group] - 8) begin
+          write_ordinal = index + 1;
+          refetch = group;
+        end
+    if (write_ordinal == 0) begin
+      fail("shared_prefix: no B response during a refetch");
+      return;
+    end
+    halt_trial++;
+    halt_wanted = HALT_IN_REFETCH;
+    halts_wanted_in_refetch++;
+    run_batch("shared_prefix", B_ERROR, write_ordinal, 1, 0, cycles);
+    halt_wanted = HALT_ANYWHERE;
+    $display("shared_prefix: write error on B response %0d, %0d cycles after the first request of refetch %0d",
+             write_ordinal, responses[write_ordinal - 1] - first_request[refetch], refetch);
+    run_clean("shared_prefix");
+  endtask
+
   task automatic test_review();
     int cycles;
     logic [31:0] data;
@@ -1409,6 +1554,9 @@ module strsort_tb;
     run_batch("shared_prefix", NO_ERROR, 1, 1, 0, cycles);
     if (longint'(cycles) > case_estimate * 3 / 2 + 500)
       fail($sformatf("shared_prefix took %0d cycles against an estimate of %0d", cycles, case_estimate));
+
+    // D1: halts in REFETCH
+    halt_in_refetch();
 
     // R5: pointer array across a 4 KB boundary, back-pressure on every channel
     run_clean("pointer_upper_bits", 40);

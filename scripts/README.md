@@ -128,6 +128,14 @@ when it is held open, and each hold check counts the edges at which its gate pas
 enable low. A run fails unless all seven gates were held open and every check reported its edges. The
 lockstep build uses the gate models of the fetch table check, so it runs the design as it is gated.
 
+Both builds also bind `tb/refetch_halts.sv` into the bench. The review run puts read errors, aborts
+by `hresetn` and a write error in the refetches of `shared_prefix`, and marks each trial with the
+placement it wants. The monitor reads the sequencer's state at every `clk` edge and fails the run when
+a halt meant for REFETCH comes from another state, or when no trial of the `hresetn` sweep halts in
+the first cycle of REFETCH. It prints the halts wanted and confirmed when the bench ends, and a run
+without that line fails. Sign-off's bench runs the same trials without the monitor and checks them
+only at the ports.
+
 Each run prints the `clk` edges compared, or each register group's flops and the edges at which its
 gate was off. A run fails on `BENCH FAIL`, an `%Error` or `%Fatal` line, a missing `BENCH PASS` or a
 missing summary. The whole script takes about three minutes on 3 threads. `make gating-check
