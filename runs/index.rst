@@ -179,6 +179,24 @@ standard-cell and macro area that the placer reports.
      - not routed
      - not routed
      - not read
+   * - power-3
+     - 1016965, rel-2's clock tree stage
+     - clock tree stage, power at TT on estimated wires
+     - -22.57 (flow, after the tree)
+     - -44.33 (flow, after the tree)
+     - +9.44 (flow, after the tree)
+     - not routed
+     - not routed
+     - not read
+   * - rel-2
+     - 1016965, clean checkout, empty build folder (release 1.1)
+     - GDS, whole sign-off run and hand-off views: SIGNOFF PASS, own checks 6 of 6
+     - +5.4 (sign-off, SS); -25.8 before the ECO, -42.7 at global routing
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 (router and drc)
+     - 17,466 (cells, sign-off)
    * - handoff-1
      - full-3 with the threshold-voltage ECO
      - hand-off views, read back and compared with the flat block
@@ -190,6 +208,15 @@ standard-cell and macro area that the placer reports.
      - not read
    * - handoff-2
      - rel-1's final database (b888cfe)
+     - hand-off views, read back and compared with the flat block
+     - not timed (views compared)
+     - not timed
+     - not timed
+     - 0
+     - not read
+     - not read
+   * - handoff-3
+     - rel-2's final database (1016965)
      - hand-off views, read back and compared with the flat block
      - not timed (views compared)
      - not timed

@@ -192,3 +192,10 @@ No attempt was routed, so routed clock-pin slew, setup, hold and power are estim
 hold miss at the clock tree stage was not followed through global routing repair. The tree buffers
 above the leaves (263 BUFx12) were not resized, and the once-per-batch registers (power-1's
 proposal 8) were not gated.
+
+Later
+-----
+
+Attempts 1 and 2 were applied together in commit d4a3605. With the change of runs/power-3.rst they
+were routed and signed off in rel-2 (runs/rel-2.rst), which measures 6.9% idle and 34.8%
+refetch-bound.

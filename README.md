@@ -9,86 +9,83 @@ The block is implemented flat in ASAP7 at a 1.0 GHz core clock, with eight 256x1
 32x46 stack SRAM. The specification is doc/specification.rst and the ports and registers are in
 doc/interface.rst.
 
-<img src="runs/rel-1.png" width="420" alt="routed strsort">
+<img src="runs/rel-2.png" width="420" alt="routed strsort">
 
-The picture is the routed block of rel-1: buffer A's four banks in the south-west, buffer B's in
+The picture is the routed block of rel-2: buffer A's four banks in the south-west, buffer B's in
 the south-east, the stack at the centre of the south edge, the AXI pins on the north edge and the
 AHB and test pins on the west edge.
 
 ## Status
 
-Release 1.0 is commit b888cfe, built by run rel-1: `make signoff SIGNOFF_ARGS=--record` on a clean
-checkout into an empty build folder, with the project's own checks (the memory BIST on the final
-netlist among them), then `make handoff` and `signoff run --release` on its final database
-(runs/rel-1.rst, runs/handoff-2.rst). Sign-off gave `SIGNOFF PASS strsort: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record`, and the release run `SIGNOFF PASS
-strsort: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Five of the six own
-checks passed, so `make signoff` exited with an error. Every figure in the table below was compared
-with rel-1's reports.
+Release 1.1 is commit 1016965, built by run rel-2: `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout into an empty build folder, with the project's own checks, then `make handoff` and
+`signoff run --release` on its final database (runs/rel-2.rst, runs/handoff-3.rst). Sign-off gave
+`SIGNOFF PASS strsort: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`, all six own checks passed (`own-checks: 6 passed, 0 failed`), and `make signoff` exited
+0. The release run gave `SIGNOFF PASS strsort: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`. signoff/pending is empty, so release 1.1 is signed off. Every figure in the table
+below was compared with rel-2's reports.
 
-Release 1.0 is not signed off as the specification defines it. One target is missed, and stands in
-signoff/pending: idle and refetch-bound power against full load over the partition phase, 17.8% and
-54.5% against 15% and 45% (project's own power-ratio check). Three attempts are recorded in
-runs/power-2.rst, each built through the clock tree stage and kept as a patch: clock gating in the
-RTL takes idle to about 7 to 9%, and with a smaller clock tree refetch-bound power to 45.5% at that
-stage, which no attempt brought under its limit. None of them was routed.
+Release 1.1 adds clock gating to release 1.0 (commit b888cfe, run rel-1, runs/rel-1.rst), whose
+idle and refetch-bound power missed their limits at 17.8% and 54.5%. The sequencer's data
+registers, the refetch unit's item slots and event registers and the pointer loader are gated
+(specification, section Clock gating; design review G1 to G13), and the clock tree uses smaller
+cells (runs/power-2.rst, runs/power-3.rst). Rel-2 measures 6.9% idle and 34.8% refetch-bound.
 
-RTL freeze: commit 927e77b. The last RTL changes, each called for by a run of the first full pass,
+RTL freeze: commit 927e77b. Its last RTL changes, each called for by a run of the first full pass,
 took the depth character of the lanes and of the three pivot records off the SRAM read cycle and
-split the write address carry (runs/place-4.rst, runs/full-1.rst, runs/freeze-1.rst). Changes to
-the RTL after this commit need a review finding, a failing test or a report that calls for them.
+split the write address carry (runs/place-4.rst, runs/full-1.rst, runs/freeze-1.rst). The only RTL
+changes after it are the clock gating, called for by rel-1's power-ratio misses and reviewed first
+(design review G1 to G13). Further changes need a review finding, a failing test or a report that
+calls for them.
 
-| Target | Specification | Measured | Run (rel-1 is commit b888cfe) |
+| Target | Specification | Measured | Run (rel-2 is commit 1016965) |
 |---|---|---|---|
-| Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | rel-1 (bench), RTL 927e77b |
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | +5.6 ps (sign-off); -51.0 ps on the routed wires before the ECO stage, -7.2 ps at global routing | rel-1 |
+| Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | rel-2 (bench) |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | +5.4 ps (sign-off); -25.8 ps on the routed wires before the ECO stage, -42.8 ps at global routing | rel-2 |
 | Placement bar | WNS no worse than -50 ps at SS after placement | -41.7 ps, TNS -1,132 ps | runs/place-4.rst, commit 252e6c7 |
-| Hold at FF, 8 ps uncertainty | no negative slack | +4.1 ps (sign-off, both modes) | rel-1 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (sign-off electrical) | rel-1 |
-| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | 59.63 ps worst clock pin; port registers within 31.5 ps; insertion 510 ps mean at SS, 77 ps spread | rel-1 |
-| Placed standard cells | about 125,000 synthesized at four lanes (the statement of work estimated 50,000) | 124,655 synthesized, 130,375 placed | rel-1 |
-| SLVT share of cells | at most 28% | 0.03% (40 cells after the ECO stage) | rel-1 (ECO stage report) |
-| Starting utilization | 52% | 52% at floorplan, 56.6% routed | rel-1 |
-| Outline | 1.4 wide by 1 tall, die at most 53,000 um2 | die 272.2 by 194.4 um = 52,914 um2 (1.400 to 1); core 50,962 um2, macros 11,304 um2 | rel-1 |
-| Full-load power | reported | 33.26 mW over the partition phase at TT (15.12 mW standard cells, 18.15 mW memory, an estimate); sign-off's distribute-sweep window 50.31 mW | rel-1 (power-ratio own check and sign-off) |
-| Idle and refetch-bound power against full load | at most 15% and 45% | 17.8% and 54.5%, both over (against the distribute sweep, the peak: 14.4% and 44.1%) | rel-1 (power-ratio own check) |
-| Static IR drop at the measured full load | at most 2.4% per rail | 1.73% (12.1 mV) on VSS, 1.58% on VDD | rel-1 |
-| DRC, routing | clean | clean (router and deck) | rel-1 |
-| LVS, supply grid | clean, in one piece | pass (lvs and grid) | rel-1 |
-| Scan chains | every chain shifts | 16 of 16 chains, and the chain report | scripts/scan_shift.py on rel-1 |
-| Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on rel-1 |
-| Memory BIST on the final netlist | every macro passes, and fails with INVERT | 9 of 9 macros pass March C- and fail with INVERT; with a stuck bit planted in bank b1, only bank b1 fails March C- (`make bist-fault`) | scripts/bist_netlist.py on rel-1 |
-| RTL line and branch coverage | 90% each | 99.4% lines, 98.4% branches | rel-1 (coverage) |
-| Equivalence and gate simulation | final netlist equals the RTL | rtl, equiv and gatesim pass | rel-1 |
+| Hold at FF, 8 ps uncertainty | no negative slack | +3.3 ps (sign-off, both modes) | rel-2 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (sign-off electrical) | rel-2 |
+| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | 48.6 ps worst clock pin; port registers within 27.9 ps; insertion 471 ps mean at SS, 97 ps spread | rel-2 |
+| Placed standard cells | about 125,000 synthesized at four lanes (the statement of work estimated 50,000) | 123,915 synthesized, 131,034 placed | rel-2 |
+| SLVT share of cells | at most 28% | 0.02% (25 cells after the ECO stage) | rel-2 (ECO stage report) |
+| Starting utilization | 52% | 52% at floorplan, 56.7% routed | rel-2 |
+| Outline | 1.4 wide by 1 tall, die at most 53,000 um2 | die 272.0 by 194.3 um = 52,857 um2 (1.400 to 1); core 50,932 um2, macros 11,304 um2 | rel-2 |
+| Full-load power | reported | 32.69 mW over the partition phase at TT (14.54 mW standard cells, 18.15 mW memory, an estimate); sign-off's distribute-sweep window 49.88 mW | rel-2 (power-ratio own check and sign-off) |
+| Idle and refetch-bound power against full load | at most 15% and 45% | 6.9% and 34.8% | rel-2 (power-ratio own check) |
+| Static IR drop at the measured full load | at most 2.4% per rail | 1.70% (11.9 mV) on VSS, 1.57% on VDD | rel-2 |
+| DRC, routing | clean | clean (router and deck) | rel-2 |
+| LVS, supply grid | clean, in one piece | pass (lvs and grid) | rel-2 |
+| Scan chains | every chain shifts | 16 of 16 chains, and the chain report | scripts/scan_shift.py on rel-2 |
+| Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on rel-2 |
+| Memory BIST on the final netlist | every macro passes, and fails with INVERT | 9 of 9 macros pass March C- and fail with INVERT (`make bist-fault` last ran on rel-1) | scripts/bist_netlist.py on rel-2 |
+| RTL line and branch coverage | 90% each | 99.4% lines, 98.5% branches | rel-2 (coverage) |
+| Equivalence and gate simulation | final netlist equals the RTL | rtl, equiv and gatesim pass | rel-2 |
 
 Power in the loads of the specification, generated by scripts/power_ratio.py (`make power-ratio
-POWER_RUN=rel-1`) on rel-1's final netlist and extracted parasitics (memory power is an estimate):
+POWER_RUN=rel-2`) on rel-2's final netlist and extracted parasitics (memory power is an estimate):
 
 | Load | Bench run and window (ns) | How the window was found | Standard cells (mW) | Memory, estimate (mW) | Total (mW) | Ratio to full load (limit) |
 |---|---|---|---|---|---|---|
-| Idle | `+test=workload`, before `workload_random`, 47 to 2046 | 500 `hclk` cycles after reset, before START. The monitor sees the sequencer idle and every root and bank gate off. | 2.691 | 9.290 | 11.981 | 17.8% (15%) |
-| Full (partition phase) | `+test=workload`, `workload_random`, 7089 to 16206 | Last R beat of the load to the rise of `irq`. The monitor sees every pass inside it and no state other than `LOAD`, `PASS`, `FINISH` and `IDLE`. | 15.115 | 18.149 | 33.264 | reference |
-| Distribute sweep, 160 cycles (sign-off's power and IR window) | `+test=workload`, `workload_random`, 7409 to 7569 | 320 to 480 `clk` cycles after the last R beat of the load. The monitor places it in the first distribute sweep, with all eight banks accessed. | 18.690 | 30.726 | 49.416 | 123.7% (no limit) |
-| Refetch-bound | `+test=workload`, `workload_refetch`, 37319 to 38169 | Longest stretch of string reads in flight after the load. The monitor sees `REFETCH`, with the datapath gate off and the fetch and memory gates on. | 8.238 | 10.283 | 18.521 | 54.5% (45%) |
+| Idle | `+test=workload`, before `workload_random`, 47 to 2046 | 500 `hclk` cycles after reset, before START. The monitor sees the sequencer idle with its data gate off, and every root and bank gate off. | 0.998 | 9.290 | 10.288 | 6.9% (15%) |
+| Full (partition phase) | `+test=workload`, `workload_random`, 7089 to 16206 | Last R beat of the load to the rise of `irq`. The monitor sees every pass inside it and no state other than `LOAD`, `PASS`, `FINISH` and `IDLE`. | 14.538 | 18.149 | 32.687 | reference |
+| Distribute sweep, 160 cycles (sign-off's power and IR window) | `+test=workload`, `workload_random`, 7409 to 7569 | 320 to 480 `clk` cycles after the last R beat of the load. The monitor places it in the first distribute sweep, with all eight banks accessed. | 18.310 | 30.726 | 49.036 | 125.9% (no limit) |
+| Refetch-bound | `+test=workload`, `workload_refetch`, 37319 to 38169 | Longest stretch of string reads in flight after the load. The monitor sees `REFETCH`, with the datapath and loader gates off and the fetch and memory gates on. | 5.053 | 10.283 | 15.336 | 34.8% (45%) |
 
 Open items:
 
-- Against full load as the specification defines it, the average over the partition phase, idle
-  power is 17.8% (limit 15%) and refetch-bound power 54.5% (limit 45%) in rel-1
-  (signoff/pending). Three attempts were built through the clock tree stage and measured there
-  with `make stage-power` (runs/power-2.rst): smaller clock tree cells gave 16.6% and 54.0%,
-  clock gating of the idle sequencer, the refetch unit's item queue and event registers and the
-  pointer loader gave 8.8% and 47.1%, and both together 6.8% and 45.5%. Each is a reviewed patch in
-  runs/power-2/, not applied. The refetch-bound load keeps the `clk` trunk, the ungated registers
-  and the memory clock running, as full load does, so smaller or fewer clock cells lower both.
-  Neither the gating nor the smaller tree has been routed, and the gating's hold at the clock tree
-  stage (-42 ps without the smaller tree) has not been followed through routing.
+- The clock tree is not balanced by structure. `clk` reaches its sinks at 471 ps at SS on average,
+  with 97 ps between the earliest and the latest (scripts/clock_report.tcl on rel-2), and the gated
+  branches are matched only by delay chains. The pivot path from the read aligner into the
+  sequencer's pivot register, whose capture clock on the data gate's branch came 63 ps before its
+  launch clock at the clock tree stage (placement wires), missed by 42.8 ps at global routing and by 25.8 ps on the routed wires, and was closed by
+  25 SLVT swaps in the ECO stage (runs/rel-2.rst). Hold at FF closes with 3.3 ps to spare.
 - The Liberty models of `make handoff` carry only the late clock-to-output, so an output's hold
-  reads 40 ps (FF) to 64 ps (SS) optimistic at the top on `m_axi_wvalid` (runs/handoff-2.rst). Hold
+  reads 45 ps (FF) to 65 ps (SS) optimistic at the top on `m_axi_wvalid` (runs/handoff-3.rst). Hold
   at the top needs flat timing with the block's netlist and SPEF until the models carry early arcs.
 - The shift-mode SDC that `make handoff` writes takes `clk`'s port reference from another register
-  than sign-off does, one whose clock arrives 17.6 ps later at SS; the cause was not traced
-  (runs/handoff-2.rst). The functional SDC matches sign-off's.
+  (`cmd_dst_addr[28]`) than sign-off and the functional SDC do (`u_refetch_unit.entry_partial[1932]`),
+  as it did on rel-1; the cause was not traced (runs/handoff-3.rst).
 - The ECO stage repairs setup, hold and clock-pin slew by threshold voltage only. A miss on a path
   whose cells are all RVT already, such as an input port path, cannot be slowed that way, so the
   flow keeps 10 ps of extra input hold margin. Buffer repairs after routing (`ECO=route`) need a
@@ -100,8 +97,11 @@ Open items:
 - The stack's Liberty view alone gives 2.8 mW for an access every cycle against the
   specification's 1 mW, and sign-off takes no negative `macro_mw`, so power and IR count the stack
   high. Memory power rests on the kit's typical-only fakeram views and is an estimate.
-- One mutant survives, in the data register of the BIST-done handshake: it changes the register only
-  in a window in which nothing reads it, so no port shows it.
+- Two mutants survive. One is in the data register of the BIST-done handshake: it changes the
+  register only in a window in which nothing reads it, so no port shows it. The other, which came with
+  the clock gating, holds `~tag_read.pivot` at 1 in the sequencer's `lane_load`, so that the lanes
+  also load at a pivot read. Every group loads those registers again a cycle before they are read,
+  so no port shows it either. Both rest on reading the RTL, and neither was proved equivalent.
 - That every event path of a crossing is one flop longer than the foreign reset's path rests on
   reading the RTL: a copy without the extra stage passed the unit tests, because the handshake's own
   masked stage covers it.
@@ -116,8 +116,12 @@ Open items:
   GATING_REFERENCE=DIR`, which needs a copy of the project at the freeze and is therefore not in CI.
   It runs the bench beside the frozen RTL, comparing every output in every cycle, and again with
   the new gates held open, where no register behind them may change at an edge whose enable is low.
+  It also confirms that the review run's 13 halts meant for REFETCH came there. Sign-off's bench
+  runs the same halts but checks them only at the ports, where an abort that loses `halt` in
+  REFETCH leaves no mark (design review G11).
 - CI took 28.6 min on a clean clone beside a flow run, against the specification's aim of 20 min;
-  global placement of the 125,000 cells takes 12 of them (runs/ci-1.rst).
+  global placement of the 125,000 cells takes 12 of them (runs/ci-1.rst). On commit 1016965 it
+  took 22.5 min, beside the synthesis and placement of rel-2.
 
 ## Using the repository
 
