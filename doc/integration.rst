@@ -7,9 +7,9 @@ one hard block, laid out flat in ASAP7 with nine SRAM macros, with an AXI4 maste
 for its registers. The ports, registers and programming sequence are given in the strsort
 interface document, and the function, resets and clocking in the strsort specification.
 
-The measured figures below come from rel-1, the closing run: commit b888cfe built from a clean
-checkout into an empty build folder through GDS, with the whole sign-off in both modes, the
-project's own checks and the hand-off views of its final database. Each figure names its run.
+The measured figures below come from rel-2, the closing run of release 1.1: commit 1016965 built
+from a clean checkout into an empty build folder through GDS, with the whole sign-off in both modes,
+the project's own checks and the hand-off views of its final database. Each figure names its run.
 
 Outline
 -------
@@ -19,14 +19,14 @@ Outline
    :widths: 34 66
 
    * - Item
-     - rel-1
+     - rel-2
    * - Die
-     - 272.180 x 194.408 um (52,914 um2), 1.400 wide to 1 tall
+     - 272.033 x 194.303 um (52,857 um2), 1.400 wide to 1 tall
    * - Core
-     - 268.110 x 190.080 um (50,962 um2), from (2.052, 2.160) to (270.162, 192.240) um in die
+     - 267.948 x 190.080 um (50,932 um2), from (2.052, 2.160) to (270.000, 192.240) um in die
        coordinates
    * - Standard cells
-     - 130,375 cells, 17,445 um2 (56.6% of the core with the macros), of which 40 are SLVT
+     - 131,034 cells, 17,466 um2 (56.7% of the core with the macros), of which 25 are SLVT
    * - Macros
      - 11,304 um2. Eight fakeram_256x128 banks in one row along the south edge and the
        fakeram_32x46 stack at the centre of that edge, each with a 2 um halo inside the block.
@@ -50,29 +50,29 @@ pins start above the bank row, whose obstructions cover M1 to M4.
      - Layer
      - Ports
      - Pins
-     - Extent (rel-1)
+     - Extent (rel-2)
    * - North
      - M5
      - ``m_axi_*``, ``rst_n``, ``clk``
      - 692
-     - x 1.548 to 271.308 um, pins 0.024 x 0.084 um
+     - x 11.916 to 271.212 um, pins 0.024 x 0.084 um
    * - West
      - M4
      - ``s_ahb_*``, ``irq``, ``hclk``, ``hresetn``, ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
      - 123
-     - y 86.220 to 193.548 um, pins 0.084 x 0.024 um
+     - y 86.220 to 193.452 um, pins 0.084 x 0.024 um
    * - Top
      - M9
      - ``VDD``, ``VSS``
      - 2
-     - 33 straps of VDD and 34 of VSS, see Supply
+     - 33 straps of VDD and 33 of VSS, see Supply
 
-The flow fixes ``clk`` at the centre of the north edge (x 136.092 um, a 0.024 x 0.24 um pin) above
+The flow fixes ``clk`` at the centre of the north edge (x 135.996 um, a 0.024 x 0.24 um pin) above
 its clock root. The pin placer sets every other position within its edge in each run, so the
-positions are those of the abstract handed off from rel-1. The pins of each bus are interleaved
-with those of other buses along the edge, and the closest pins stand 0.096 um apart on both edges
-(rel-1).
+positions are those of the abstract handed off from rel-2. The pins of each bus are interleaved
+with those of other buses along the edge, and the closest pins stand 0.096 um apart on both edges,
+except ``m_axi_araddr[1]``, whose centre is 0.048 um from that of ``clk`` (rel-2).
 
 Supply
 ------
@@ -100,14 +100,16 @@ switch.
      - 1.6 um
      - 8 um
      - The block's supply pins, from y 2.151 to 192.249 um. VDD centred at x = 9.252 + 8k um
-       (k = 0 to 32) and VSS at x = 6.052 + 8k um (k = 0 to 33).
+       (k = 0 to 32) and VSS at x = 6.052 + 8k um (k = 0 to 32).
 
 In the abstract the supply pins carry the M8 straps as well as the M9 straps, and neither layer
 carries an obstruction.
 
-The chip's bumps land on the M9 pins. The block assumes bumps on a 50 um pitch, centred on its die
-in 6 columns and 4 rows, with VDD and VSS in a checkerboard and VDD at the lower left. A bump of
-either net has a 16 um pad that covers two M9 straps of its own net.
+The chip's bumps land on the M9 pins. The block assumes bumps on a 50 um pitch in 6 columns and
+4 rows, with VDD and VSS in a checkerboard and VDD at the lower left. The pattern is centred on
+rel-1's die (272.180 x 194.408 um) and was not regenerated for rel-2's, so its centre lies about
+0.07 um east and 0.05 um north of the centre of rel-2's die. A bump of either net has a 16 um pad
+that covers two M9 straps of its own net.
 
 .. list-table::
    :header-rows: 1
@@ -134,19 +136,19 @@ bumps outwards (bumps, package and chip grid) is not included.
    :widths: 40 30 30
 
    * - Figure (sign-off, TT, 0.7 V)
-     - rel-1
+     - rel-2
      - Limit
    * - Static drop, VSS
-     - 1.73% (12.1 mV)
+     - 1.70% (11.9 mV)
      - 2.4%
    * - Static drop, VDD
-     - 1.58% (11.0 mV)
+     - 1.57% (11.0 mV)
      - 2.4%
    * - Worst node, both rails
-     - the stack macro, at (136.096, 7.584) um
+     - the stack macro, at (135.988, 7.584) um
      -
    * - Power in the drop window
-     - 50.31 mW, of which 31.55 mW macros and 4.52 mW clock
+     - 49.88 mW, of which 31.52 mW macros and 3.75 mW clock
      -
 
 The drop window is the first partition pass's distribute sweep of the throughput workload, where all
@@ -173,28 +175,28 @@ synchronizer or a handshake inside the block. The chip need not balance one agai
    * - ``clk``
      - 1.0 ns
      - North, M5, centre
-     - rel-1: 509.7 ps (465.9 to 542.4)
-     - rel-1: 382.9 ps (350.5 to 410.7)
-     - rel-1: 310.5 ps (284.4 to 336.8)
+     - rel-2: 470.7 ps (433.1 to 530.0)
+     - rel-2: 351.1 ps (323.5 to 387.7)
+     - rel-2: 282.8 ps (255.5 to 312.9)
    * - ``hclk``
      - 4.0 ns
      - West, M4
-     - rel-1: 97.2 ps (95.3 to 98.8)
-     - rel-1: 72.2 ps (70.3 to 74.0)
-     - rel-1: 57.8 ps (55.8 to 59.8)
+     - rel-2: 99.0 ps (93.9 to 103.3)
+     - rel-2: 73.0 ps (69.0 to 77.2)
+     - rel-2: 58.1 ps (54.7 to 62.3)
 
-Insertion is the clock arrival at the register clock pins (17,302 on ``clk``, 306 on ``hclk``),
-midway between early and late, on rel-1's extracted wires. The skew within the block is thus
-76.6 ps on ``clk`` at SS (60.1 ps at TT, 52.4 ps at FF) and at most 4.0 ps on ``hclk`` (rel-1).
+Insertion is the clock arrival at the register clock pins (17,300 on ``clk``, 306 on ``hclk``),
+midway between early and late, on rel-2's extracted wires. The skew within the block is thus
+96.9 ps on ``clk`` at SS (64.2 ps at TT, 57.4 ps at FF) and at most 9.5 ps on ``hclk`` (rel-2).
 The project's clock report, which drops the derates and also counts the nine memories' clock pins,
-gives 519.6 ps mean and 81.4 ps spread on ``clk`` at SS, and 316.0 ps and 50.8 ps at FF (rel-1).
+gives 478.6 ps mean and 96.9 ps spread on ``clk`` at SS, and 287.1 ps and 59.4 ps at FF (rel-2).
 The ``clk`` insertion at SS lies above the 350 to 450 ps that the specification expected. It takes
 nothing from the port budgets, which count from the mean arrival.
 
 The registers on port paths are held within 50 ps of the mean on ``clk`` and 200 ps on ``hclk``.
-In rel-1 the worst stood 31.5 ps from the mean on ``clk`` and 1.8 ps on ``hclk`` (functional mode,
-SS). Clock-pin slew at TT is limited to 60 ps, and the worst register clock pin reads 59.63 ps in
-rel-1.
+In rel-2 the worst stood 27.9 ps from the mean on ``clk`` and 5.1 ps on ``hclk`` (functional mode,
+SS). Clock-pin slew at TT is limited to 60 ps, and the worst register clock pin reads 48.61 ps in
+rel-2.
 
 Inside the block both clocks are timed with a setup uncertainty of 30 ps on ``clk`` and 120 ps on
 ``hclk``, a hold uncertainty of 8 ps on both, 5% on-chip variation on cells and nets, and 10% more
@@ -265,37 +267,37 @@ The slack left inside these budgets, in the functional mode except for the scan 
    :widths: 30 35 35
 
    * - Ports
-     - Setup at SS (rel-1)
-     - Hold at FF (rel-1)
+     - Setup at SS (rel-2)
+     - Hold at FF (rel-2)
    * - ``m_axi_*`` outputs
-     - +234.0 ps (``m_axi_wvalid``)
-     - +39.5 ps (``m_axi_wdata[88]``)
+     - +234.5 ps (``m_axi_wvalid``)
+     - +43.2 ps (``m_axi_awaddr[11]``)
    * - ``rst_n`` to ``m_axi_*valid``
-     - +251.5 ps (``m_axi_wvalid``)
+     - +391.1 ps (``m_axi_arvalid``)
      -
    * - ``s_ahb_*`` outputs
-     - +1,492.0 ps (``s_ahb_hreadyout``)
-     - +55.7 ps (``s_ahb_hrdata[2]``)
+     - +1,479.2 ps (``s_ahb_hrdata[13]``)
+     - +58.1 ps (``s_ahb_hrdata[7]``)
    * - ``irq``
-     - +1,515.9 ps
-     - +60.1 ps
+     - +1,494.8 ps
+     - +68.1 ps
    * - ``scan_out``, shift mode
-     - +5,663.0 ps (``scan_out[0]``)
-     - +42.7 ps (``scan_out[7]``)
+     - +5,664.7 ps (``scan_out[0]``)
+     - +53.2 ps (``scan_out[12]``)
    * - ``m_axi_*`` inputs
-     - +37.6 ps (``m_axi_awready``)
-     - +9.9 ps (``m_axi_bresp[1]``)
+     - +50.6 ps (``m_axi_awready``)
+     - +18.1 ps (``m_axi_rid[5]``)
    * - ``s_ahb_*`` inputs
-     - +1,057.2 ps (``s_ahb_haddr[9]``)
-     - +18.9 ps (``s_ahb_hwdata[29]``)
+     - +956.6 ps (``s_ahb_hwdata[0]``)
+     - +19.3 ps (``s_ahb_haddr[6]``)
    * - ``hresetn``
-     - +1,046.4 ps
-     - +29.0 ps
+     - +1,092.2 ps
+     - +21.7 ps
    * - ``scan_in``, shift mode
-     - +5,630.5 ps (``scan_in[4]``)
-     - +8.8 ps (``scan_in[1]``)
+     - +5,690.3 ps (``scan_in[14]``)
+     - +5.8 ps (``scan_in[1]``)
    * - ``rst_n`` into the block
-     - +685.9 ps against its 1,000 ps bound
+     - +793.2 ps against its 1,000 ps bound
      -
 
 Sign-off reports the worst path of each endpoint. An output port is an endpoint, so its figures are
@@ -306,7 +308,7 @@ appear.
 The Liberty models of the block are written per corner (SS, TT and FF) from the functional mode's
 SDC without a driving cell, in one session per corner. The models therefore hold ``test_mode`` and
 ``scan_en`` at 0, and the chip's own drivers take the place of the BUFx4 above. Scan shift is timed
-in the block's shift mode only, with both clocks at 10 ns. The run record handoff-2 compares the
+in the block's shift mode only, with both clocks at 10 ns. The run record handoff-3 compares the
 models with the flat block at each corner and lists what they leave out.
 
 Resets
@@ -362,13 +364,13 @@ The block is full scan, with 16 chains stitched after placement and split by clo
 
    * - Chains
      - Clock
-     - Flops (rel-1)
-     - At ``scan_out`` (rel-1 scan shift simulation)
-   * - Even, 0 to 14
+     - Flops (rel-2)
+     - At ``scan_out`` (rel-2 scan shift simulation)
+   * - 0, 2, 3, 5, 6, 8, 9, 11, 12, 14
      - ``clk``
      - 1,153 each
      - The data returns inverted after 1,153 shift cycles
-   * - Odd, 1 to 13
+   * - 1, 4, 7, 10, 13
      - ``clk``
      - 1,154 each
      - The data returns true after 1,154 shift cycles
@@ -377,7 +379,7 @@ The block is full scan, with 16 chains stitched after placement and split by clo
      - 306
      - The data returns true after 306 shift cycles
 
-All 17,608 flops of rel-1 are on a chain.
+All 17,606 flops of rel-2 are on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +406,7 @@ Memory BIST
 
 The memory BIST runs March C- on the eight banks in parallel and then on the stack, on ``clk``, and
 is started and read through the AHB slave. A run takes 2,880 ``clk`` cycles and a few more for its
-start and end (2,916 to DONE in rel-1's simulation of the final netlist). It overwrites both
+start and end (2,916 to DONE in rel-2's simulation of the final netlist). It overwrites both
 record buffers and the stack, and it raises no interrupt.
 
 .. list-table::
@@ -455,13 +457,13 @@ A run:
 
 To show that the comparators can fail, write 0x3 (START and INVERT) instead. Every macro must then
 report FAIL, and BIST_STATUS reads 0x0001_FF06. ``hresetn`` during a run lets it finish and drops
-its result, and ``rst_n`` ends it without DONE. In rel-1's simulation of the final netlist all
+its result, and ``rst_n`` ends it without DONE. In rel-2's simulation of the final netlist all
 nine macros passed, and with INVERT BIST_STATUS read 0x0001_FF06.
 
 Sign-off margins
 ----------------
 
-Rel-1 passes sign-off in both modes (``SIGNOFF PASS strsort: 28 passed``). Its smallest margins,
+Rel-2 passes sign-off in both modes (``SIGNOFF PASS strsort: 28 passed``). Its smallest margins,
 which a chip-level change could use up:
 
 .. list-table::
@@ -469,22 +471,22 @@ which a chip-level change could use up:
    :widths: 40 30 30
 
    * - Figure (sign-off)
-     - rel-1
+     - rel-2
      - Limit
    * - Setup at SS, functional mode
-     - +5.6 ps, into ``u_refetch_unit.item_pointer[130]``
+     - +5.4 ps, into ``gen_lane[0].u_partition_lane.pivot[1]``
      - no negative slack
    * - Hold at FF, both modes
-     - +4.1 ps, into ``counts_done`` (scan input)
+     - +3.3 ps, into ``batch_dst_addr[11]``
      - no negative slack
    * - Clock-pin slew at TT
-     - 59.63 ps (0.37 ps under the limit), ``u_refetch_unit.entry_partial[174]``
+     - 48.61 ps (11.39 ps under the limit), ``u_refetch_unit.beat_error``
      - at most 60 ps
    * - Port registers from the mean, ``clk`` at SS
-     - 31.5 ps
+     - 27.9 ps
      - at most 50 ps
 
-The block's own hold margin at FF (+4.1 ps in rel-1) is small. A top that times the block flat,
+The block's own hold margin at FF (+3.3 ps in rel-2) is small. A top that times the block flat,
 with its netlist and SPEF, should expect the hold figures inside the block to read a few ps
 differently from the block alone, since the chip's clock tree, drivers and loads take the place of
 the block's SDC at its pins. No such top-level figure has been measured.
@@ -501,29 +503,25 @@ These remain open for the block as handed off:
    * - Item
      - Measured
      - Target
-   * - Idle and refetch-bound power, standard cells, against full load over the partition phase
-     - 17.8% and 54.5% (rel-1 power-ratio check)
-     - at most 15% and 45%
    * - Hold through the Liberty models at the top
-     - the models carry only the late clock-to-output, so an output's hold reads 9.6 to 63.6 ps
-       optimistic at the top, most on ``m_axi_wvalid`` at SS, and an input's hold 3.9 to 39.2 ps
-       by the derates left out (rel-1 hand-off)
+     - the models carry only the late clock-to-output, so an output's hold reads 10.3 to 64.8 ps
+       optimistic at the top, most on ``m_axi_wvalid`` at SS, and an input's hold 1.2 to 18.1 ps
+       by the derates left out (rel-2 hand-off)
      - flat timing of the top with the block's netlist and SPEF for hold
    * - Stack power in sign-off
      - 2.8 mW from the stack's Liberty view (run record macro-power)
      - 1 mW in the specification, so power and drop read high at the stack
    * - Synthesized size
-     - 124,655 synthesized, 130,375 after routing (rel-1 sign-off)
+     - 123,915 synthesized, 131,034 after routing (rel-2 sign-off)
      - about 50,000 in the statement of work, within the fixed outline
    * - ``clk`` insertion at SS
-     - 509.7 ps mean (rel-1)
+     - 470.7 ps mean (rel-2)
      - 350 to 450 ps expected by the specification
 
-Three attempts on the power ratios, each measured at the clock tree stage and kept out of the
-design, are described in the run record power-2. Smaller clock tree cells alone reach neither limit.
-Clock gating of the idle sequencer, the refetch unit's queue and the pointer loader, an RTL change
-after the freeze, takes idle power well under its limit. With the smaller tree as well, the
-refetch-bound ratio is estimated at 45.1% after routing (power-2, attempt 3), still above its limit.
+The power ratios of the standard cells against full load over the partition phase, open in rel-1
+at 17.8% idle and 54.5% refetch-bound, are met in rel-2 at 6.9% and 34.8% (rel-2 power-ratio
+check, limits 15% and 45%). The clock gating and the smaller clock tree cells that closed them are
+described in the run records power-2 and power-3.
 
 These were not checked, or rest on estimates:
 
@@ -531,13 +529,15 @@ These were not checked, or rest on estimates:
   their power and its share of the drop are estimates.
 - The kit has no LVS deck and no antenna rules. LVS traced the metal and vias to the cells' pins
   without device extraction, with the macros as black boxes.
-- The DRC deck ran on 112 of the die's 560 windows in rel-1, and 17 rules that the kit's own
+- The DRC deck ran on 112 of the die's 560 windows in rel-2, and 18 rules that the kit's own
   blocks also break were not judged.
 - Equivalence with the RTL was proved with ``scan_en`` and ``test_mode`` at 0 only, and
   ``scan_out`` was not compared. The chains are covered by the scan shift simulation.
 - No fault coverage figure exists for the chains.
-- One mutant survives, in the data register of the BIST-done handshake, where it changes the
-  register only while nothing reads it.
+- Two mutants survive in rel-2. One is in the data register of the BIST-done handshake, where it
+  changes the register only while nothing reads it. The other, which came with the clock gating,
+  holds ``~tag_read.pivot`` at 1 in the sequencer's ``lane_load``, and every group loads those
+  registers again a cycle before they are read. Both rest on a reading of the RTL.
 - That every crossing's event path is one flop longer than the foreign reset's path rests on a
   reading of the RTL.
 - The fetch unit writes a table entry's pointer one cycle after allocation, which is safe because
