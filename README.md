@@ -95,7 +95,9 @@ Open items:
   whose cells are all RVT already, such as an input port path, cannot be slowed that way, so the
   flow keeps 10 ps of extra input hold margin. Buffer repairs after routing (`ECO=route`) need a
   router that fits in the machine's memory: detailed routing peaks at about 40 GB of the 47
-  (runs/route-mem-1.rst).
+  (runs/route-mem-1.rst). In rel-2 it peaked at 41.3 GB (the router's own line 40.3 GB), which left
+  5.7 GB of the machine free against the aim of 8 GB. The ECO stage no longer routes, so only
+  detailed routing itself is short of that aim.
 - The engine synthesizes to about 125,000 cells, well above the estimate of 50,000. Most of them
   serve the 17,500 scan flops of the fetch table, the pointer buffer and the writeback queue. With
   two lanes instead of four the count would fall by only about 640 flops, so `LANES` stays at 4.
