@@ -183,6 +183,14 @@ The power-ratio check, at TT on the routed netlist and its extracted parasitics:
 The routed ratios are within 0.3 points of those measured at the clock tree stage (7.0% and 35.1%,
 runs/power-3.rst).
 
+The BIST build of ``make bist-fault`` then ran on rel-2's final netlist by hand, with its own work
+folder, and with bit 0 of bank b1's read data held at 0 only bank b1 failed March C-::
+
+    fault: rd_out[0] of u_record_buffer.bank_b1.u_macro held at 0
+    BIST_STATUS 00002006, DONE after 2916 clk cycles; with INVERT 0001ff06, DONE after 2916
+    fault check passed: planted in bank_b1, March C- failed bank_b1
+    8 passed, 1 failed
+
 Release
 -------
 
@@ -202,6 +210,5 @@ Not checked
 -----------
 
 The DRC deck ran on 112 of the die's 560 windows, as on rel-1. Equivalence was proved with ``scan_en``
-and ``test_mode`` at 0. Memory power rests on typical-only views and is an estimate. ``make
-bist-fault`` was not run on rel-2. ``make gating-check`` is not part of sign-off or CI; it passed on
+and ``test_mode`` at 0. Memory power rests on typical-only views and is an estimate. ``make gating-check`` is not part of sign-off or CI; it passed on
 the RTL of this commit and on the later bench (runs/power-3.rst).

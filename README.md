@@ -58,7 +58,7 @@ calls for them.
 | LVS, supply grid | clean, in one piece | pass (lvs and grid) | rel-2 |
 | Scan chains | every chain shifts | 16 of 16 chains, and the chain report | scripts/scan_shift.py on rel-2 |
 | Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on rel-2 |
-| Memory BIST on the final netlist | every macro passes, and fails with INVERT | 9 of 9 macros pass March C- and fail with INVERT (`make bist-fault` last ran on rel-1) | scripts/bist_netlist.py on rel-2 |
+| Memory BIST on the final netlist | every macro passes, and fails with INVERT | 9 of 9 macros pass March C- and fail with INVERT; with a stuck bit planted in bank b1, only bank b1 fails March C- (`make bist-fault`'s build) | scripts/bist_netlist.py on rel-2 |
 | RTL line and branch coverage | 90% each | 99.4% lines, 98.5% branches | rel-2 (coverage) |
 | Equivalence and gate simulation | final netlist equals the RTL | rtl, equiv and gatesim pass | rel-2 |
 
