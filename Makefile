@@ -22,7 +22,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 SETTINGS := flow/config.mk
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/func.sdc constraints/flow.sdc flow/synth.tcl $(SETTINGS)
 FLOORPLAN_INPUTS := $(RESULTS)/1_synth.hash flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SETTINGS)
-PLACE_INPUTS := $(RESULTS)/2_floorplan.hash flow/scan_stitch.tcl flow/pins.tcl flow/bank_gates.tcl flow/supplies.tcl $(SETTINGS)
+PLACE_INPUTS := $(RESULTS)/2_floorplan.hash flow/scan_stitch.tcl flow/pins.tcl flow/pin_plan.toml scripts/pin_plan.py flow/bank_gates.tcl flow/supplies.tcl $(SETTINGS)
 CTS_INPUTS := $(RESULTS)/3_place.hash flow/cts_pre.tcl flow/cts_post.tcl flow/delay_trim.tcl flow/port_taps.tcl flow/route.mk
 GRT_INPUTS := $(RESULTS)/4_cts.hash flow/grt_pre.tcl flow/route.mk
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.hash flow/route.mk
@@ -45,7 +45,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan global-place place cts grt route eco final report stage-report check grid early image final-image signoff own-checks scan-shift four-state bist bist-fault power-ratio stage-power power-windows clock-report layout-figures fetch-check gating-check handoff ci clean
+.PHONY: pin-check pin-table bump-check synth floorplan global-place place cts grt route eco final report stage-report check grid early image final-image signoff own-checks scan-shift four-state bist bist-fault power-ratio stage-power power-windows clock-report layout-figures fetch-check gating-check handoff ci clean
 
 synth:
 	$(call stage,1_synth,$(SYNTH_INPUTS),1_synth.odb,do-yosys do-1_synth)
@@ -102,7 +102,7 @@ final: eco
 	@cp -p $(RESULTS)/6_final.gds $(OUT)/final.gds
 
 # CI's flow: global placement only, then legalization without repair (flow/ci_legalize.tcl)
-GLOBAL_PLACE_INPUTS := $(RESULTS)/2_floorplan.hash flow/scan_stitch.tcl flow/pins.tcl $(SETTINGS)
+GLOBAL_PLACE_INPUTS := $(RESULTS)/2_floorplan.hash flow/scan_stitch.tcl flow/pins.tcl flow/pin_plan.toml scripts/pin_plan.py $(SETTINGS)
 global-place: floorplan
 	$(call stage,3_3_place_gp,$(GLOBAL_PLACE_INPUTS),3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$(call stage,3_ci_legal,$(RESULTS)/3_3_place_gp.hash flow/ci_legalize.tcl flow/bank_gates.tcl flow/supplies.tcl,3_ci_legal.odb,run RUN_SCRIPT=$(CURDIR)/flow/ci_legalize.tcl RUN_LOG_NAME_STEM=3_ci_legal)
@@ -156,6 +156,27 @@ bist: final
 bist-fault: final
 	$(PYTHON) scripts/bist_netlist.py $(RESULTS)/6_final.v --work $(OUT)/bist --jobs $(THREADS) --fault bank_b1
 
+# the placed pins against flow/pin_plan.toml, on the final database or CI's with CHECK_DB=ci_placed.odb
+PIN_CHECK_DB ?= $(if $(filter ci_placed.odb,$(CHECK_DB)),$(OUT)/ci_placed.odb,$(OUT)/final.odb)
+pin-check: $(if $(filter ci_placed.odb,$(CHECK_DB)),global-place,final)
+	openroad -no_splash -python -exit scripts/pin_plan.py check flow/pin_plan.toml --database $(PIN_CHECK_DB)
+
+# the pin table of the integration notes
+pin-table:
+	$(PYTHON) scripts/pin_plan.py table flow/pin_plan.toml --output doc/pin_table.rst --csv doc/pins.csv
+
+# sign-off's bump sources against those that the flow generated from the final database
+BUMPS ?= signoff/bumps.toml
+bump-check: final
+	openroad -no_splash -python -exit scripts/bumps.py $(RESULTS)/6_final.odb $(OUT)/bumps.toml
+	@if cmp -s $(BUMPS) $(OUT)/bumps.toml; then \
+	  echo "bump-check: $(BUMPS) equals the bump sources of the final database"; \
+	else \
+	  diff $(BUMPS) $(OUT)/bumps.toml | head -8; \
+	  echo "bump-check: $(BUMPS) differs from $(OUT)/bumps.toml, generated from the final database"; \
+	  exit 1; \
+	fi
+
 # the whole sign-off: every check of the sign-off command in both modes, then the project's own
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -167,7 +188,7 @@ signoff: final
 
 own-checks: final
 	@steps=0; failed=0; \
-	for step in scan-shift four-state bist power-ratio clock-report layout-figures; do \
+	for step in scan-shift four-state bist power-ratio clock-report layout-figures pin-check bump-check; do \
 	  steps=$$((steps + 1)); \
 	  echo "own-checks: $$step"; \
 	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "own-checks: failed: $$step"; fi; \
@@ -257,6 +278,7 @@ ci:
 	            "$(MAKE) fetch-check" \
 	            "$(MAKE) power-windows" \
 	            "$(MAKE) check CHECK_DB=ci_placed.odb" \
+	            "$(MAKE) pin-check CHECK_DB=ci_placed.odb" \
 	            "$(MAKE) grid CHECK_DB=ci_placed.odb" \
 	            "$(MAKE) early CHECK_DB=ci_placed.odb"; do \
 	  steps=$$((steps + 1)); \

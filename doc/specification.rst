@@ -389,7 +389,9 @@ the registers and the interrupt. The two clocks are asynchronous. Every crossing
 A ``handshake`` holds its data in the source domain from the request until the acknowledge returns,
 so the data is stable for at least two destination edges before it is captured. An event crosses as
 a toggle (``pulse_sync``), with one flop more on the event path than on the reset path. Every
-register-to-register path between the domains is bounded at 1.0 ns without clock latency.
+register-to-register path between the domains is bounded at 1.0 ns without clock latency. The path
+from ``hresetn`` into the core's reset synchronizer is bounded at 3.2 ns from the ``hclk`` edge, which
+is the AHB input delay of 2.2 ns plus one core period. No crossing has a multicycle path.
 
 Resets
 ------
