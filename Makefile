@@ -45,7 +45,7 @@ define stage
 	fi
 endef
 
-.PHONY: pin-check pin-table bump-check synth floorplan global-place place cts grt route eco final report stage-report check grid early image final-image signoff own-checks scan-shift four-state bist bist-fault power-ratio stage-power power-windows clock-report layout-figures fetch-check gating-check handoff ci clean
+.PHONY: pin-check pin-table bump-check drc-draws drc-windows synth floorplan global-place place cts grt route eco final report stage-report check grid early image final-image signoff own-checks scan-shift four-state bist bist-fault power-ratio stage-power power-windows clock-report layout-figures fetch-check crossing-check gating-check handoff ci clean
 
 synth:
 	$(call stage,1_synth,$(SYNTH_INPUTS),1_synth.odb,do-yosys do-1_synth)
@@ -188,7 +188,7 @@ signoff: final
 
 own-checks: final
 	@steps=0; failed=0; \
-	for step in scan-shift four-state bist power-ratio clock-report layout-figures pin-check bump-check; do \
+	for step in scan-shift four-state bist power-ratio clock-report layout-figures pin-check bump-check gating-check; do \
 	  steps=$$((steps + 1)); \
 	  echo "own-checks: $$step"; \
 	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "own-checks: failed: $$step"; fi; \
@@ -227,25 +227,41 @@ layout-figures: final
 fetch-check:
 	$(PYTHON) scripts/fetch_check.py --work $(OUT)/fetch_check --jobs $(THREADS)
 
+# the bench with checks bound into the design, for changes that no port shows: the crossings' data
+# registers and acknowledges, the data gate in LOAD and REFETCH, the lanes' loads, the datapath's
+# commands at gated edges and every clock gate; then the proof that BIST's go never meets a busy engine
+.PHONY: bound-checks
+bound-checks:
+	$(PYTHON) scripts/bound_checks.py --work $(OUT)/bound_checks --jobs $(THREADS)
+
+# the bench with the crossing path check bound into every pulse_sync and reset_sync, again outside
+# sign-off's bench
+crossing-check:
+	$(PYTHON) scripts/crossing_check.py --work $(OUT)/crossing_check --jobs $(THREADS)
+
 # the bench twice for the clock gates added after the RTL freeze: beside the frozen RTL, every
 # output compared in every cycle, and with the new gates held open, no register behind them
-# changing at an edge whose enable is low. GATING_REFERENCE is a copy of the project at the freeze.
+# changing at an edge whose enable is low. The frozen RTL comes from the repository's history at
+# the RTL freeze, or from GATING_REFERENCE, a copy of the project at the freeze.
+GATING_FREEZE := 927e77baf11b9fc7500370d7819221688b45078a
 GATING_REFERENCE ?=
 gating-check:
-	@test -n "$(GATING_REFERENCE)" -a -f "$(GATING_REFERENCE)/design.json" || { echo "gating-check: GATING_REFERENCE names no copy of the project at the freeze"; exit 1; }
-	$(PYTHON) scripts/gating_check.py --reference $(GATING_REFERENCE) --work $(OUT)/gating_check --jobs $(THREADS)
+	$(PYTHON) scripts/gating_check.py $(if $(GATING_REFERENCE),--reference $(GATING_REFERENCE),--freeze $(GATING_FREEZE)) \
+	  --work $(OUT)/gating_check --jobs $(THREADS)
 
 # views of the block for the accelerator's integrators, from a finished results folder
 HANDOFF_DB ?= build/strsort/orfs/results/asap7/strsort/base
 HANDOFF_OUT ?= build/strsort/handoff
+# sign-off's report on the same database, in the build folder that holds it
+HANDOFF_SIGNOFF_REPORT ?= $(abspath $(HANDOFF_DB)/../../../../../..)/signoff/$(DESIGN)/report.json
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_WORK = $(abspath $(HANDOFF_OUT))/work
 HANDOFF_ENV = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_OUT=$(abspath $(HANDOFF_OUT)) HANDOFF_ROOT=$(CURDIR) \
 	HANDOFF_LIB_DIR=$(HANDOFF_PLATFORM)/lib/NLDM HANDOFF_LEF_DIR=$(HANDOFF_PLATFORM)/lef \
 	HANDOFF_RCX_RULES=$(HANDOFF_PLATFORM)/rcx_patterns.rules HANDOFF_CORNERS='SS TT FF'
-# One tool session at a time, as each on the final database holds several GB. The SS session comes
-# first: it chooses the ports that the other corners compare.
+# One tool session at a time, as each on the final database holds several GB.
 HANDOFF_OPENROAD = openroad -no_splash -threads 4 -exit
+HANDOFF_STA = sta -no_splash -threads 4 -exit
 handoff:
 	@test -f $(HANDOFF_DB)/6_final.odb -a -f $(HANDOFF_DB)/6_final.gds || { echo "handoff: no 6_final.odb or 6_final.gds in $(HANDOFF_DB)"; exit 1; }
 	rm -rf $(HANDOFF_OUT) && mkdir -p $(HANDOFF_WORK)
@@ -276,6 +292,8 @@ ci:
 	for step in "$(PYTHON) model/strsort_model.py check" \
 	            "signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci" \
 	            "$(MAKE) fetch-check" \
+	            "$(MAKE) bound-checks" \
+	            "$(MAKE) crossing-check" \
 	            "$(MAKE) power-windows" \
 	            "$(MAKE) check CHECK_DB=ci_placed.odb" \
 	            "$(MAKE) pin-check CHECK_DB=ci_placed.odb" \

@@ -1,6 +1,7 @@
 import argparse
 import json
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -26,6 +27,46 @@ results = []
 def check(name, passed, detail):
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
+
+
+def git(*arguments):
+    result = subprocess.run(["git", "-C", str(REPOSITORY)] + list(arguments), capture_output=True, timeout=300)
+    message = result.stderr.decode(errors="replace").strip().splitlines()
+    return result.returncode, result.stdout, message[0] if message else ""
+
+
+def extract(commit, path, folder):
+    status, text, message = git("show", f"{commit}:{path}")
+    if status != 0:
+        raise Failure(f"{path} cannot be read at commit {commit}: {message}")
+    (folder / path).parent.mkdir(parents=True, exist_ok=True)
+    (folder / path).write_bytes(text)
+    return text
+
+
+def history_copy(commit, work):
+    """design.json and the RTL that it names, as the repository's history holds them at the commit."""
+    gate_models.require("git")
+    status, top, message = git("rev-parse", "--show-toplevel")
+    if status != 0 or Path(top.decode().strip()).resolve() != REPOSITORY.resolve():
+        raise Failure(f"{REPOSITORY} is no git checkout of its own ({message or 'another repository holds it'}), "
+                      f"so the RTL freeze {commit} cannot be taken from its history; give GATING_REFERENCE, "
+                      "a copy of the project at the freeze")
+    status, found, _ = git("rev-parse", "--verify", "--quiet", f"{commit}^{{commit}}")
+    if status != 0:
+        _, shallow, _ = git("rev-parse", "--is-shallow-repository")
+        history = "the shallow clone's history" if shallow.strip() == b"true" else "the history"
+        raise Failure(f"{history} holds no commit {commit}, the RTL freeze; fetch the full history, or give "
+                      "GATING_REFERENCE, a copy of the project at the freeze")
+    full = found.decode().strip()
+
+    folder = work / "reference"
+    shutil.rmtree(folder, ignore_errors=True)
+    design = json.loads(extract(full, "design.json", folder))
+    for path in design["files"]:
+        extract(full, path, folder)
+    print(f"INFO reference: commit {full}, design.json and {len(design['files'])} RTL files in {folder}", flush=True)
+    return folder
 
 
 def frozen_copy(reference, work):
@@ -130,16 +171,24 @@ def run_bench(kind, binary, plusargs, period, log, summary):
 
 def main():
     parser = argparse.ArgumentParser(description="the bench with the frozen RTL in lockstep beside the design")
-    parser.add_argument("--reference", type=Path, required=True,
-                        help="a copy of the project at the RTL freeze, with its design.json")
+    parser.add_argument("--reference", type=Path,
+                        help="a copy of the project at the RTL freeze, with its design.json, in place of --freeze")
+    parser.add_argument("--freeze", help="the RTL freeze commit, taken from the repository's history")
     parser.add_argument("--work", type=Path, default=REPOSITORY / "build" / "gating_check")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
+    if (arguments.reference is None) == (arguments.freeze is None):
+        parser.error("give either --reference or --freeze")
     work = arguments.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
 
     builds = []
+    step = "reference"
     try:
+        reference = arguments.reference.resolve() if arguments.reference else history_copy(arguments.freeze, work)
+        if not (reference / "design.json").is_file():
+            raise Failure(f"{reference} holds no design.json, so it is no copy of the project at the freeze")
+        step = "build"
         gate_models.require("verilator")
         design = json.loads((REPOSITORY / "design.json").read_text())
         bench = design["bench"]
@@ -149,7 +198,7 @@ def main():
         # the design with its gates beside the frozen RTL
         lockstep = work / "lockstep"
         lockstep.mkdir(exist_ok=True)
-        frozen = frozen_copy(arguments.reference.resolve(), lockstep)
+        frozen = frozen_copy(reference, lockstep)
         sources = models(lockstep, rtl) + rtl + frozen + bench_files + [LOCKSTEP, REFETCH_HALTS]
         builds.append(("lockstep", build(lockstep, sources, arguments.jobs, bench["top"]), lockstep_summary))
 
@@ -159,7 +208,7 @@ def main():
         sources = open_gates(hold, models(hold, rtl)) + rtl + bench_files + [HOLD, REFETCH_HALTS]
         builds.append(("hold", build(hold, sources, arguments.jobs, bench["top"]), hold_summary))
     except Failure as failure:
-        check("build", False, str(failure))
+        check(step, False, str(failure))
     else:
         period = f"+period_ns={design['clocks'][0]['period_ns']}"
         for kind, binary, summary in builds:

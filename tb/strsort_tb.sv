@@ -306,6 +306,7 @@ module strsort_tb;
   int string_beat_clk [$];
   int string_last_beat_clk [$];
   int response_clk [$];
+  int write_request_clk [$];
   int string_ordinal [64];
 
   always @(posedge clk) begin
@@ -329,6 +330,8 @@ module strsort_tb;
     end
     if (m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1)
       response_clk.push_back(int'(clk_count - launch_clk));
+    if (m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1)
+      write_request_clk.push_back(int'(clk_count - launch_clk));
   end
 
   // Halts that a trial means to put in REFETCH. This bench may not reach inside the design, so
@@ -503,6 +506,7 @@ module strsort_tb;
     string_beat_clk.delete();
     string_last_beat_clk.delete();
     response_clk.delete();
+    write_request_clk.delete();
   endtask
 
   // waits for irq, or polls DONE when the interrupt is off
@@ -791,6 +795,23 @@ module strsort_tb;
     wait_not_busy(200, "after BIST");
   endtask
 
+  // INVERT comes from the BIST START write. A BIST_CONTROL write without START in the next
+  // transfer changes the register but not the run.
+  task automatic bist_invert_rewritten(bit invert, logic [31:0] expected);
+    logic [31:0] data;
+    int polls = 0;
+    ahb.pair(1, BIST_CONTROL, {30'h0, invert, 1'b1}, 1, BIST_CONTROL, {30'h0, !invert, 1'b0}, OKAY, data);
+    do begin
+      wait_hclk(40);
+      reg_read(BIST_STATUS, data);
+      polls++;
+    end while (data[1] !== 1'b1 && polls < 200);
+    if (data !== expected)
+      fail($sformatf("BIST_STATUS %h, expected %h, with INVERT %b at BIST START and rewritten behind it", data, expected, invert));
+    reg_expect(BIST_CONTROL, {30'h0, !invert, 1'b0}, '1, "after INVERT was rewritten behind BIST START");
+    wait_not_busy(200, "after BIST");
+  endtask
+
   // tests
   task automatic test_workload();
     int cycles;
@@ -863,6 +884,29 @@ module strsort_tb;
       run_clean(names[i], 50);
   endtask
 
+  // hresetn in PASS, while the sweeps that finish a batch's first records run. A sweep must stop
+  // at the halt, since groups issued after it are held in the datapath behind its clock gate and
+  // reach the write compactor in the next batch. The aborts fall 24 to 16 cycles before the first
+  // write of an undisturbed batch, and a clean batch follows each.
+  task automatic halt_in_pass();
+    string names [] = '{"empty_strings", "shared_prefix"};
+    int cycles;
+    int first_write;
+    foreach (names[i]) begin
+      run_batch(names[i], NO_ERROR, 1, 1, 0, cycles);
+      if (write_request_clk.size() == 0) begin
+        fail($sformatf("%s: no write seen", names[i]));
+        continue;
+      end
+      first_write = write_request_clk[0];
+      for (int offset = first_write - 24; offset <= first_write - 16; offset++) begin
+        abort_at(names[i], offset, $sformatf("hresetn %0d cycles after START, %0d before the first write",
+                                             offset, first_write - offset));
+        run_clean("count4");
+      end
+    end
+  endtask
+
   task automatic test_axi_errors();
     int cycles;
     run_batch("stack_deep", POINTER_READ_ERROR, 1, 1, 0, cycles);
@@ -873,6 +917,7 @@ module strsort_tb;
     run_batch("short_strings", B_ERROR, 3, 1, 0, cycles);
     run_batch("count1", B_ERROR, 1, 0, 0, cycles);
     run_clean("count5_collisions", 30);
+    halt_in_pass();
   endtask
 
   task automatic test_config();
@@ -1056,6 +1101,8 @@ module strsort_tb;
       fail("irq after BIST");
     expect_idle_status("BIST");
     bist(1, 32'h0001_FF06);
+    bist_invert_rewritten(1, 32'h0001_FF06);
+    bist_invert_rewritten(0, 32'h0000_0002);
     run_clean("count5_collisions");
     bist(0, 32'h0000_0002);
     reg_write(BIST_CONTROL, 32'h0);
