@@ -270,20 +270,29 @@ handoff:
 	$(PYTHON) flow/handoff/abstract_lef.py $(HANDOFF_WORK)/strsort_raw.lef $(HANDOFF_WORK) $(HANDOFF_OUT)/strsort.lef
 	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) flow/handoff/spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1
 	for pair in SS:slow TT:typical FF:fast; do \
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$${pair%:*} HANDOFF_ROLE=$${pair#*:} $(HANDOFF_OPENROAD) flow/handoff/timing_model.tcl \
-	    > $(HANDOFF_WORK)/timing_model_$${pair%:*}.log 2>&1 || exit 1; \
+	  $(PYTHON) flow/handoff/output_spef.py $(HANDOFF_OUT)/strsort_$${pair%:*}.spef $(HANDOFF_WORK)/outputs_$${pair%:*}.spef || exit 1; \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$${pair%:*} HANDOFF_ROLE=$${pair#*:} $(HANDOFF_STA) flow/handoff/timing_model.tcl \
+	    > $(HANDOFF_WORK)/timing_model_$${pair%:*}.log 2>&1 || { tail -5 $(HANDOFF_WORK)/timing_model_$${pair%:*}.log; exit 1; }; \
+	  for set in func:strsort shift:strsort_shift; do \
+	    $(PYTHON) flow/handoff/liberty.py $(HANDOFF_WORK)/characterization_$${set%:*}_$${pair%:*}.tsv --corner $${pair%:*} \
+	      --lef $(HANDOFF_OUT)/strsort.lef --prefix $${set#*:} --output $(HANDOFF_OUT) || exit 1; \
+	  done; \
 	done
 	for mode in func shift; do \
 	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_CORNER=SS HANDOFF_ROLE=slow $(HANDOFF_OPENROAD) flow/handoff/mode_sdc.tcl \
 	    > $(HANDOFF_WORK)/mode_sdc_$$mode.log 2>&1 || exit 1; \
 	done
+	$(PYTHON) flow/handoff/sdc_references.py $(HANDOFF_SIGNOFF_REPORT) $(abspath $(HANDOFF_DB)) --corner SS --root $(CURDIR) $(HANDOFF_OUT)/strsort_*.sdc \
+	  > $(HANDOFF_WORK)/sdc_references.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/sdc_references.log; exit $$status
 	$(PYTHON) flow/handoff/top_netlist.py $(HANDOFF_WORK)/ports.txt $(HANDOFF_WORK)/top.v
 	$(HANDOFF_ENV) HANDOFF_CORNER=TT $(HANDOFF_OPENROAD) flow/handoff/readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1
 	for corner in SS TT FF; do \
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner sta -no_splash -exit flow/handoff/readback_sta.tcl \
-	    > $(HANDOFF_WORK)/readback_sta_$$corner.log 2>&1 || exit 1; \
+	  for set in func shift; do \
+	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_SET=$$set HANDOFF_MODELS=$(abspath $(HANDOFF_OUT)) $(HANDOFF_STA) \
+	      flow/handoff/readback_sta.tcl > $(HANDOFF_WORK)/readback_sta_$${set}_$$corner.log 2>&1 || exit 1; \
+	  done; \
 	done
-	$(PYTHON) flow/handoff/compare.py $(HANDOFF_WORK) --corners SS TT FF --output $(HANDOFF_WORK)/comparison.rst
+	$(PYTHON) flow/handoff/compare.py $(HANDOFF_WORK) --corners SS TT FF --sets func shift --output $(HANDOFF_WORK)/comparison.tsv
 
 # continuous integration: model self-test, bench, mutants, fetch table check, power windows, flow
 # through placement, early sign-off

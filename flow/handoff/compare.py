@@ -3,124 +3,92 @@ import re
 import sys
 from pathlib import Path
 
-LINE = re.compile(r"^\s*(-?[\d.]+)?\s+(-?[\d.]+)\s+([v^] )?(.*)$")
-CHECKS = {"max": "setup", "min": "hold"}
+# figure kinds, and whether a larger model figure is the pessimistic one
+KINDS = {("setup", "max"): ("setup", 1), ("hold", "min"): ("hold", 1),
+         ("clock_to_output", "max"): ("clock to output, max", 1), ("clock_to_output", "min"): ("clock to output, min", -1),
+         ("output_transition", "max"): ("output transition, max", 1), ("output_transition", "min"): ("output transition, min", -1),
+         ("combinational", "max"): ("input to output, max", 1), ("combinational", "min"): ("input to output, min", -1),
+         ("combinational_transition", "max"): ("input to output transition, max", 1),
+         ("combinational_transition", "min"): ("input to output transition, min", -1)}
+OPTIMISTIC_PS = 0.5
+PESSIMISTIC_PS = 10.0
 
 
-class Unread(Exception):
-    pass
-
-
-def sections(path):
-    """Each report of the file, by its marker line."""
-    found = {}
-    for block in re.split(r"^### ", path.read_text(), flags=re.M)[1:]:
-        head, _, body = block.partition("\n")
-        interface, clock, direction, port, side = head.split()
-        found[(interface, direction, port, side)] = body
-    return found
-
-
-def points(body):
-    rows = []
-    for line in body.splitlines():
-        match = LINE.match(line)
-        if match:
-            rows.append((float(match[1]) if match[1] else None, float(match[2]), match[4].strip()))
+def read(path, problems):
+    rows = {}
+    if not path.exists():
+        problems.append(f"{path.name}: missing")
+        return rows
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 7 or (fields[1], fields[5]) not in KINDS or not re.fullmatch(r"-?\d+\.\d+", fields[6]):
+            problems.append(f"{path.name}:{number}: unread line '{line}'")
+            continue
+        key = tuple(fields[:6])
+        if key in rows:
+            problems.append(f"{path.name}:{number}: repeated figure {' '.join(key)}")
+        rows[key] = float(fields[6])
+    if not rows:
+        problems.append(f"{path.name}: no figure")
     return rows
-
-
-def find(rows, pattern, start=0):
-    for index in range(start, len(rows)):
-        if re.search(pattern, rows[index][2]):
-            return index
-    raise Unread(f"no line matching '{pattern}'")
-
-
-def clock_arrival(rows, start):
-    """The edge's time at the clock port and the time at the register's clock pin (or the ideal latency)."""
-    edge = find(rows, r"^clock \S+ \((rise|fall) edge\)$", start)
-    ideal = [index for index in range(edge, len(rows)) if rows[index][2] == "clock network delay (ideal)"]
-    if ideal and ideal[0] == edge + 1:
-        return rows[edge][1], rows[ideal[0]][1], edge + 1
-    port = find(rows, r"\(in\)$", edge)
-    return rows[port][1], None, port
-
-
-def figure(body, direction, side):
-    """Setup or hold at an input, clock to output at an output, in ps, from the clock port's pin."""
-    if "No paths found" in body:
-        raise Unread("no path")
-    rows = points(body)
-    arrival_line = find(rows, r"^data arrival time$")
-    arrival = rows[arrival_line][1]
-    if direction == "output":
-        clock_in, ideal, _ = clock_arrival(rows, 0)
-        return arrival - clock_in
-    external = find(rows, r"^input external delay$")
-    data_in = rows[find(rows, r"\(in\)$", external)][1]
-    clock_in, ideal, at = clock_arrival(rows, arrival_line + 1)
-    check = find(rows, r"^library (setup|hold|recovery|removal) time$", at)
-    macro = sum(rows[index][0] for index in range(at, check) if rows[index][2] == "macro clock tree delay")
-    if ideal is not None:
-        latency = ideal + macro
-    else:
-        stop = min(index for index in range(at, len(rows))
-                   if re.match(r"macro clock tree delay|clock (uncertainty|reconvergence pessimism)|library ", rows[index][2]))
-        latency = rows[stop - 1][1] - clock_in + macro
-    margin = rows[check][0]
-    if side == "max":
-        return (arrival - data_in) - margin - latency
-    return latency + margin - (arrival - data_in)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("work", type=Path)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--sets", nargs="+", required=True)
     parser.add_argument("--output", type=Path, required=True)
     args = parser.parse_args()
 
-    chosen = [line.split("\t") for line in (args.work / "interface_ports.tsv").read_text().strip().splitlines()]
-    rows, unread, untimed = [], [], []
-    for interface, clock, direction, port, slack in chosen:
-        if port == "-":
-            untimed.append(f"{interface} {direction}s at {clock}")
-            continue
+    problems, rows = [], []
+    ports = [line.split()[0] for line in (args.work / "ports.txt").read_text().splitlines() if line.split()[2] == "SIGNAL"]
+    timed = set()
+    for set_name in args.sets:
         for corner in args.corners:
-            reports = {name: sections(args.work / f"{name}_{corner}.rpt") for name in ("flat", "flat_bare", "model")}
-            for side in ("max", "min"):
-                values = []
-                for name, found in reports.items():
-                    body = found.get((interface, direction, port, side))
-                    try:
-                        if body is None:
-                            raise Unread("no report")
-                        values.append(figure(body, direction, side))
-                    except Unread as error:
-                        unread.append(f"{name} {corner} {port} {side}: {error}")
-                        values.append(None)
-                check = CHECKS[side] if direction == "input" else f"clock to output, {side}"
-                rows.append((interface, port, corner, check, *values))
+            flat = read(args.work / f"flat_{set_name}_{corner}.tsv", problems)
+            model = read(args.work / f"model_{set_name}_{corner}.tsv", problems)
+            for key in sorted(set(flat) | set(model)):
+                point, kind, port, related, rf, side = key
+                name, sign = KINDS[(kind, side)]
+                timed.update([port, related.split(":")[0]])
+                if key not in flat or key not in model:
+                    problems.append(f"{set_name} {corner} {' '.join(key)}: {'no flat figure' if key not in flat else 'no model figure'}")
+                    continue
+                rows.append((set_name, corner, point, name, port, related, rf, flat[key], model[key],
+                             sign * (model[key] - flat[key])))
 
-    def number(value):
-        return "" if value is None else f"{value:.1f}"
-
-    lines = [".. list-table::", "   :header-rows: 1", "",
-             "   * - Interface", "     - Port", "     - Corner", "     - Figure",
-             "     - Flat (ps)", "     - Flat, model's terms (ps)", "     - Model (ps)", "     - Model less flat (ps)"]
-    for interface, port, corner, check, flat, bare, model in rows:
-        difference = None if flat is None or model is None else model - flat
-        lines += [f"   * - {interface}", f"     - ``{port}``", f"     - {corner}", f"     - {check}",
-                  f"     - {number(flat)}", f"     - {number(bare)}", f"     - {number(model)}", f"     - {number(difference)}"]
+    header = ["set", "corner", "point", "figure", "port", "related", "edge", "flat_ps", "model_ps", "pessimism_ps"]
+    lines = ["\t".join(header)]
+    lines += ["\t".join([*row[:7], f"{row[7]:.3f}", f"{row[8]:.3f}", f"{row[9]:.3f}"]) for row in rows]
     args.output.write_text("\n".join(lines) + "\n")
-    for interface, port, corner, check, flat, bare, model in rows:
-        print("\t".join([interface, port, corner, check, number(flat), number(bare), number(model)]))
-    if untimed:
-        print(f"compare: untimed in the functional mode: {', '.join(untimed)}")
-    if unread:
-        sys.exit("compare: unread figures:\n  " + "\n  ".join(unread))
-    print(f"compare: {len(rows)} rows, every figure read")
+
+    # worst row of each kind by set and corner, and the largest pessimism beside it
+    print("set\tcorner\tfigure\tport\trelated\tedge\tpoint\tflat_ps\tmodel_ps\tpessimism_ps\tlargest_pessimism_ps")
+    groups = {}
+    for row in rows:
+        groups.setdefault((row[0], row[1], row[3]), []).append(row)
+    for (set_name, corner, name), members in groups.items():
+        worst = min(members, key=lambda row: row[9])
+        largest = max(row[9] for row in members)
+        print("\t".join([set_name, corner, name, worst[4], worst[5], worst[6], worst[2],
+                         f"{worst[7]:.1f}", f"{worst[8]:.1f}", f"{worst[9]:.1f}", f"{largest:.1f}"]))
+
+    optimistic = [row for row in rows if row[9] < -OPTIMISTIC_PS]
+    loose = [row for row in rows if row[9] > PESSIMISTIC_PS]
+    untimed = [port for port in ports if port not in timed]
+    print(f"compare: {len(untimed)} of {len(ports)} signal ports without a timed figure in either view: "
+          + (" ".join(untimed[:12]) + (" ..." if len(untimed) > 12 else "")))
+    for row in optimistic[:10]:
+        print(f"compare: optimistic by {-row[9]:.1f} ps: {' '.join(row[:7])}")
+    for row in loose[:10]:
+        print(f"compare: pessimistic by {row[9]:.1f} ps: {' '.join(row[:7])}")
+    print(f"compare: {len(rows)} rows, {len(optimistic)} more than {OPTIMISTIC_PS} ps optimistic, "
+          f"{len(loose)} more than {PESSIMISTIC_PS:g} ps pessimistic, {len(problems)} not computed")
+    if problems:
+        sys.exit("compare: not computed:\n  " + "\n  ".join(problems[:20]) + ("\n  ..." if len(problems) > 20 else ""))
+    if optimistic or loose:
+        sys.exit("compare: FAIL")
 
 
 if __name__ == "__main__":

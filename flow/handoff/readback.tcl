@@ -3,7 +3,7 @@ set work $out/work
 
 read_lef $::env(HANDOFF_LEF_DIR)/asap7_tech_1x_201209.lef
 read_lef $out/strsort.lef
-read_liberty $out/strsort_$::env(HANDOFF_CORNER).lib
+read_liberty $out/strsort_$::env(HANDOFF_CORNER)_max.lib
 read_verilog $work/top.v
 link_design handoff_top
 
