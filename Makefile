@@ -158,7 +158,7 @@ bist-fault: final
 
 # the placed pins against flow/pin_plan.toml, on the final database or CI's with CHECK_DB=ci_placed.odb
 PIN_CHECK_DB ?= $(if $(filter ci_placed.odb,$(CHECK_DB)),$(OUT)/ci_placed.odb,$(OUT)/final.odb)
-pin-check: $(if $(filter ci_placed.odb,$(CHECK_DB)),global-place,final)
+pin-check: $(if $(filter ci_placed.odb,$(CHECK_DB)),global-place)
 	openroad -no_splash -python -exit scripts/pin_plan.py check flow/pin_plan.toml --database $(PIN_CHECK_DB)
 
 # the pin table of the integration notes
@@ -167,7 +167,8 @@ pin-table:
 
 # sign-off's bump sources against those that the flow generated from the final database
 BUMPS ?= signoff/bumps.toml
-bump-check: final
+bump-check:
+	@test -f $(RESULTS)/6_final.odb || { echo "bump-check: no final database $(RESULTS)/6_final.odb"; exit 1; }
 	openroad -no_splash -python -exit scripts/bumps.py $(RESULTS)/6_final.odb $(OUT)/bumps.toml
 	@if cmp -s $(BUMPS) $(OUT)/bumps.toml; then \
 	  echo "bump-check: $(BUMPS) equals the bump sources of the final database"; \
@@ -176,6 +177,18 @@ bump-check: final
 	  echo "bump-check: $(BUMPS) differs from $(OUT)/bumps.toml, generated from the final database"; \
 	  exit 1; \
 	fi
+
+# more draws of sign-off's drc windows on the final database, two runs at a time, then the windows
+# that the full run and the draws covered together
+DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14
+drc-draws:
+	@test -f $(OUT)/final.gds || { echo "drc-draws: no final GDS in $(OUT)"; exit 1; }
+	printf '%s\n' $(DRC_SEEDS) | xargs -P 2 -I SEED sh -c \
+	  'signoff run signoff/$(DESIGN).toml --only drc --seed SEED -j 4 --out build/signoff/drc-SEED > build/signoff/drc-SEED.log 2>&1; tail -n 1 build/signoff/drc-SEED.log'
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+drc-windows:
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py build/signoff/$(DESIGN) $(foreach seed,$(DRC_SEEDS),build/signoff/drc-$(seed))
 
 # the whole sign-off: every check of the sign-off command in both modes, then the project's own
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv

@@ -39,40 +39,47 @@ Rows start about 2 um inside the die edge on every side. The pins stand on the d
 Pins
 ----
 
-Signal pins lie on the north and west edges only. The south and east edges carry none, and the west
-pins start above the bank row, whose obstructions cover M1 to M4.
+Every signal pin stands where the pin plan (flow/pin_plan.toml) puts it, and the flow leaves the
+pin placer nothing to move. Each AXI channel and the AHB, interrupt, reset and test groups form one
+run of pins in bit order, on the routing tracks of their layer (M5 on the north edge, M4 on the west
+edge). The positions stay fixed in later releases unless a release note says otherwise. ``make
+pin-check`` compares the placed pins with the plan in CI and in every sign-off run and fails on a pin
+that has moved, and on a die of another size than the 272.033 x 194.303 um that the plan was made
+for.
+
+Each pin is 0.024 um wide and reaches 0.084 um into the die from its edge, except ``clk``, which
+reaches 0.24 um. The table gives each run's first and last pin, measured where the pin's centre line
+meets the die edge: x from the die's west edge for north pins, y from its south edge for west
+pins. doc/pins.csv lists every pin the same way. Both are generated from the plan by ``make
+pin-table``.
+
+.. include:: pin_table.rst
+
+``clk`` enters at x 135.996 um, above its clock root, and the nearest other pins stand 6.720 um west
+(``m_axi_arready``) and 4.032 um east (``m_axi_awid[0]``) of it. The south and east edges carry no
+signal pin, and the west pins stay above the bank row, whose obstructions cover M1 to M4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 44 10 28
+   :widths: 10 8 44 10
 
    * - Edge
      - Layer
      - Ports
      - Pins
-     - Extent (rel-2)
    * - North
      - M5
      - ``m_axi_*``, ``rst_n``, ``clk``
      - 692
-     - x 11.916 to 271.212 um, pins 0.024 x 0.084 um
    * - West
      - M4
      - ``s_ahb_*``, ``irq``, ``hclk``, ``hresetn``, ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
      - 123
-     - y 86.220 to 193.452 um, pins 0.084 x 0.024 um
    * - Top
      - M9
      - ``VDD``, ``VSS``
      - 2
-     - 33 straps of VDD and 33 of VSS, see Supply
-
-The flow fixes ``clk`` at the centre of the north edge (x 135.996 um, a 0.024 x 0.24 um pin) above
-its clock root. The pin placer sets every other position within its edge in each run, so the
-positions are those of the abstract handed off from rel-2. The pins of each bus are interleaved
-with those of other buses along the edge, and the closest pins stand 0.096 um apart on both edges,
-except ``m_axi_araddr[1]``, whose centre is 0.048 um from that of ``clk`` (rel-2).
 
 Supply
 ------
@@ -305,11 +312,100 @@ exact. For the inputs the table gives the lowest slack among the endpoints whose
 at a port of the group, so a path from an input that ends where another path is worse does not
 appear.
 
-The Liberty models of the block are written per corner (SS, TT and FF) from the functional mode's
-SDC without a driving cell, in one session per corner. The models therefore hold ``test_mode`` and
-``scan_en`` at 0, and the chip's own drivers take the place of the BUFx4 above. Scan shift is timed
-in the block's shift mode only, with both clocks at 10 ns. The run record handoff-3 compares the
-models with the flat block at each corner and lists what they leave out.
+In the block's Liberty models (see Timing models) the chip's own drivers take the place of the
+BUFx4 above.
+
+Timing models
+-------------
+
+``make handoff`` writes the block's Liberty models from its netlist and extracted wires, in one
+tool session per corner. Each corner has a late and an early view of the cell ``strsort``, in two
+sets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Set
+     - Files (SS, likewise TT and FF)
+     - Ports with arcs
+   * - Functional
+     - ``strsort_SS_max.lib``, ``strsort_SS_min.lib``
+     - Every timed port of the functional mode. ``test_mode`` and ``scan_en`` are held at 0, so
+       they and ``scan_out`` have no arc.
+   * - Shift
+     - ``strsort_shift_SS_max.lib``, ``strsort_shift_SS_min.lib``
+     - ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` only, measured with both controls
+       free, so that each arc covers either value of them.
+
+The late view (max) holds the latest delays and the largest output transitions, the early view
+(min) the earliest delays and the smallest transitions, and both hold the same setup and hold
+checks. A top reads both views of a corner, the late one for its late paths and the early one for
+its early paths. In OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -max strsort_SS_max.lib
+   read_liberty -min strsort_SS_min.lib
+
+A top that reads the late view alone times hold against the latest clock to output and reads
+optimistic. For scan shift the top reads the shift set in place of the functional one, with the
+same cell name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Arc
+     - Pins
+     - Table index
+     - Late and early view
+   * - ``rising_edge``
+     - ``clk`` or ``hclk`` to each output
+     - transition at the clock pin, load on the output
+     - latest and earliest clock to output, output transition
+   * - ``setup_rising``, ``hold_rising``
+     - each input to ``clk`` or ``hclk``
+     - transition at the clock pin, transition at the input
+     - the same checks in both
+   * - ``combinational``
+     - ``rst_n`` to ``m_axi_arvalid``, ``m_axi_awvalid`` and ``m_axi_wvalid``, and ``test_mode``
+       to each ``scan_out`` in the shift set
+     - transition at the input, load on the output
+     - latest and earliest delay, output transition
+   * - ``max_clock_tree_path``, ``min_clock_tree_path``
+     - ``clk``, ``hclk``
+     - transition at the clock pin
+     - latest and earliest insertion to the register clock pins, in both
+
+Every figure counts from the edge at the block's clock pin. It is measured on the block's netlist
+and extracted wires with sign-off's derates (5% early and late on cells and nets, 10% on the
+memories) and without clock uncertainty, and is then moved 2 ps to the pessimistic side to cover
+the interpolation between table points. The tables span transitions of 5, 30, 70 and 150 ps at
+every input and clock pin and loads of 1, 5, 15 and 40 fF on every output. This covers the
+specification's BUFx4_ASAP7_75t_L port driver through a top's wire and its port loads of 3 to
+10 fF. Inputs carry a ``max_transition`` of 150 ps and outputs a ``max_capacitance`` of 40 fF, so
+that a top's electrical checks report any use outside the tables. An input's capacitance is the
+block's whole load on its net, wire and pins.
+
+A top timing the block with its models:
+
+- propagates its clocks to the block's pins. With ideal clocks OpenSTA moves the clock pin early
+  by the clock tree path arcs, and that use was not compared with the flat block.
+- sets its own clock uncertainty. A derate that the top also applies to the block's instance counts
+  the block's derates twice, which is pessimistic.
+- adds the block's path exceptions where it needs them, since the models carry none. ``hresetn``
+  has a single-cycle setup arc to ``clk``, where the block's SDC bounds that path by a maximum
+  delay without clock latency. ``rst_n`` has setup and hold arcs to both clocks, where the block's
+  SDC bounds it by 1 ns without clock latency and checks no hold. The functional set gives
+  ``scan_in`` a setup arc, which the functional SDC does not check.
+
+``make handoff`` reads each set back into a top that instantiates the block once and compares it
+with the flat block at three points of the tables: the lowest and highest transition and load, and
+50 ps with 10 fF, which lies between table points. It fails on any figure more than 0.5 ps on the
+optimistic side or more than 10 ps on the pessimistic side, and on any figure that either side
+lacks. On rel-2's database every one of the 38,412 figures lay 1.3 to 2.7 ps on the pessimistic
+side (run record handoff-4).
 
 Resets
 ------
@@ -503,11 +599,6 @@ These remain open for the block as handed off:
    * - Item
      - Measured
      - Target
-   * - Hold through the Liberty models at the top
-     - the models carry only the late clock-to-output, so an output's hold reads 10.3 to 64.8 ps
-       optimistic at the top, most on ``m_axi_wvalid`` at SS, and an input's hold 1.2 to 18.1 ps
-       by the derates left out (rel-2 hand-off)
-     - flat timing of the top with the block's netlist and SPEF for hold
    * - Stack power in sign-off
      - 2.8 mW from the stack's Liberty view (run record macro-power)
      - 1 mW in the specification, so power and drop read high at the stack
@@ -534,12 +625,12 @@ These were not checked, or rest on estimates:
 - Equivalence with the RTL was proved with ``scan_en`` and ``test_mode`` at 0 only, and
   ``scan_out`` was not compared. The chains are covered by the scan shift simulation.
 - No fault coverage figure exists for the chains.
-- Two mutants survive in rel-2. One is in the data register of the BIST-done handshake, where it
-  changes the register only while nothing reads it. The other, which came with the clock gating,
-  holds ``~tag_read.pivot`` at 1 in the sequencer's ``lane_load``, and every group loads those
-  registers again a cycle before they are read. Both rest on a reading of the RTL.
-- That every crossing's event path is one flop longer than the foreign reset's path rests on a
-  reading of the RTL.
+- Sign-off's mutants check draws 30 mutants. The default draw, which sign-off runs, and seeds 2
+  and 4 pass its bar of 85%, while seeds 3 and 5 catch 23 and 22 (run record mutants-1). Mutants
+  that no port shows are checked by assertions bound into the design and by a proof, outside
+  sign-off's bench (the project's bound checks), and sign-off still counts them as survivors.
+- That every crossing's event path is one flop longer than the foreign reset's path is checked by
+  an assertion bound into every crossing, outside sign-off's bench (the project's crossing check).
 - The fetch unit writes a table entry's pointer one cycle after allocation, which is safe because
   the first R beat of that ID arrives four cycles after allocation at the earliest. An assertion outside
   sign-off's bench checks it (the project's fetch table check).

@@ -775,22 +775,67 @@ registers, the fetch unit, the pointer loader and the writeback lie along the no
 slave, the registers, the crossings and the BIST controller lie along the west edge, while the BIST
 multiplexers sit in the bank wrappers.
 
+Every signal pin has a fixed place, given by the pin plan (flow/pin_plan.toml) and kept from release
+to release. Each group is one run of pins in bit order, on the tracks of its layer, and stands
+opposite the logic that it serves. The logic's places were read from the placed databases of full-2,
+full-3, full-5, full-6, rel-1 and rel-2, in which the placer had set the pins freely. Across those
+six runs the pointer loader's cells centred at x 37 to 39 um, the refetch unit's at 124 to 128 um,
+the writeback's at 207 to 211 um, and the control registers' at y 107 to 117 um on the west side.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 10 36
+   :widths: 18 8 20 54
 
-   * - Edge
-     - Ports
+   * - Group
      - Pins
-     - Mean pitch
-   * - North
-     - ``m_axi_*``, ``rst_n``, and ``clk`` at the center
-     - 692
-     - 0.33 um, one pin in seven M5 tracks
-   * - West, above the bank row
-     - ``s_ahb_*``, ``irq``, ``hclk``, ``hresetn``, test ports
-     - 123
-     - 0.66 um over the 81 um above the banks, whose obstructions cover M1 to M4
+     - Place (um)
+     - Logic opposite
+   * - R
+     - 267
+     - north, x 6.0 to 82.6
+     - The R port registers, whose words load the pointer loader and buffer A in the west half, and
+       go on to the refetch unit
+   * - ``rst_n``
+     - 1
+     - north, x 90.0
+     - The core reset synchronizer
+   * - AR
+     - 61
+     - north, x 112.0 to 129.3
+     - Requests of the pointer loader and the refetch unit, between the two
+   * - ``clk``
+     - 1
+     - north, x 136.0
+     - The clock root, with no other pin within 4 um
+   * - AW and B
+     - 71
+     - north, x 140.0 to 162.6
+     - The writeback's address side, between the clock root and W
+   * - W
+     - 291
+     - north, x 166.0 to 249.5
+     - The writeback queue in the east half
+   * - Test
+     - 34
+     - west, y 88.0 to 100.7
+     - The ends of the scan chains, which run in bands up from the bank row
+   * - ``hclk``, ``hresetn``
+     - 2
+     - west, y 102.0 and 103.0
+     - The AHB side's clock root and reset
+   * - AHB
+     - 86
+     - west, y 104.6 to 137.2
+     - The AHB slave and the control registers
+   * - ``irq``
+     - 1
+     - west, y 138.5
+     - The interrupt register
+
+The AXI pins stand 0.288 um apart (six M5 tracks), so that the 692 north pins spread over 244 um of the
+268 um core width and the port registers spread along the edge instead of packing at it. The west pins stand
+0.384 um apart (eight M4 tracks), and all of them stay above the bank row, whose obstructions cover M1
+to M4. The plan holds the outline of 272.033 x 194.303 um that it was made for.
 
 Signals use M1 to M7. The ``clk`` root is at the north center, with the root gates beside it, and the
 SRAM clock pins hang on the register tree.

@@ -125,6 +125,15 @@ standard-cell and macro area that the placer reports.
      - not routed
      - not routed
      - not placed
+   * - mutants-1
+     - be9201a (RTL unchanged)
+     - sign-off's mutant draws, bound checks and the BIST go proof
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
    * - ci-1
      - 0d76a1a
      - global placement, legalized (CI)
@@ -218,6 +227,24 @@ standard-cell and macro area that the placer reports.
    * - handoff-3
      - rel-2's final database (1016965)
      - hand-off views, read back and compared with the flat block
+     - not timed (views compared)
+     - not timed
+     - not timed
+     - 0
+     - not read
+     - not read
+   * - handoff-sdc-1
+     - rel-2's final database (1016965)
+     - the shift SDC's reference register traced, and read back against sign-off's
+     - not timed (SDC compared)
+     - not timed
+     - not timed
+     - 0
+     - not read
+     - not read
+   * - handoff-4
+     - rel-2's final database (1016965)
+     - hand-off views with late and early models, read back and compared with the flat block
      - not timed (views compared)
      - not timed
      - not timed

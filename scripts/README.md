@@ -108,13 +108,94 @@ copied with a write that overwrites, as for the power figures. The build takes a
 Sign-off's bench may not reach inside the design, so this file is not in `design.json`, and the
 netlist is flat, so the check has no place in gate simulation.
 
+## Crossing check
+
+Every event between the clocks crosses in a `pulse_sync`: a toggle in the source domain, the two
+flops of a `sync_bit` and the edge detect `pulse_q` in the destination, whose output the
+destination's reset masks. A foreign reset reaches a domain through the two flops of a `reset_sync`.
+The specification (section Resets) makes every event path at least one flop longer than that reset
+path. `crossing_check.py` builds the bench of `design.json` with `tb/crossing_path_check.sv`, which
+binds a reset check into every `reset_sync` and an event check into every `pulse_sync`, and runs each
+of the bench's runs and the resets run at the other twelve of the bench's 13 `hclk` phases (seeds 0
+to 12). Edges are counted in the destination clock from the edge that samples a change.
+
+| Check | Measures | Fails a run when |
+|---|---|---|
+| reset | edges from a change of `reset_in` to the same change at `rst` | never alone, it gives the reset path |
+| event | edges from a change of the source toggle to `dst_pulse` | an event's path is not longer than the longest reset path measured; an event comes while the destination is in reset, without a toggle change, or from a toggle that a reset cleared or that changed before the destination's last reset |
+
+Each run prints its events and their paths, and the reset changes (toggles cleared by a reset, or
+changed before the destination's last reset) that entered a destination synchronizer and were
+cleared there by its reset, with the oldest one's edge count. After the runs, `paths` fails unless
+every crossing delivered events and every event path exceeds every reset path, and `masking` fails
+unless every reset change was cleared at least one edge before it would have reached `dst_pulse`,
+so that the output mask never holds one back alone. A run also fails on a bench `BENCH FAIL`, an
+`%Error` or `%Fatal` line, a missing `BENCH PASS`, or a bound check without its summary.
+
+On commit 756ff49 the script passed 24 of 24 with event paths of 3 edges, reset paths of 2, and
+reset changes cleared 2 edges into the synchronizer, one before the output. On 3 threads it took
+47 to 79 s in an empty work folder, most of it in the Verilator build, and 10 s with the build
+there. A copy whose `dst_pulse` came from the edge detect without `pulse_q` failed all 24, on
+`event path of 2 edges, not longer than a reset path of 2` and `the oldest reset change was
+cleared 2 edges into the synchronizer, 0 edges before the output`. Neither the bench's port checks
+nor the event check saw a false START, DONE or BIST event on that copy, since each reset change
+reached its output in a cycle that the destination's reset already masked. The bench failed the
+copy only on its shorter completion latency (`irq 5 hclk edges after the last B response, expected
+at least 6`). A copy whose toggle ignored `src_rst` failed the resets and review runs on `event
+from a toggle change made by a reset, or made before the last destination reset`.
+
+Sign-off's bench may not reach inside the design, so this file is not in `design.json` either.
+`make crossing-check` runs the script, and so does `make ci`.
+
+## Bound checks
+
+`bound_checks.py` builds the bench of `design.json` with three files of checks bound into the design
+and runs each of the bench's runs, then proves one property with SymbiYosys. It is meant for
+changes that no port shows (runs/mutants-1.rst).
+
+| File | Bound into | A run fails when |
+|---|---|---|
+| `tb/handshake_check.sv` | every `handshake` | the held data changes while the crossing is busy, the destination data changes without a request, or an acknowledge comes without a request taken since the source's last reset and not yet answered |
+| `tb/sequencer_check.sv` | `sequencer` | in LOAD or REFETCH the data gate's enable differs from the events that the specification lists (section Clock gating); a lane load is not followed by a class load at the next edge, or a class load has no lane load before it |
+| `tb/sequencer_check.sv` | `strsort` | a lane load, class load, group or pivot read is presented at an edge that `clk_datapath`'s gate holds back |
+| `tb/clock_gate_check.sv` | every `clock_gate` | the gate passes an edge with both its enable and its test enable low |
+
+Each side of a check is judged from its first reset on, and a clock gate from the first edge at
+which its enable is high, which the core reset forces. A run fails on a `BENCH FAIL` line, an
+`%Error` or `%Fatal` line, a missing `BENCH PASS`, or a check that was not bound or printed no
+summary. After the runs every bound instance must have had something to judge: launches, held
+cycles, requests and acknowledges for each handshake, LOAD and REFETCH edges with and without the
+gate and lane loads for the sequencer, commands and gated edges for the datapath, and passed and
+held edges for every clock gate.
+
+The proof (`tb/mbist_go_check.sv`) asserts that BIST's `go` never comes while the engine is busy,
+from a start of zeros with `scan_en` and `test_mode` low. It keeps the sequencer, the BIST engine,
+the root gate enables and the clock gates between them, and cuts the other units and the macros,
+whose outputs may then take any value in any cycle. `tb/clock_gate_formal.v` gives the solver the
+kit's clock gate, with its latch on the global clock. The proof fails unless `sby` ends with
+`DONE (PASS, rc=0)` and ABC reports the property proved.
+
+On the working tree of mutants-1 the script passed 18 of 18. On 2 threads it took 54 s in an empty
+work folder, most of it in the Verilator build, with 2 s for the runs and 4 s for the proof. Copies
+of the RTL with the mutants of runs/mutants-1.rst failed it, and a copy whose sequencer leaves
+BIST_RUN without `bist_done` failed the proof. `make bound-checks` runs the script, and so does
+`make ci`.
+
 ## Gating check
 
-`gating_check.py --reference DIR` checks the clock gates added after the RTL freeze (the
+`gating_check.py --freeze COMMIT` checks the clock gates added after the RTL freeze (the
 specification's section Clock gating): the sequencer's data gate, the fetch unit's four item slot
-gates and its event gate, and the pointer loader's root gate. DIR is a copy of the project at the
-freeze, from which the RTL of its `design.json` is taken with every module and package renamed. The
+gates and its event gate, and the pointer loader's root gate. The frozen RTL is read from the
+repository's own history: `design.json` and every file that it names are taken with `git show` at
+COMMIT into `reference/` in the work folder. `--reference DIR` takes them from DIR, a copy of the
+project at the freeze, instead. Every module and package of the frozen RTL is renamed, and the
 script builds the bench of `design.json` twice and runs each of the bench's runs on both builds.
+
+A checkout without the freeze commit in its history fails at once with a `FAIL reference` line that
+names the cause. In a clone made with `git clone --depth 1` it read `FAIL reference: the shallow
+clone's history holds no commit 927e77baf11b9fc7500370d7819221688b45078a, the RTL freeze; fetch the
+full history, or give GATING_REFERENCE, a copy of the project at the freeze`, and in an unpacked
+`git archive` it named the missing `.git`.
 
 | Build | Bound file | Fails when |
 |---|---|---|
@@ -138,8 +219,10 @@ only at the ports.
 
 Each run prints the `clk` edges compared, or each register group's flops and the edges at which its
 gate was off. A run fails on `BENCH FAIL`, an `%Error` or `%Fatal` line, a missing `BENCH PASS` or a
-missing summary. The whole script takes about three minutes on 3 threads. `make gating-check
-GATING_REFERENCE=DIR` runs it.
+missing summary. On 3 threads the whole script took 84 to 87 s in an empty work folder, most of it in
+the two Verilator builds, and 13 s where the builds were already there (commit 756ff49, 20 passed).
+`make gating-check` runs it with the freeze commit 927e77b (`GATING_FREEZE` in the Makefile), or with
+`GATING_REFERENCE=DIR` in place of the history, and the own checks of `make signoff` run it.
 
 ## Power ratio
 
@@ -194,3 +277,40 @@ held more than 3.4 GB. `--jobs` sets how many OpenSTA sessions run at once (1 by
 estimated from placement (clock wires on M5, as the tree builder assumes), and the script runs on
 those. On full-6's clock tree stage it read 18.1% and 55.2%, against 17.8% and 54.6% on the routed
 full-3, so the figures serve to compare changes, not to judge the limits (runs/power-2.rst).
+
+## Pin plan
+
+`pin_plan.py` reads the pin plan, `flow/pin_plan.toml`, and expands each group into its pins, in
+the order of its port list and at its pitch from its first position. It stops on a plan whose pins
+fall off their layer's tracks, stand closer than two tracks, name a port twice, or come within 2 um
+of `clk` on its edge. `pin_plan.py tcl` writes the `place_pin` commands that `flow/pins.tcl` runs
+before the pin placer. `pin_plan.py table` writes the integration notes' table (`doc/pin_table.rst`)
+and every pin's position (`doc/pins.csv`), and `make pin-table` runs it.
+
+`pin_plan.py check` (`make pin-check`) runs in OpenROAD's Python on a database and fails on a signal
+pin that is not in the plan, is not placed, lies on another layer, is not on its die edge, or stands
+more than 0.5 nm from its planned position, on a planned pin that the design lacks, and on a die
+whose size differs from the outline in the plan. CI runs it on its placed database and the own
+checks on the final one. On rel-2's final database, whose pins the pin placer had set, it printed
+`pin check: 1 of 815 pins as planned, 814 failures`.
+
+## Bump sources
+
+`bumps.py` writes sign-off's bump sources from the M9 straps of a database: a bump array at a
+50 um pitch centred on the die, VDD and VSS in a checkerboard, each bump feeding the straps of its net
+under its 16 um pad. `make bump-check` runs it on the final database and fails where
+`signoff/bumps.toml` differs from the result, so the committed sources cannot lag a change of the
+die or the grid. Given the sources generated from rel-1's final database, on rel-2's final database
+it printed the differing lines, from `die 272.180 x 194.408 um` against `die 272.033 x 194.303 um`
+on, then `bump-check: ... differs from ..., generated from the final database`, and exited 1.
+
+## Port slack
+
+`port_slack.tcl` times a final database with its extracted parasitics at one corner in one mode,
+with the constraints of that mode, and prints the worst setup or hold slack of any path from or to
+each interface's ports, with its start and end. The environment names the database
+(`PORT_DB`), the SPEF (`PORT_SPEF`), the corner (`PORT_CORNER`), the mode (`PORT_MODE`), the check
+(`PORT_CHECK`, setup or hold), the project's root for the constraints (`PORT_ROOT`) and a work
+folder (`PORT_WORK`). It reads the platform's libraries of the corner, with the ICG cells' fall arc
+condition removed from copies of the sequential ones as in `flow/handoff/mode_sdc.tcl`, and serves
+the run records' before-and-after tables, not sign-off.
