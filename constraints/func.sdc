@@ -111,6 +111,7 @@ set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock hclk] -to [
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# hresetn enters the core domain only through its reset synchronizer, so that crossing is bounded
-# like the register crossings above: the fabric's 2.2 ns of input delay plus one core period
-set_max_delay 3200 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+# hresetn enters the core domain only through its reset synchronizer, and 2.2 ns of it are
+# spent outside, so that crossing is bounded by one hclk period (four core cycles). make
+# reset-path-check shows on the netlist that no other clk register lies in hresetn's fan-out.
+set_multicycle_path -setup 4 -from [get_ports hresetn] -to [get_clocks clk]

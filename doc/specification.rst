@@ -390,8 +390,11 @@ A ``handshake`` holds its data in the source domain from the request until the a
 so the data is stable for at least two destination edges before it is captured. An event crosses as
 a toggle (``pulse_sync``), with one flop more on the event path than on the reset path. Every
 register-to-register path between the domains is bounded at 1.0 ns without clock latency. The path
-from ``hresetn`` into the core's reset synchronizer is bounded at 3.2 ns from the ``hclk`` edge, which
-is the AHB input delay of 2.2 ns plus one core period. No crossing has a multicycle path.
+from ``hresetn`` into the core's reset synchronizer has four core cycles (one ``hclk`` period) from
+the ``hclk`` edge, of which the AHB input delay takes 2.2 ns. The multicycle holds because no other
+``clk`` register lies in the fan-out of ``hresetn``, so a late arrival can only delay the
+synchronized reset by one cycle, and ``hresetn``'s minimum length covers that. The project's reset
+path check shows this on the netlist.
 
 Resets
 ------
