@@ -45,7 +45,7 @@ define stage
 	fi
 endef
 
-.PHONY: pin-check pin-table bump-check drc-draws drc-windows synth floorplan global-place place cts grt route eco final report stage-report check grid early image final-image signoff own-checks scan-shift four-state bist bist-fault power-ratio stage-power power-windows clock-report layout-figures fetch-check crossing-check gating-check handoff ci clean
+.PHONY: pin-check reset-path-check pin-table bump-check drc-draws drc-windows synth floorplan global-place place cts grt route eco final report stage-report check grid early image final-image signoff own-checks scan-shift four-state bist bist-fault power-ratio stage-power power-windows clock-report layout-figures fetch-check crossing-check gating-check handoff ci clean
 
 synth:
 	$(call stage,1_synth,$(SYNTH_INPUTS),1_synth.odb,do-yosys do-1_synth)
@@ -161,6 +161,10 @@ PIN_CHECK_DB ?= $(if $(filter ci_placed.odb,$(CHECK_DB)),$(OUT)/ci_placed.odb,$(
 pin-check: $(if $(filter ci_placed.odb,$(CHECK_DB)),global-place)
 	openroad -no_splash -python -exit scripts/pin_plan.py check flow/pin_plan.toml --database $(PIN_CHECK_DB)
 
+# hresetn's fan-out into clk, which the multicycle from hresetn relies on, on the same databases
+reset-path-check: $(if $(filter ci_placed.odb,$(CHECK_DB)),global-place)
+	openroad -no_splash -python -exit scripts/reset_path_check.py $(PIN_CHECK_DB)
+
 # the pin table of the integration notes
 pin-table:
 	$(PYTHON) scripts/pin_plan.py table flow/pin_plan.toml --output doc/pin_table.rst --csv doc/pins.csv
@@ -201,7 +205,7 @@ signoff: final
 
 own-checks: final
 	@steps=0; failed=0; \
-	for step in scan-shift four-state bist power-ratio clock-report layout-figures pin-check bump-check gating-check; do \
+	for step in scan-shift four-state bist power-ratio clock-report layout-figures pin-check bump-check reset-path-check gating-check; do \
 	  steps=$$((steps + 1)); \
 	  echo "own-checks: $$step"; \
 	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "own-checks: failed: $$step"; fi; \
@@ -319,6 +323,7 @@ ci:
 	            "$(MAKE) power-windows" \
 	            "$(MAKE) check CHECK_DB=ci_placed.odb" \
 	            "$(MAKE) pin-check CHECK_DB=ci_placed.odb" \
+	            "$(MAKE) reset-path-check CHECK_DB=ci_placed.odb" \
 	            "$(MAKE) grid CHECK_DB=ci_placed.odb" \
 	            "$(MAKE) early CHECK_DB=ci_placed.odb"; do \
 	  steps=$$((steps + 1)); \

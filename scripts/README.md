@@ -314,3 +314,37 @@ each interface's ports, with its start and end. The environment names the databa
 folder (`PORT_WORK`). It reads the platform's libraries of the corner, with the ICG cells' fall arc
 condition removed from copies of the sequential ones as in `flow/handoff/mode_sdc.tcl`, and serves
 the run records' before-and-after tables, not sign-off.
+
+## Layout digest
+
+`gds_digest.py GDS...` prints a sha256 of each GDS stream with the time stamps of its library and
+cell records zeroed, and with two or more files fails unless all digests agree. Two writes of one
+layout then give the same digest, which shows that a rebuild gave the same layout as an earlier run
+and that checks made on the earlier run's GDS hold for it. rel-2's build folder copy and its
+results copy of the final GDS gave the same digest; rel-1's and rel-2's final GDS differ, and the
+script printed `gds digest: FAIL the layouts differ`.
+
+## Drc windows
+
+Sign-off runs the kit's DRC deck on a draw of the die's 10 um windows (112 of rel-2's 560), and
+`signoff run --only drc --seed N` draws others. `make drc-draws` runs the seeds in `DRC_SEEDS` on
+the final database, two at a time at 4 threads each, each into its own folder
+(build/signoff/drc-N). `drc_windows.py` (`make drc-windows`) reads the window GDS files of the full
+sign-off run and of each draw, places each window on the grid from its clipped layers, and prints
+the windows of each run, the share of the die checked at least once and the windows never drawn. It
+fails on a run without window files or report, a window it cannot place, and a run whose drc did
+not pass. On rel-2's sign-off it placed 112 distinct windows.
+
+## Reset path check
+
+The functional constraints give the path from `hresetn` into `clk` four core cycles. That holds
+because `hresetn` reaches the core domain only at the first stage of its reset synchronizer, so a
+late arrival delays the synchronized reset by at most a cycle. `reset_path_check.py` (`make
+reset-path-check`) follows `hresetn` through every combinational cell of a database to the register
+and memory inputs it reaches, traces each one's clock back to its port, and fails on any `clk`
+input other than the synchronizer's first stage at D, on an input whose clock it cannot trace, and
+on a fan-out without the synchronizer. CI runs it on its placed database and the own checks on the
+final one. On CI's placed database at commit 1cad312 it printed `hresetn reaches 304 hclk register inputs and 1 clk
+register inputs (u_control_registers.u_core_ahb_reset.stage1$_DFF_P_/D)`. `--break-synchronizer`
+moves the second stage's D onto the first stage's input in memory, and the check then fails with
+`core_ahb_rst$_DFF_P_/D is clocked by clk`.
