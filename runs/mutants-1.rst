@@ -70,43 +70,123 @@ The project's RTL gave ``18 passed, 0 failed`` with every check bound, and the p
 proof was also seen failing with ``assert (!busy)`` and ``assert (!go)`` in place of its property,
 so neither is unreachable in the cut design.
 
-Draws
------
+Seeds 3 and 5
+-------------
 
-``signoff run signoff/strsort.toml --only mutants [--seed N] -j 3``, before on the bench of f393122
-and after with this run's bench (caught of 30 over all modules, of 20 in control logic):
+Three survivors of seed 3 show at the ports, and the bench now reaches each of them with a batch
+that it builds in the memory model itself instead of reading a case file. The five batches run at
+the end of the edges run. Each is checked like a case file: the output array must hold every input
+pointer once, in ascending string order, and the number of write beats must equal the reference
+model's for the same memory (``sort_batch`` and ``write_beats``, run once to give the counts).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 20 46
+   :widths: 20 40 40
+
+   * - Batch
+     - Strings
+     - Path reached
+   * - ``split_read_high_byte``
+     - 96 strings of "AB", 0x80 and two letters, each 25 to 29 bytes into a 32-byte block, then
+       "AB" followed by 0x01, by nothing and by 0x7F
+     - Two-beat string reads whose window byte 2 is 0x80 and comes with the first beat, which the
+       fetch unit keeps in the table entry. The 96 strings come first, so every one of the 48 IDs
+       carries one.
+   * - ``queue_wrap_1`` to ``queue_wrap_3``
+     - "z", then one to three single letters, then 35 more "z", with the output array 24, 16 or
+       8 bytes into a block
+     - The letters finish first and leave the writeback queue's tail at entry 1, 2 or 3. The "z"
+       strings then finish four a cycle in whole output blocks, so one beat of four pointers wraps
+       from entry 31 to entry 0, with entry 0 in its fourth, third or second place.
+   * - ``pivot_ended``
+     - Twelve strings of "m", alone or with one letter, pushed at depth 1 behind "ab" and "ac"
+     - A popped subarray whose first and middle pivot records end at the pass depth and whose last
+       does not. The pivot is 0, so those two records finish in the distribute sweep, in two
+       groups and two beats (9 beats in all).
+
+Sign-off names the source line of a drawn mutant but not the loop index that Yosys unrolled, so
+each copy of the RTL took the index as a plusarg and every index was run. Each copy failed the edges
+run at every index (first failing line):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - Mutant (copy)
+     - Indices failing
+     - First line
+   * - refetch_unit.sv:404, bit 23 of entry E's partial record held at 0, E = 0 to 47
+     - 48 of 48
+     - ``split_read_high_byte: 65 writes, the reference model's pass groups give 66`` (E = 1),
+       then ``string at output 0 (pointer 0000005a0000803a) differs from the sorted string at
+       0000005a00009020``
+   * - writeback.sv:260, pointer bit 0 of queue entry 0 inverted as head entry J, J = 0 to 3
+     - 4 of 4
+     - ``queue_wrap_3: output array is not a permutation of the input pointers`` (J = 1). J = 0
+       already failed count1.
+   * - read_aligner.sv:62, 0x10 for ended pivot record J, J = 0 to 2
+     - 3 of 3
+     - ``pivot_ended: 8 writes, the reference model's pass groups give 9`` (J = 0). J = 1 and 2
+       already failed empty_strings.
+
+The indices that failed before the new batches (J = 0 of the queue, J = 1 and 2 of the pivot
+records) cannot be the drawn survivors, and sign-off's run of seed 3 confirms that the new batches
+catch all three. The ``pivot_ended`` batch sorts correctly with either pivot, because a wrong pivot
+only moves the two ended records into a class of their own that finishes one pass later, in one
+beat. It is therefore caught only by the beat count, which follows from the pivot rule of the
+specification.
+
+Every other survivor of seeds 3 and 5 is listed under Draws with the reason, from reading the RTL,
+why no port shows it. None of them was proved equivalent, and no bound check was added for them.
+
+Draws
+-----
+
+``signoff run signoff/strsort.toml --only mutants [--seed N] -j 3`` on the bench of f393122, before
+the batches of section Seeds 3 and 5 and after them (caught of 30 over all modules, of 20 in control
+logic):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 14 46
 
    * - Draw
+     - f393122
      - Before
      - After
      - Verdict after
    * - default
      - 29, 19
      - 29, 19
+     - 29, 19
      - PASS (96.7%, 95%)
    * - seed 2
      - 26, 20
+     - 27, 20
      - 27, 20
      - PASS (90.0%, 100%)
    * - seed 3
      - 23, 19
      - 23, 19
-     - FAIL, ``fail all: 76.667 % (at least 85), 23 of 30 caught``
+     - 26, 19
+     - PASS (86.7%, 95%)
    * - seed 4
+     - 27, 19
      - 27, 19
      - 27, 19
      - PASS (90.0%, 95%)
    * - seed 5
      - 22, 18
      - 22, 18
+     - 22, 18
      - FAIL, ``fail all: 73.333 % (at least 85), 22 of 30 caught``
 
+The three survivors that seed 3 lost are read_aligner.sv:62, writeback.sv:260 (queue entry 0's
+pointer bit 0) and refetch_unit.sv:404, each caught by the edges run. Seeds 2, 4 and 5 and the
+default draw left the same survivors as before.
+
 Sign-off counts only its own bench, so mutants that the bound checks or the proof answer stay
-survivors in its report. Every survivor after this run:
+survivors in its report. Every survivor after the new batches:
 
 .. list-table::
    :header-rows: 1
@@ -136,24 +216,20 @@ survivors in its report. Every survivor after this run:
        reading the RTL, the ``clk`` side takes the data 3 to 4 ns after the launch, before the next
        ``hclk`` edge, so no port shows it.
    * - 3
-     - read_aligner.sv:62, bit 4 of the 0 for an ended first pivot record
-     - Not killed. By reading the RTL it shows only for a popped subarray whose first and middle
-       pivot records end at the pass depth and whose last does not. A copy passed all ten runs.
-   * - 3
      - axi_master.sv:312, ``~fetch_ar_valid`` held at 1 in ``axi_idle``
-     - Not killed. 205 aborts at 70% back-pressure over shared_prefix and stack_deep on sign-off's
-       mutant build did not show it. The halt also waits for ``fetch_busy``. Not proved.
+     - Not killed. A string read that the fetch unit has not yet handed to the master belongs to a
+       busy table entry, so the fetch unit is not drained and ``fetch_busy`` holds HALT_WAIT. At
+       FINISH every record has been written, so no string read can wait. 205 aborts at 70%
+       back-pressure over shared_prefix and stack_deep on sign-off's mutant build did not show it.
    * - 3
-     - writeback.sv:260, queue 0 slot bit 0 inverted and queue 3 slot bit 124 held at 0 in
-       ``head_entry``
-     - Not killed, not analysed.
+     - writeback.sv:260, pointer bit 20 of queue entry 14 held at 0 in ``head_entry``
+     - Not killed. Every pointer of the bench lies in the memory model's 1 MB window at
+       0x5A_0000_0000, whose address bit 20 is 0. A pointer with bit 20 set needs a larger window
+       in tb/axi_memory.sv.
    * - 3
      - write_compactor.sv:194, bit 2 of ``class_finished``'s reset value inverted
-     - Not killed. By reading the RTL, every count group loads ``class_finished`` before it is
-       read. Not proved.
-   * - 3
-     - refetch_unit.sv:404, bit 23 of a partial record held at 0
-     - Not killed. The bit is length bit 23, which no string of the bench reaches.
+     - Not killed. The first count group of every pass loads ``class_finished`` before a
+       distribute group reads it.
    * - 3 (control)
      - write_compactor.sv:204, ``count_group`` held at 1 for ``class_count``
      - Not analysed.
@@ -162,8 +238,9 @@ survivors in its report. Every survivor after this run:
      - Sequencer check (data gate enable against the listed events), seen failing all ten runs
    * - 4, 5
      - sram_32x46.sv:10, the stack's ``we_in`` held at 1
-     - Not killed. The macro model reads the old word in a write cycle, and by reading the RTL a
-       pop's slot is not read again before a push writes it. Not proved.
+     - Not killed. The macro model reads the old word in a write cycle, so a pop also writes the
+       slot that it reads, which the next push writes again before any read. Every BIST read
+       writes the value that the cell already holds.
    * - 4
      - refetch_unit.sv:282, the core reset lost from ``rst | batch_start`` in ``free_any``
      - Not killed, not analysed.
@@ -172,29 +249,36 @@ survivors in its report. Every survivor after this run:
      - Not analysed.
    * - 5
      - mbist.sv:215, the core reset lost from ``fail_q``
-     - Not killed. By reading the RTL, ``go`` clears ``fail_q`` before every run. Not proved.
+     - Not killed. ``fail_q`` reaches BIST_STATUS only with BIST's done, and the ``go`` that starts
+       every run clears it first.
    * - 5
      - refetch_unit.sv:239, ``direct_fire`` held at 0
-     - Not killed. The workload run gave 14,093 and 39,649 cycles for its two batches with and
-       without it.
+     - Not reachable. A refetched subarray is an equal class whose pivot character at depth - 1 is
+       not 0, so each of its strings ends at depth or later, beyond its cached window, and its
+       length is unknown. The coverage report lists the branch that writes such a record
+       (refetch_unit.sv:473) as never taken in the ten runs.
    * - 5
      - partition_lane.sv:47, lane 0's ``record_out[16]`` held at 1
-     - Not killed. The bit is length bit 16, and by reading the RTL a lane compares the length only
-       at depths up to a string's terminator. Not proved.
+     - Not killed. It raises only a known length, and no record is classified beyond its length,
+       where the raised bit would let a byte after the terminator through. At the length itself
+       the window holds the terminator.
    * - 5
      - pulse_sync.sv:36, the batch-start acknowledge's ``toggle_seen`` reset to 1
-     - Handshake check (acknowledge without a request), seen failing all ten runs
+     - Handshake check (acknowledge without a request), seen failing all ten runs. The false
+       acknowledge comes one ``hclk`` edge after the crossing's reset, while the handshake is not
+       busy and before any START can be accepted, so no port shows it.
    * - 5
      - handshake.sv:21, ``~busy_q`` held at 1 in the batch-end ``launch``
-     - Not killed. By reading the RTL, a second DONE never comes while the first crosses. Not
-       proved.
+     - Not killed. The batch-end handshake's busy flag is part of BUSY, so no START and no second
+       batch end can come before its acknowledge.
    * - 5
      - clock_gate.sv:8, the test enable of the writeback's input gate held at 1
-     - Clock gate check (edge passed with enable and test enable low), seen failing all ten runs
+     - Clock gate check (edge passed with enable and test enable low), seen failing all ten runs.
+       The input registers then load in every cycle, but the queue takes only lanes whose
+       ``in_valid`` is set, and those were loaded with their pointer, so no port shows it.
    * - 5
      - sequencer.sv:865, the ISSUE_DISTRIBUTE match held at 0 for ``first_pending``
-     - Not killed. By reading the RTL, ``first_pending`` is already clear in every distribute
-       sweep. Not proved.
+     - Not killed. ``first_pending`` is already clear in every distribute sweep.
    * - 5 (control)
      - pointer_loader.sv:159, the column write term of ``row_enable`` held at 0, and
        write_compactor.sv:259, the queue entry write condition held at 0
@@ -209,10 +293,18 @@ the RTL.
 Not met or not checked
 ----------------------
 
-Seeds 3 and 5 still fail the bar of 26 over all modules. Their survivors that no check answers are
-listed above as not killed, and none of them was proved equivalent. The default draw, which CI runs,
+Seed 5 still fails the bar of 26 over all modules with 22 caught. By reading the RTL none of its
+eight survivors shows at the ports, so no bench test can bring it to the bar, and none of them was
+proved equivalent. Seed 3 passes with 26, none to spare. Its survivor in queue entry 14's pointer
+bit 20 needs a memory window in which address bit 20 can be set. The default draw, which CI runs,
 passes as before. The bound checks and the proof run only in ``make bound-checks`` and CI, never in
 sign-off's bench or in gate simulation. The proof covers the BIST engine only through its ``go``
 and busy flag, and holds in functional mode only. The bench's ten runs took about 1.8 s against
-1.5 s before (axi_errors 0.06 to 0.31 s, bist 0.05 to 0.09 s, wall time on one thread beside the
-flow), and sign-off's bench check passed 14 of 14 items in 27 s with the same figures as before.
+1.5 s before the halts in PASS (axi_errors 0.06 to 0.31 s, bist 0.05 to 0.09 s, wall time on one
+thread beside the flow), and sign-off's bench check passed 14 of 14 items in 27 s with the same
+figures as before. The five built batches add 5 us of simulated time to the edges run (15 to
+20 us) and took the ten runs from 1.74 and 1.71 s to 1.80 and 1.77 s in two alternating repeats
+(edges 0.11 to 0.14 s, one thread beside the flow). Sign-off's bench check then passed 14 of 14
+items in 22 s with the same figures, and its coverage check passed with 99.413% of lines and
+98.469% of branches as before. ``make fetch-check`` (15 passed), ``make bound-checks`` (18 passed,
+the proof included) and ``make crossing-check`` (24 passed) passed on the new bench.

@@ -451,11 +451,113 @@ module strsort_tb;
     wait_not_busy(2000, "after the first reset");
   endtask
 
+  // cases built by the bench
+  localparam int BUILT_SOURCE = 32'h1000;
+  localparam int BUILT_STRINGS = 32'h8000;
+  localparam int MEMORY_BYTES = 1 << 20;
+
+  longint built_pointers [$];
+
+  function automatic void built_begin();
+    for (int i = 0; i < MEMORY_BYTES; i++)
+      memory.bytes[i] = 8'hA5;
+    memory.mapped = '0;
+    memory.mapped[1] = 1'b1;
+    memory.mapped[3] = 1'b1;
+    memory.mapped[11:8] = '1;
+    built_pointers.delete();
+  endfunction
+
+  function automatic void built_string(int offset, string text);
+    for (int k = 0; k < text.len(); k++)
+      memory.bytes[offset + k] = text[k];
+    memory.bytes[offset + text.len()] = 8'h00;
+    built_pointers.push_back(WINDOW_BASE + longint'(offset));
+  endfunction
+
+  // pointer array, configuration and the order of the strings
+  function automatic void built_end(int destination);
+    longint order [$];
+    foreach (built_pointers[i])
+      for (int k = 0; k < 8; k++)
+        memory.bytes[BUILT_SOURCE + 8 * i + k] = 8'(built_pointers[i] >> (8 * k));
+    case_count = built_pointers.size();
+    case_source = WINDOW_BASE + longint'(BUILT_SOURCE);
+    case_destination = WINDOW_BASE + longint'(destination);
+    case_config_error = 0;
+    case_estimate = 4000;
+    input_pointers = built_pointers;
+    foreach (built_pointers[i]) begin
+      int position = order.size();
+      while (position > 0 && compare_strings(order[position - 1], built_pointers[i]) > 0)
+        position--;
+      order.insert(position, built_pointers[i]);
+    end
+    for (int i = 0; i < 1024; i++)
+      sorted_words[i] = i < order.size() ? 64'(order[i]) : '0;
+  endfunction
+
+  // Two-beat string reads whose window byte 2 is 0x80 and comes in the first beat, which the fetch
+  // unit keeps in the table entry until the second beat. The 96 strings lie 25 to 29 bytes into a
+  // 32-byte block and come first, so that each of the 48 IDs carries one of them.
+  function automatic void build_split_read_high_byte();
+    built_begin();
+    for (int i = 0; i < 96; i++)
+      built_string(BUILT_STRINGS + 32 * i + 25 + i % 5, $sformatf("AB%c%c%c", 8'h80, 8'h61 + i / 26, 8'h61 + i % 26));
+    built_string(BUILT_STRINGS + 32'h1000, $sformatf("AB%c", 8'h01));
+    built_string(BUILT_STRINGS + 32'h1020, "AB");
+    built_string(BUILT_STRINGS + 32'h1040, $sformatf("AB%c", 8'h7F));
+    built_end(32'h3000);
+  endfunction
+
+  // One to three single-letter strings finish first and leave the writeback queue's tail at that
+  // entry. The 36 copies of "z" then finish four a cycle in whole output blocks, so that one beat
+  // of four pointers wraps from entry 31 to entry 0 at each of the three offsets.
+  function automatic void build_queue_wrap(int singles);
+    built_begin();
+    built_string(BUILT_STRINGS, "z");
+    for (int k = 0; k < singles; k++)
+      built_string(BUILT_STRINGS + 16 * (k + 1), $sformatf("%c", 8'h61 + k));
+    for (int i = 0; i < 35; i++)
+      built_string(BUILT_STRINGS + 16 * (singles + 1 + i), "z");
+    built_end(32'h3000 + 8 * ((4 - singles) % 4));
+  endfunction
+
+  // The twelve strings of "m" are pushed at depth 1 behind "ab" and "ac" and popped, so their
+  // pass reads its pivot records from the buffer. The first and middle pivot records are "m" and
+  // end at depth 1, so the pivot is 0 and those two finish at once, in two cycles and two beats.
+  function automatic void build_pivot_ended();
+    built_begin();
+    for (int k = 0; k < 12; k++) begin
+      string text = (k == 0 || k == 6) ? "m" : $sformatf("m%c", 8'h62 + k);
+      built_string(BUILT_STRINGS + 16 * (k == 0 ? 0 : k + 2), text);
+      if (k == 0) begin
+        built_string(BUILT_STRINGS + 16, "ab");
+        built_string(BUILT_STRINGS + 32, "ac");
+      end
+    end
+    built_end(32'h3000);
+  endfunction
+
+  function automatic bit build_case(string name);
+    case (name)
+      "split_read_high_byte": build_split_read_high_byte();
+      "queue_wrap_1":         build_queue_wrap(1);
+      "queue_wrap_2":         build_queue_wrap(2);
+      "queue_wrap_3":         build_queue_wrap(3);
+      "pivot_ended":          build_pivot_ended();
+      default:                return 0;
+    endcase
+    return 1;
+  endfunction
+
   // case files
   function automatic bit load_case(string name);
     string path = {CASES, name};
     int file;
     case_name = name;
+    if (build_case(name))
+      return 1;
     if (!memory.load(path))
       return 0;
     for (int i = 0; i < 8; i++)
@@ -587,7 +689,8 @@ module strsort_tb;
 
   // Write beats of each case, one per 32-byte block of the records finishing in one group of a
   // pass in the reference model, as printed when the cases are generated. A different pivot
-  // still sorts correctly but finishes records in other groups.
+  // still sorts correctly but finishes records in other groups. The counts of the built cases
+  // come from the reference model on the same memory.
   function automatic int model_writes(string name);
     case (name)
       "workload_random":    return 635;
@@ -613,6 +716,11 @@ module strsort_tb;
       "duplicate_pointers": return 8;
       "page_crossing":      return 17;
       "stack_deep":         return 86;
+      "split_read_high_byte": return 66;
+      "queue_wrap_1":       return 10;
+      "queue_wrap_2":       return 10;
+      "queue_wrap_3":       return 10;
+      "pivot_ended":        return 9;
       default:              return -1;
     endcase
   endfunction
@@ -868,8 +976,11 @@ module strsort_tb;
     string names [] = '{"count0", "count1", "count2", "count2_equal", "count3", "count4", "count7_offset", "empty_strings",
                         "short_strings", "page_crossing", "unmapped_neighbor", "pointer_upper_bits",
                         "high_bytes", "duplicate_pointers"};
+    string built [] = '{"split_read_high_byte", "queue_wrap_1", "queue_wrap_2", "queue_wrap_3", "pivot_ended"};
     foreach (names[i])
       run_clean(names[i], (i % 2) ? 30 : 0);
+    foreach (built[i])
+      run_clean(built[i]);
   endtask
 
   task automatic test_large();

@@ -107,13 +107,16 @@ Open items:
 - The stack's Liberty view alone gives 2.8 mW for an access every cycle against the
   specification's 1 mW, and sign-off takes no negative `macro_mw`, so power and IR count the stack
   high. Memory power rests on the kit's typical-only fakeram views and is an estimate.
-- Sign-off's mutants check passes the default draw (29 of 30 and 19 of 20) and seeds 2 and 4, and
-  fails seeds 3 and 5 with 23 and 22 of 30 caught against 26 (runs/mutants-1.rst). A halt that
-  meets a partition sweep is now tested at the ports. Mutants that no port shows are answered
-  outside sign-off's bench by `make bound-checks` (in CI): checks bound into the handshakes, the
-  sequencer, the datapath's gate and every clock gate, and a proof that BIST's `go` never meets a
-  busy engine. Sign-off still counts those mutants as survivors. Eighteen survivors of seeds 3 to 5
-  (four in control logic) have no check and were not proved equivalent.
+- Sign-off's mutants check passes the default draw (29 of 30 and 19 of 20) and seeds 2, 3 and 4,
+  and fails seed 5 with 22 of 30 caught against 26 (runs/mutants-1.rst). Seed 3 reaches 26, none to
+  spare, with five batches that the bench builds in memory: two-beat string reads with a high byte
+  in the first beat on every ID, writeback beats that wrap the queue, and a popped subarray whose
+  first two pivot records have ended. By reading the RTL none of seed 5's eight survivors shows at
+  the ports. A halt that meets a partition sweep is now tested at the ports. Mutants that no port
+  shows are answered outside sign-off's bench by `make bound-checks` (in CI): checks bound into the
+  handshakes, the sequencer, the datapath's gate and every clock gate, and a proof that BIST's `go`
+  never meets a busy engine. Sign-off still counts those mutants as survivors. Fifteen survivors of
+  seeds 3 to 5 (four in control logic) have no check and were not proved equivalent.
 - `make crossing-check` (in CI) measures every crossing's event path against the reset paths and
   fails on a copy of `pulse_sync` without the extra stage. No port shows that copy's fault, because
   every toggle that a reset clears reaches the output only while the destination's reset masks it,
