@@ -206,6 +206,15 @@ standard-cell and macro area that the placer reports.
      - 0
      - 0 (router and drc)
      - 17,466 (cells, sign-off)
+   * - full-7
+     - f393122, clean checkout, empty build folder (pin plan)
+     - GDS and whole sign-off run: SIGNOFF FAIL on sdc and record (maximum delay of 3.2 ns)
+     - +5.0 (sign-off, SS); -78.8 before the ECO, -59.6 at global routing
+     - 0
+     - +0.9 (sign-off, FF)
+     - 0
+     - 0 (router and drc)
+     - 17,417 (cells, sign-off)
    * - handoff-1
      - full-3 with the threshold-voltage ECO
      - hand-off views, read back and compared with the flat block

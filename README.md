@@ -26,6 +26,17 @@ record`, all six own checks passed (`own-checks: 6 passed, 0 failed`), and `make
 levels, faults`. signoff/pending is empty, so release 1.1 is signed off. Every figure in the table
 below was compared with rel-2's reports.
 
+Release 1.2 is in preparation on main and has no closing run yet. It places every signal pin from a
+fixed plan (flow/pin_plan.toml, kept from release to release), hands off late and early timing
+models per corner with a shift-mode set, writes each mode's SDC with sign-off's reference
+registers, generates the bump sources from the final database, and adds checks for what release
+1.1 left to reading the RTL (`make bound-checks`, `make crossing-check`, `make reset-path-check`,
+and `make gating-check` from the freeze commit). Run full-7 (commit f393122) took the pin plan
+through sign-off: every check passed but `sdc` and `record`, which failed on a maximum delay of
+3.2 ns that had replaced the multicycle from `hresetn`, against the specification's bound of 1 ns.
+The multicycle is back (commit ff10be9), and its premise is checked on the netlist
+(runs/full-7.rst). The figures below remain rel-2's until release 1.2's closing run.
+
 Release 1.1 adds clock gating to release 1.0 (commit b888cfe, run rel-1, runs/rel-1.rst), whose
 idle and refetch-bound power missed their limits at 17.8% and 54.5%. The sequencer's data
 registers, the refetch unit's item slots and event registers and the pointer loader are gated
@@ -129,16 +140,21 @@ Open items:
   pointer write came three cycles late (runs/fetch-check-1.rst). Sign-off's bench may not reach
   inside the design, so the assertion is not part of sign-off's bench or of gate simulation.
 - The clock gates added after the RTL freeze (the sequencer's data gate, the fetch unit's item slot
-  and event gates, the pointer loader's root gate) are checked by `make gating-check
-  GATING_REFERENCE=DIR`, which needs a copy of the project at the freeze and is therefore not in CI.
-  It runs the bench beside the frozen RTL, comparing every output in every cycle, and again with
+  and event gates, the pointer loader's root gate) are checked by `make gating-check`, which takes the RTL of the freeze commit 927e77b from the
+  repository's history and is one of the own checks. It fails in a clone without that history,
+  and is not in CI. It runs the bench beside the frozen RTL, comparing every output in every cycle, and again with
   the new gates held open, where no register behind them may change at an edge whose enable is low.
   It also confirms that the review run's 13 halts meant for REFETCH came there. Sign-off's bench
   runs the same halts but checks them only at the ports, where an abort that loses `halt` in
   REFETCH leaves no mark (design review G11).
 - CI took 28.6 min on a clean clone beside a flow run, against the specification's aim of 20 min;
-  global placement of the 125,000 cells takes 12 of them (runs/ci-1.rst). On commit 1016965 it
-  took 22.5 min, beside the synthesis and placement of rel-2.
+  global placement of the 125,000 cells takes 12 of them (runs/ci-1.rst). On commit 306f69c, with
+  an empty HOME beside two flow runs, it took 24.0 min (`ci: 11 passed, 0 failed`).
+- Hold at FF closed with 0.9 ps in full-7, on `scan_in[3]` into a chain head that the datapath
+  gate's branch clocks late. Every cell on that path is RVT already, so the ECO stage cannot slow
+  it, and only the flow's 10 ps of extra input hold margin covers it (runs/full-7.rst).
+- Sign-off's drc checks a draw of 112 of the die's 560 windows. Further draws (`make drc-draws`,
+  `make drc-windows`) have not yet run on a closing database.
 
 ## Using the repository
 
@@ -147,11 +163,13 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the reference model's self-test, `signoff run signoff/strsort.toml --only
-lock,design,bench,coverage,mutants`, the fetch table assertion (`make fetch-check`), the checks bound into the design and the BIST go proof (`make bound-checks`), the power windows against the engine's state (`make power-windows`), and the flow
+lock,design,bench,coverage,mutants`, the fetch table assertion (`make fetch-check`), the checks bound into the design and the BIST go proof (`make bound-checks`), the crossing path
+check (`make crossing-check`), the power windows against the engine's state (`make power-windows`), and the flow
 through global placement (`make global-place`), whose database is legalized without repair
 (flow/ci_legalize.tcl). On that database it runs `scripts/check_floorplan.py`, `make grid`
 (scripts/grid_check.tcl: every shape and supply pin of VDD and VSS connected, which fails on
-full-2's placement) and `signoff run --early`, each with `CHECK_DB=ci_placed.odb`.
+full-2's placement), the pin plan (`make pin-check`), the fan-out of `hresetn` (`make
+reset-path-check`) and `signoff run --early`, each with `CHECK_DB=ci_placed.odb`.
 
 The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` and `final`
 (GDS). The ECO stage (flow/eco.mk) extracts the routed database as sign-off does
@@ -163,7 +181,9 @@ routed database on as it is. `make signoff` builds through `final` and runs the 
 runs/signoff.csv), then `make own-checks`: the scan shift simulation (`scan-shift`), the four-state
 reset simulation (`four-state`), the memory BIST on the final netlist (`bist`), idle and
 refetch-bound power against full load (`power-ratio`), insertion delay and skew per clock branch
-(`clock-report`) and the outline, utilization and SLVT share (`layout-figures`). `make handoff`
+(`clock-report`), the outline, utilization and SLVT share (`layout-figures`), the pins against the
+plan (`pin-check`), the bump sources against the final database (`bump-check`), the fan-out of
+`hresetn` (`reset-path-check`) and the clock gates against the frozen RTL (`gating-check`). `make handoff`
 writes the integrators' views from the final stage's results (GDS, netlists with and without
 supplies, LEF abstract, late and early Liberty views at SS, TT and FF for the functional and the
 shift mode, SPEF, and the SDC of each mode) into build/strsort/handoff, reads them back and
