@@ -290,12 +290,32 @@ freed, ``make own-checks`` ran again on the same database from 19:03 to 19:22 UT
    * - bump check
      - ``bump-check: signoff/bumps.toml equals the bump sources of the final database``
 
+Hand-off views
+--------------
+
+``make -i handoff`` with the scripts of commit 994b3cb ran on full-7's final database from 19:26 to
+19:54 UTC (a first attempt stopped when the disk filled). The abstract read back (``readback:
+pass``), and the late and early models of every corner and both sets lay on the pessimistic side
+of flat timing at every compared point::
+
+    compare: 38412 rows, 0 more than 0.5 ps optimistic, 0 more than 10 ps pessimistic, 0 not computed
+
+The least pessimism of any kind was 1.3 ps (output transition, min, ``m_axi_wdata[9]`` at SS), the
+largest 2.7 ps. The SDC read-back found every mode's reference register equal to sign-off's and
+still failed, as it must, because the checkout's functional constraints differ from those that
+full-7 signed off::
+
+    shift clk at SS: u_refetch_unit.entry_pointer[1018]$_DFFE_PP_/CLK (1444 port delays) in both
+    sdc_references: changed since sign-off: constraints/func.sdc (sha256 c1b463c13633 in sign-off, 541610a6d2cf here)
+    sdc_references: fail, 0 of 4 mode and clock pairs refer to other registers than sign-off's, 1 SDC sources changed since sign-off
+
 What failed or was not checked
 ------------------------------
 
 - Sign-off failed on the maximum delay of 3.2 ns, as above. The multicycle went back in at commit
   ff10be9, so full-7's database is not the one that release 1.2 will be built from.
-- ``make handoff`` on full-7's database was started with the new models and stopped when the disk
-  filled, and was not run again. The models were compared on rel-2's database (runs/handoff-4.rst).
+- ``make handoff`` on full-7's database ran with the scripts of commit 994b3cb and ``make -i``,
+  because its SDC read-back stops on full-7's constraints by design (below). It is not a hand-off
+  of a signed-off database.
 - Sign-off's drc ran on its default draw of 112 of 560 windows only.
 - Hold at FF keeps 0.9 ps. The same path will set the margin of release 1.2's run.
