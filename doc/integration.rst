@@ -113,10 +113,10 @@ In the abstract the supply pins carry the M8 straps as well as the M9 straps, an
 carries an obstruction.
 
 The chip's bumps land on the M9 pins. The block assumes bumps on a 50 um pitch in 6 columns and
-4 rows, with VDD and VSS in a checkerboard and VDD at the lower left. The pattern is centred on
-rel-1's die (272.180 x 194.408 um) and was not regenerated for rel-2's, so its centre lies about
-0.07 um east and 0.05 um north of the centre of rel-2's die. A bump of either net has a 16 um pad
-that covers two M9 straps of its own net.
+4 rows, with VDD and VSS in a checkerboard and VDD at the lower left, centred on the die. A bump of
+either net has a 16 um pad that covers two M9 straps of its own net. Sign-off's drop sources
+(signoff/bumps.toml) are generated from the final database's die and straps by scripts/bumps.py,
+and ``make bump-check`` fails where the committed file differs from what the generator gives.
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +125,9 @@ that covers two M9 straps of its own net.
    * - Bump
      - Centre (die coordinates)
    * - Columns
-     - x = 11.090 + 50i um, i = 0 to 5
+     - x = 11.017 + 50i um, i = 0 to 5
    * - Rows
-     - y = 22.204 + 50j um, j = 0 to 3
+     - y = 22.151 + 50j um, j = 0 to 3
    * - VDD
      - i + j even (12 bumps)
    * - VSS
@@ -395,8 +395,8 @@ A top timing the block with its models:
 - sets its own clock uncertainty. A derate that the top also applies to the block's instance counts
   the block's derates twice, which is pessimistic.
 - adds the block's path exceptions where it needs them, since the models carry none. ``hresetn``
-  has a single-cycle setup arc to ``clk``, where the block's SDC bounds that path by a maximum
-  delay without clock latency. ``rst_n`` has setup and hold arcs to both clocks, where the block's
+  has a single-cycle setup arc to ``clk``, where the block's SDC gives that path a setup multicycle
+  of 4 ``clk`` cycles, since it ends only at the first stage of a two-flop synchronizer. ``rst_n`` has setup and hold arcs to both clocks, where the block's
   SDC bounds it by 1 ns without clock latency and checks no hold. The functional set gives
   ``scan_in`` a setup arc, which the functional SDC does not check.
 
