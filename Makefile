@@ -102,11 +102,13 @@ final: eco
 	@cp -p $(RESULTS)/6_final.gds $(OUT)/final.gds
 
 # CI's flow: global placement only, then legalization without repair (flow/ci_legalize.tcl)
+# CI's checks on the copy run side by side and each one comes through here, so the copy is renamed
+# into place and never rewritten under a reader.
 GLOBAL_PLACE_INPUTS := $(RESULTS)/2_floorplan.hash flow/scan_stitch.tcl flow/pins.tcl flow/pin_plan.toml scripts/pin_plan.py $(SETTINGS)
 global-place: floorplan
 	$(call stage,3_3_place_gp,$(GLOBAL_PLACE_INPUTS),3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$(call stage,3_ci_legal,$(RESULTS)/3_3_place_gp.hash flow/ci_legalize.tcl flow/bank_gates.tcl flow/supplies.tcl,3_ci_legal.odb,run RUN_SCRIPT=$(CURDIR)/flow/ci_legalize.tcl RUN_LOG_NAME_STEM=3_ci_legal)
-	@cp -p $(RESULTS)/3_ci_legal.odb $(OUT)/ci_placed.odb
+	@cp -p $(RESULTS)/3_ci_legal.odb $(OUT)/ci_placed.odb.$$$$ && mv -f $(OUT)/ci_placed.odb.$$$$ $(OUT)/ci_placed.odb
 
 report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report REPORT_DB=3_3_place_gp.odb
@@ -185,9 +187,10 @@ bump-check:
 # more draws of sign-off's drc windows on the final database, two runs at a time, then the windows
 # that the full run and the draws covered together
 DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14
+DRC_JOBS ?= 2
 drc-draws:
 	@test -f $(OUT)/final.gds || { echo "drc-draws: no final GDS in $(OUT)"; exit 1; }
-	printf '%s\n' $(DRC_SEEDS) | xargs -P 2 -I SEED sh -c \
+	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c \
 	  'signoff run signoff/$(DESIGN).toml --only drc --seed SEED -j 4 --out build/signoff/drc-SEED > build/signoff/drc-SEED.log 2>&1; tail -n 1 build/signoff/drc-SEED.log'
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
@@ -313,25 +316,25 @@ handoff:
 
 # continuous integration: model self-test, bench, mutants, fetch table check, power windows, flow
 # through placement, early sign-off
+# The bench lane runs beside the flow lane at the cores that the flow's THREADS leave. Once the
+# flow has passed, its database's checks run in two lanes. After a failed flow they fail unrun,
+# since each one would start the flow again in the same folder.
+CI_BENCH_THREADS = $(shell cores=$$(nproc); echo $$(( cores > $(THREADS) ? cores - $(THREADS) : 1 )))
+CI_STEP_LIMIT ?= 2400
 ci:
-	@steps=0; failed=0; \
-	for step in "$(PYTHON) model/strsort_model.py check" \
-	            "signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci" \
-	            "$(MAKE) fetch-check" \
-	            "$(MAKE) bound-checks" \
-	            "$(MAKE) crossing-check" \
-	            "$(MAKE) power-windows" \
-	            "$(MAKE) check CHECK_DB=ci_placed.odb" \
-	            "$(MAKE) pin-check CHECK_DB=ci_placed.odb" \
-	            "$(MAKE) reset-path-check CHECK_DB=ci_placed.odb" \
-	            "$(MAKE) grid CHECK_DB=ci_placed.odb" \
-	            "$(MAKE) early CHECK_DB=ci_placed.odb"; do \
-	  steps=$$((steps + 1)); \
-	  echo "ci: $$step"; \
-	  if ! sh -c "$$step"; then failed=$$((failed + 1)); echo "ci: failed: $$step"; fi; \
-	done; \
-	echo "ci: $$((steps - failed)) passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(PYTHON) scripts/ci_lanes.py --logs $(OUT)/ci --limit $(CI_STEP_LIMIT) \
+	  --step bench model "$(PYTHON) model/strsort_model.py check" \
+	  --step bench signoff "signoff run signoff/$(DESIGN).toml -j $(CI_BENCH_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci" \
+	  --step bench fetch-check "$(MAKE) fetch-check THREADS=$(CI_BENCH_THREADS)" \
+	  --step bench bound-checks "$(MAKE) bound-checks THREADS=$(CI_BENCH_THREADS)" \
+	  --step bench crossing-check "$(MAKE) crossing-check THREADS=$(CI_BENCH_THREADS)" \
+	  --step bench power-windows "$(MAKE) power-windows" \
+	  --step flow check "$(MAKE) check CHECK_DB=ci_placed.odb" \
+	  --step database pin-check "$(MAKE) pin-check CHECK_DB=ci_placed.odb" \
+	  --step database reset-path-check "$(MAKE) reset-path-check CHECK_DB=ci_placed.odb" \
+	  --step flow grid "$(MAKE) grid CHECK_DB=ci_placed.odb" \
+	  --step database early "$(MAKE) early CHECK_DB=ci_placed.odb" \
+	  --after pin-check check --after reset-path-check check --after grid check --after early check
 
 clean:
 	rm -rf $(OUT)

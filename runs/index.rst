@@ -143,6 +143,15 @@ standard-cell and macro area that the placer reports.
      - not routed
      - not routed
      - not read
+   * - ci-2
+     - b32357f with CI in lanes
+     - global placement, legalized (CI)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
    * - power-1
      - full-3 with the threshold-voltage ECO
      - per-instance power of the idle, refetch-bound and partition windows

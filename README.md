@@ -149,7 +149,10 @@ Open items:
   REFETCH leaves no mark (design review G11).
 - CI took 28.6 min on a clean clone beside a flow run, against the specification's aim of 20 min;
   global placement of the 125,000 cells takes 12 of them (runs/ci-1.rst). On commit 306f69c, with
-  an empty HOME beside two flow runs, it took 24.0 min (`ci: 11 passed, 0 failed`).
+  an empty HOME beside two flow runs, it took 24.0 min (`ci: 11 passed, 0 failed`). With the bench
+  steps beside the flow it took 18.2 min on the commit after b32357f, beside one flow run at 8
+  threads (runs/ci-2.rst). The flow through global placement, 16.5 min of that run, is the critical
+  path.
 - Hold at FF closed with 0.9 ps in full-7, on `scan_in[3]` into a chain head that the datapath
   gate's branch clocks late. Every cell on that path is RVT already, so the ECO stage cannot slow
   it, and only the flow's 10 ps of extra input hold margin covers it (runs/full-7.rst).
@@ -169,7 +172,12 @@ through global placement (`make global-place`), whose database is legalized with
 (flow/ci_legalize.tcl). On that database it runs `scripts/check_floorplan.py`, `make grid`
 (scripts/grid_check.tcl: every shape and supply pin of VDD and VSS connected, which fails on
 full-2's placement), the pin plan (`make pin-check`), the fan-out of `hresetn` (`make
-reset-path-check`) and `signoff run --early`, each with `CHECK_DB=ci_placed.odb`.
+reset-path-check`) and `signoff run --early`, each with `CHECK_DB=ci_placed.odb`. The steps
+before the flow run beside it in a lane of their own, and the checks on the placed database run in
+two lanes once the flow has passed (scripts/ci_lanes.py). Each step's log is in build/strsort/ci
+and is printed whole, in step order, with the step's seconds on its `ci:` line. A step that fails,
+cannot start or runs past `CI_STEP_LIMIT` (2,400 s) fails the CI, which closes with `ci: N passed,
+M failed`.
 
 The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` and `final`
 (GDS). The ECO stage (flow/eco.mk) extracts the routed database as sign-off does

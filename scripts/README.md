@@ -348,3 +348,32 @@ final one. On CI's placed database at commit 1cad312 it printed `hresetn reaches
 register inputs (u_control_registers.u_core_ahb_reset.stage1$_DFF_P_/D)`. `--break-synchronizer`
 moves the second stage's D onto the first stage's input in memory, and the check then fails with
 `core_ahb_rst$_DFF_P_/D is clocked by clk`.
+
+## CI lanes
+
+`ci_lanes.py` runs the steps of `make ci` in lanes. A lane runs its steps one after another, and
+the lanes run side by side. A step may wait for an earlier step of another lane (`--after`), and
+fails without running when that step failed. Each step is a shell command, and its output goes to
+its own log, `build/strsort/ci/NN-NAME.log`. `make ci` uses three lanes:
+
+| Lane | Steps | Threads |
+|---|---|---|
+| bench | 1 to 6: the model's self-test, sign-off's subset, `fetch-check`, `bound-checks`, `crossing-check`, `power-windows` | `nproc` less `THREADS` (7 on the build machine) |
+| flow | 7: the flow through global placement with `check`, then 10: `grid` | `THREADS` (8) |
+| database | 8, 9 and 11: `pin-check`, `reset-path-check`, `early`, once step 7 has passed | one, and two in `early` (runs/ci-2.rst) |
+
+Steps 8 to 11 wait for step 7, because each of them would otherwise start the flow in the same
+folder. When step 7 fails they are not run and count as failed.
+
+Once a lane has ended, the log of each of its steps is printed whole between a line `ci: COMMAND`
+and a line `ci: passed: COMMAND (N s)` or `ci: failed: COMMAND (N s, REASON)`. A log is never
+printed ahead of an earlier step's, so the CI log keeps the step order whichever lane ends first.
+The run closes with each lane's time, the total time and `ci: N passed, M failed`, and exits 1
+when a step failed.
+
+A step fails on a nonzero exit status, on a signal, on a command that cannot be started and on a
+log that cannot be read. A step that runs past `CI_STEP_LIMIT` seconds (2,400) is stopped with its
+whole process group and fails. On toy steps the script printed `ci: failed: echo three; exit 3 (0
+s, exit status 3)`, `ci: failed: sleep 10 & sleep 20; echo never (3 s, timed out after 3 s)` with
+`--limit 3`, `ci: failed: nosuchcommand (0 s, exit status 127)`, and `ci: failed: echo used (0 s,
+not run, as build failed)` for a step that waited for a failed one, each time with exit status 1.
