@@ -248,8 +248,10 @@ fetch-check:
 	$(PYTHON) scripts/fetch_check.py --work $(OUT)/fetch_check --jobs $(THREADS)
 
 # the bench with checks bound into the design, for changes that no port shows: the crossings' data
-# registers and acknowledges, the data gate in LOAD and REFETCH, the lanes' loads, the datapath's
-# commands at gated edges and every clock gate; then the proof that BIST's go never meets a busy engine
+# registers and acknowledges, the data gate in LOAD and REFETCH, the lanes' loads, records and
+# classes, the datapath's commands at gated edges, every clock gate, the reset state of the BIST
+# engine, fetch unit and write compactor, the class counts and every macro word; the bist run again
+# from a random start; then the proof that BIST's go never meets a busy engine
 .PHONY: bound-checks
 bound-checks:
 	$(PYTHON) scripts/bound_checks.py --work $(OUT)/bound_checks --jobs $(THREADS)

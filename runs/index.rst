@@ -134,6 +134,15 @@ standard-cell and macro area that the placer reports.
      - not routed
      - not routed
      - not placed
+   * - mutants-2
+     - b32357f, working tree (RTL unchanged)
+     - bound checks for the survivors of seeds 3 to 5
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
    * - ci-1
      - 0d76a1a
      - global placement, legalized (CI)

@@ -11,8 +11,14 @@ from fetch_check import models
 from gate_models import Failure
 
 REPOSITORY = gate_models.REPOSITORY
-CHECKS = [REPOSITORY / "tb" / name for name in ("handshake_check.sv", "sequencer_check.sv", "clock_gate_check.sv")]
+CHECKS = [REPOSITORY / "tb" / name for name in ("handshake_check.sv", "sequencer_check.sv", "clock_gate_check.sv",
+                                                  "reset_state_check.sv", "lane_check.sv", "macro_hold_check.sv",
+                                                  "compactor_check.sv")]
 RUN_SECONDS = 120
+
+# The bist run again from random register and memory contents, so that a register that the core
+# reset fails to clear shows. The Verilator seed is fixed so that the run repeats.
+RANDOM_START = ("+test=bist +seed=8", "+verilator+rand+reset+2 +verilator+seed+5")
 
 # The proof keeps the sequencer, the BIST engine, the root gate enables and their clock gates, and
 # cuts every other unit and the macros, whose outputs then take any value in every cycle.
@@ -24,7 +30,8 @@ PROOF_SECONDS = 900
 
 # each check's instances (none: one or more, as bound), and its summary line with the counts that
 # show it had something to judge
-BANNERS = {"handshake": 4, "sequencer": 1, "datapath gate": 1, "clock gate": None}
+BANNERS = {"handshake": 4, "sequencer": 1, "datapath gate": 1, "clock gate": None, "reset state": 3, "lane": 4,
+           "macro": 9, "compactor": 1}
 SUMMARIES = {
     "handshake": re.compile(r"^handshake check (\S+): (\d+) launches, (\d+) held cycles, (\d+) requests, "
                             r"(\d+) acknowledges$", re.M),
@@ -32,10 +39,17 @@ SUMMARIES = {
                             r"gate open, (\d+) lane loads$", re.M),
     "datapath gate": re.compile(r"^datapath gate check (\S+): (\d+) edges with a command, (\d+) edges gated$", re.M),
     "clock gate": re.compile(r"^clock gate check (\S+): (\d+) edges passed, (\d+) held$", re.M),
+    "reset state": re.compile(r"^reset state check (\S+): (\d+) edges after a reset, (\d+) flops$", re.M),
+    "lane": re.compile(r"^lane check (\S+): (\d+) records classified, (\d+) with a known length$", re.M),
+    "macro": re.compile(r"^macro check (\S+): (\d+) reads, (\d+) writes$", re.M),
+    "compactor": re.compile(r"^compactor check (\S+): (\d+) count groups, (\d+) edges held$", re.M),
 }
+# kinds reported in one line over all their instances, with the meaning of each count
+GROUPED = {"lane": ("lanes", "records classified", "with a known length"), "macro": ("macros", "reads", "writes")}
 
 results = []
 totals = {}
+summaries = {}
 
 
 def check(name, passed, detail):
@@ -43,16 +57,16 @@ def check(name, passed, detail):
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
 
 
-def run_bench(binary, plusargs, period, log):
+def run_bench(binary, plusargs, period, log, options="", label="", counted=True):
     try:
-        result = subprocess.run([str(binary)] + plusargs.split() + [period], cwd=REPOSITORY, capture_output=True,
-                                text=True, timeout=RUN_SECONDS)
+        result = subprocess.run([str(binary)] + plusargs.split() + options.split() + [period], cwd=REPOSITORY,
+                                capture_output=True, text=True, timeout=RUN_SECONDS)
         text = result.stdout + result.stderr
         status = result.returncode
     except subprocess.TimeoutExpired:
         text, status = "", f"timed out after {RUN_SECONDS} s"
     log.write_text(text)
-    name = plusargs.replace("+", "").replace(" ", ",")
+    name = plusargs.replace("+", "").replace(" ", ",") + label
 
     failed = [line for line in text.splitlines() if re.search(r"BENCH FAIL|%Error|%Fatal", line)]
     bound = {kind: text.count(f"{kind} check in ") for kind in BANNERS}
@@ -62,7 +76,8 @@ def run_bench(binary, plusargs, period, log):
         found = pattern.findall(text)
         if len(found) != bound[kind]:
             unread.append(kind)
-        for match in found:
+        for match in found if counted else []:
+            summaries[(kind, match[0])] = summaries.get((kind, match[0]), 0) + 1
             counts = totals.setdefault((kind, match[0]), [0] * (len(match) - 1))
             for index, value in enumerate(match[1:]):
                 counts[index] += int(value)
@@ -136,8 +151,8 @@ setundef -anyseq
 
 
 def main():
-    parser = argparse.ArgumentParser(description="the bench with the handshake, sequencer and clock gate checks bound into the design, "
-                                                 "and the proof that BIST's go never meets a busy engine")
+    parser = argparse.ArgumentParser(description="the bench with checks bound into the design, and the proof that BIST's go "
+                                                 "never meets a busy engine")
     parser.add_argument("--work", type=Path, default=REPOSITORY / "build" / "bound_checks")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
@@ -161,9 +176,16 @@ def main():
         period = f"+period_ns={design['clocks'][0]['period_ns']}"
         for index, plusargs in enumerate(bench["plusargs"]):
             run_bench(work / "obj" / "bench", plusargs, period, work / f"run{index}.log")
+        plusargs, options = RANDOM_START
+        if plusargs not in bench["plusargs"]:
+            check("random start", False, f"the bench has no run {plusargs}")
+        else:
+            run_bench(work / "obj" / "bench", plusargs, period, work / "random_start.log", options, " from a random start",
+                      counted=False)
 
-        # every instance must have had something to judge over all runs
+        # every instance must have had something to judge over the bench's own runs
         gates = []
+        grouped = {kind: [] for kind in GROUPED}
         for (kind, where), counts in sorted(totals.items()):
             judged = counts[0] > 0 and all(value > 0 for value in counts[1:])
             if kind == "handshake":
@@ -172,6 +194,13 @@ def main():
                 detail = f"{counts[0]} edges in LOAD and REFETCH, {counts[1]} with the data gate open, {counts[2]} lane loads"
             elif kind == "datapath gate":
                 detail = f"{counts[0]} edges with a command, {counts[1]} edges gated"
+            elif kind == "compactor":
+                detail = f"{counts[0]} count groups, {counts[1]} edges held"
+            elif kind == "reset state":
+                detail = f"{counts[0]} edges after a reset, {counts[1] // summaries[(kind, where)]} flops"
+            elif kind in GROUPED:
+                grouped[kind].append((where, judged, counts))
+                continue
             else:
                 gates.append((where, judged, counts))
                 continue
@@ -186,6 +215,14 @@ def main():
         check("clock gate check", bool(gates) and not idle,
               f"{len(gates)} gates, {passed} edges passed, {held} held" if gates and not idle
               else f"{len(gates)} gates; never both passed and held an edge: {', '.join(idle) or 'none bound'}")
+
+        for kind, (plural, first, second) in GROUPED.items():
+            instances = grouped[kind]
+            idle = [where.removeprefix("strsort_tb.dut.") for where, judged, _ in instances if not judged]
+            detail = (f"{len(instances)} {plural}, {sum(counts[0] for _, _, counts in instances)} {first}, "
+                      f"{sum(counts[1] for _, _, counts in instances)} {second}")
+            check(f"{kind} check", len(instances) == BANNERS[kind] and not idle,
+                  detail if not idle else f"{detail}; nothing to judge in {', '.join(idle)}")
 
     prove_mbist_go(work, [REPOSITORY / path for path in json.loads((REPOSITORY / "design.json").read_text())["files"]])
 

@@ -125,9 +125,13 @@ Open items:
   first two pivot records have ended. By reading the RTL none of seed 5's eight survivors shows at
   the ports. A halt that meets a partition sweep is now tested at the ports. Mutants that no port
   shows are answered outside sign-off's bench by `make bound-checks` (in CI): checks bound into the
-  handshakes, the sequencer, the datapath's gate and every clock gate, and a proof that BIST's `go`
-  never meets a busy engine. Sign-off still counts those mutants as survivors. Fifteen survivors of
-  seeds 3 to 5 (four in control logic) have no check and were not proved equivalent.
+  handshakes, the sequencer, the datapath's gate, every clock gate, the lanes, the macro words, the
+  write compactor's class counts and the reset state of three units (shown by a random start of the
+  bist run), and a proof that BIST's `go` never meets a busy engine (runs/mutants-2.rst). Sign-off
+  still counts those mutants as survivors. Eight survivors of seeds 3 to 5 (three in control logic)
+  have no check and were not proved equivalent. One of them, the pointer loader's row gate, shows
+  at the ports with batches whose pointer array starts 16 or 24 bytes into a 32-byte block, which
+  the bench does not have.
 - `make crossing-check` (in CI) measures every crossing's event path against the reset paths and
   fails on a copy of `pulse_sync` without the extra stage. No port shows that copy's fault, because
   every toggle that a reset clears reaches the output only while the destination's reset masks it,

@@ -149,9 +149,10 @@ Sign-off's bench may not reach inside the design, so this file is not in `design
 
 ## Bound checks
 
-`bound_checks.py` builds the bench of `design.json` with three files of checks bound into the design
-and runs each of the bench's runs, then proves one property with SymbiYosys. It is meant for
-changes that no port shows (runs/mutants-1.rst).
+`bound_checks.py` builds the bench of `design.json` with seven files of checks bound into the design
+and runs each of the bench's runs, then the bist run again from a random start, and proves one
+property with SymbiYosys. It is meant for changes that no port shows (runs/mutants-1.rst,
+runs/mutants-2.rst).
 
 | File | Bound into | A run fails when |
 |---|---|---|
@@ -159,14 +160,25 @@ changes that no port shows (runs/mutants-1.rst).
 | `tb/sequencer_check.sv` | `sequencer` | in LOAD or REFETCH the data gate's enable differs from the events that the specification lists (section Clock gating); a lane load is not followed by a class load at the next edge, or a class load has no lane load before it |
 | `tb/sequencer_check.sv` | `strsort` | a lane load, class load, group or pivot read is presented at an edge that `clk_datapath`'s gate holds back |
 | `tb/clock_gate_check.sv` | every `clock_gate` | the gate passes an edge with both its enable and its test enable low |
+| `tb/reset_state_check.sv` | `mbist`, `refetch_unit`, `write_compactor` | a register that the core reset clears is not zero at the edge after a reset edge |
+| `tb/lane_check.sv` | every `partition_lane` | the output record differs from the classified record, or the class differs from the depth character (0 at or beyond the length) against the pivot |
+| `tb/macro_hold_check.sv` | `sram_32x46`, every `sram_256x128` | a word of the model's array changes at an edge without the write enable, or a write leaves other than the write data |
+| `tb/compactor_check.sv` | `write_compactor` | the class counts change at an edge without a count group |
 
 Each side of a check is judged from its first reset on, and a clock gate from the first edge at
 which its enable is high, which the core reset forces. A run fails on a `BENCH FAIL` line, an
 `%Error` or `%Fatal` line, a missing `BENCH PASS`, or a check that was not bound or printed no
 summary. After the runs every bound instance must have had something to judge: launches, held
 cycles, requests and acknowledges for each handshake, LOAD and REFETCH edges with and without the
-gate and lane loads for the sequencer, commands and gated edges for the datapath, and passed and
-held edges for every clock gate.
+gate and lane loads for the sequencer, commands and gated edges for the datapath, passed and
+held edges for every clock gate, edges after a reset for each reset state check, classified records
+and records of known length for the lanes, reads and writes for the macros, and count groups and
+held edges for the compactor.
+
+The random start repeats `+test=bist +seed=8` with `+verilator+rand+reset+2 +verilator+seed+5`, so
+every register, memory and bench variable starts random. It shows a register that the core reset
+fails to clear even where the bench's own runs leave it at zero before every reset. Its summaries
+are not added to the counts above.
 
 The proof (`tb/mbist_go_check.sv`) asserts that BIST's `go` never comes while the engine is busy,
 from a start of zeros with `scan_en` and `test_mode` low. It keeps the sequencer, the BIST engine,
@@ -180,6 +192,11 @@ work folder, most of it in the Verilator build, with 2 s for the runs and 4 s fo
 of the RTL with the mutants of runs/mutants-1.rst failed it, and a copy whose sequencer leaves
 BIST_RUN without `bist_done` failed the proof. `make bound-checks` runs the script, and so does
 `make ci`.
+
+On the working tree of mutants-2 the script passed 25 of 25 in 69 s on 2 threads in an empty work
+folder (67 s for the 18 items of mutants-1 in the same conditions). The ten runs took 2.6 s and
+the random start 0.15 s. Each new check failed on a copy of the RTL with its mutant
+(runs/mutants-2.rst).
 
 ## Gating check
 
