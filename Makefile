@@ -45,11 +45,19 @@ define stage
 	fi
 endef
 
+# A stage's result is copied to build/strsort only when its content differs, and through a
+# temporary file, since sign-off, the DRC draws and the own checks read these copies while later
+# targets that depend on the stage run. A plain cp would truncate final.gds under a running sign-off.
+# $(1) result, $(2) copy
+define publish
+	@cmp -s $(1) $(2) || { cp -p $(1) $(2).part && mv -f $(2).part $(2); }
+endef
+
 .PHONY: pin-check reset-path-check pin-table bump-check drc-draws drc-windows synth floorplan global-place place cts grt route eco final report stage-report check grid early image final-image signoff own-checks scan-shift four-state bist bist-fault power-ratio stage-power power-windows clock-report layout-figures fetch-check crossing-check gating-check handoff ci clean
 
 synth:
 	$(call stage,1_synth,$(SYNTH_INPUTS),1_synth.odb,do-yosys do-1_synth)
-	@cp -p $(RESULTS)/1_2_yosys.v $(OUT)/synth.v
+	$(call publish,$(RESULTS)/1_2_yosys.v,$(OUT)/synth.v)
 	@grep -E " cells$$|Chip area" $(REPORTS)/synth_stat.txt
 
 floorplan: synth
@@ -57,8 +65,8 @@ floorplan: synth
 
 place: floorplan
 	$(call stage,3_place,$(PLACE_INPUTS),3_place.odb,do-place)
-	@cp -p $(RESULTS)/3_place.odb $(OUT)/placed.odb
-	@cp -p $(RESULTS)/3_3_place_gp.odb $(OUT)/global_placed.odb
+	$(call publish,$(RESULTS)/3_place.odb,$(OUT)/placed.odb)
+	$(call publish,$(RESULTS)/3_3_place_gp.odb,$(OUT)/global_placed.odb)
 
 cts: place
 	$(call stage,4_cts,$(CTS_INPUTS),4_cts.odb,do-cts)
@@ -98,17 +106,16 @@ endif
 
 final: eco
 	$(call stage,6_final,$(FINAL_INPUTS),6_final.gds,$(LATE_VT) do-finish do-gds)
-	@cp -p $(RESULTS)/6_final.odb $(OUT)/final.odb
-	@cp -p $(RESULTS)/6_final.gds $(OUT)/final.gds
+	$(call publish,$(RESULTS)/6_final.odb,$(OUT)/final.odb)
+	$(call publish,$(RESULTS)/6_final.gds,$(OUT)/final.gds)
 
 # CI's flow: global placement only, then legalization without repair (flow/ci_legalize.tcl)
-# CI's checks on the copy run side by side and each one comes through here, so the copy is renamed
-# into place and never rewritten under a reader.
+# CI's checks on the copy run side by side and each one comes through here (see publish).
 GLOBAL_PLACE_INPUTS := $(RESULTS)/2_floorplan.hash flow/scan_stitch.tcl flow/pins.tcl flow/pin_plan.toml scripts/pin_plan.py $(SETTINGS)
 global-place: floorplan
 	$(call stage,3_3_place_gp,$(GLOBAL_PLACE_INPUTS),3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$(call stage,3_ci_legal,$(RESULTS)/3_3_place_gp.hash flow/ci_legalize.tcl flow/bank_gates.tcl flow/supplies.tcl,3_ci_legal.odb,run RUN_SCRIPT=$(CURDIR)/flow/ci_legalize.tcl RUN_LOG_NAME_STEM=3_ci_legal)
-	@cp -p $(RESULTS)/3_ci_legal.odb $(OUT)/ci_placed.odb.$$$$ && mv -f $(OUT)/ci_placed.odb.$$$$ $(OUT)/ci_placed.odb
+	$(call publish,$(RESULTS)/3_ci_legal.odb,$(OUT)/ci_placed.odb)
 
 report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report REPORT_DB=3_3_place_gp.odb
