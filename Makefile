@@ -85,6 +85,10 @@ route: grt
 # The ECO stage (flow/eco.mk sets ECO):
 #   vt     threshold-voltage swaps on the routed database, timed on its extracted wires
 #          (flow/eco_vt.tcl); no cell moves and no wire changes, so no router runs.
+#   vt-hold the swaps, then delay chains at the load pins of endpoints still under the hold
+#          target (flow/eco_hold.tcl), whose nets are routed in a cropped copy of the block and
+#          copied back (flow/eco_hold_route.py) before fill and timing (flow/eco_hold_finish.tcl).
+#          With no endpoint left the first of those changes nothing and the other two do not run.
 #   route  the last repairs with buffers and sizing, the chain ends and the port registers'
 #          clocks, then the router in a process of its own (flow/eco.tcl, flow/eco_route.tcl).
 #          On this machine (47 GB) that router's first pass on the repaired database grew past
@@ -93,10 +97,17 @@ route: grt
 # From this stage on the flow reads the SLVT views as well.
 include flow/eco.mk
 LATE_VT := 'ASAP7_USE_VT=$(ECO_VT)' ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)
+ECO_HOLD_SCRIPTS := flow/eco_hold.tcl flow/eco_hold_route.py flow/eco_hold_finish.tcl
 eco: route
 ifeq ($(ECO),vt)
 	$(call stage,5_route,$(ECO_INPUTS) flow/eco_extract.tcl flow/eco_vt.tcl,5_route.odb,run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  && $(ORFS) $(LATE_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt)
+else ifeq ($(ECO),vt-hold)
+	$(call stage,5_route,$(ECO_INPUTS) flow/eco_extract.tcl flow/eco_vt.tcl $(ECO_HOLD_SCRIPTS),5_route.odb,run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  && $(ORFS) $(LATE_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
+	  && $(ORFS) $(LATE_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
+	  && { test ! -f $(RESULTS)/5_5_eco_hold.nets || { $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_route.py RUN_LOG_NAME_STEM=5_5_eco_hold_route \
+	  && $(ORFS) $(LATE_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_finish.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_finish; }; })
 else ifeq ($(ECO),route)
 	$(call stage,5_route,$(ECO_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/bank_gates.tcl flow/port_taps.tcl,5_route.odb,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route)
