@@ -7,7 +7,7 @@ one hard block, laid out flat in ASAP7 with nine SRAM macros, with an AXI4 maste
 for its registers. The ports, registers and programming sequence are given in the strsort
 interface document, and the function, resets and clocking in the strsort specification.
 
-The measured figures below come from rel-2, the closing run of release 1.1: commit 1016965 built
+The measured figures below come from rel-3, the closing run of release 1.2: commit b32357f built
 from a clean checkout into an empty build folder through GDS, with the whole sign-off in both modes,
 the project's own checks and the hand-off views of its final database. Each figure names its run.
 
@@ -19,14 +19,14 @@ Outline
    :widths: 34 66
 
    * - Item
-     - rel-2
+     - rel-3
    * - Die
      - 272.033 x 194.303 um (52,857 um2), 1.400 wide to 1 tall
    * - Core
      - 267.948 x 190.080 um (50,932 um2), from (2.052, 2.160) to (270.000, 192.240) um in die
        coordinates
    * - Standard cells
-     - 131,034 cells, 17,466 um2 (56.7% of the core with the macros), of which 25 are SLVT
+     - 130,443 cells, 17,409 um2 (56.6% of the core with the macros), of which 82 are SLVT
    * - Macros
      - 11,304 um2. Eight fakeram_256x128 banks in one row along the south edge and the
        fakeram_32x46 stack at the centre of that edge, each with a 2 um halo inside the block.
@@ -143,10 +143,10 @@ bumps outwards (bumps, package and chip grid) is not included.
    :widths: 40 30 30
 
    * - Figure (sign-off, TT, 0.7 V)
-     - rel-2
+     - rel-3
      - Limit
    * - Static drop, VSS
-     - 1.70% (11.9 mV)
+     - 1.60% (11.2 mV)
      - 2.4%
    * - Static drop, VDD
      - 1.57% (11.0 mV)
@@ -155,7 +155,7 @@ bumps outwards (bumps, package and chip grid) is not included.
      - the stack macro, at (135.988, 7.584) um
      -
    * - Power in the drop window
-     - 49.88 mW, of which 31.52 mW macros and 3.75 mW clock
+     - 49.73 mW, of which 31.47 mW macros and 3.72 mW clock
      -
 
 The drop window is the first partition pass's distribute sweep of the throughput workload, where all
@@ -182,28 +182,28 @@ synchronizer or a handshake inside the block. The chip need not balance one agai
    * - ``clk``
      - 1.0 ns
      - North, M5, centre
-     - rel-2: 470.7 ps (433.1 to 530.0)
-     - rel-2: 351.1 ps (323.5 to 387.7)
-     - rel-2: 282.8 ps (255.5 to 312.9)
+     - rel-3: 476.6 ps (447.5 to 532.8)
+     - rel-3: 354.7 ps (332.3 to 390.5)
+     - rel-3: 285.4 ps (257.7 to 313.6)
    * - ``hclk``
      - 4.0 ns
      - West, M4
-     - rel-2: 99.0 ps (93.9 to 103.3)
-     - rel-2: 73.0 ps (69.0 to 77.2)
-     - rel-2: 58.1 ps (54.7 to 62.3)
+     - rel-3: 95.7 ps (90.8 to 97.6)
+     - rel-3: 70.5 ps (66.7 to 72.2)
+     - rel-3: 56.1 ps (52.8 to 57.7)
 
 Insertion is the clock arrival at the register clock pins (17,300 on ``clk``, 306 on ``hclk``),
-midway between early and late, on rel-2's extracted wires. The skew within the block is thus
-96.9 ps on ``clk`` at SS (64.2 ps at TT, 57.4 ps at FF) and at most 9.5 ps on ``hclk`` (rel-2).
+midway between early and late, on rel-3's extracted wires. The skew within the block is thus
+85.4 ps on ``clk`` at SS (58.2 ps at TT, 55.9 ps at FF) and at most 6.8 ps on ``hclk`` (rel-3).
 The project's clock report, which drops the derates and also counts the nine memories' clock pins,
-gives 478.6 ps mean and 96.9 ps spread on ``clk`` at SS, and 287.1 ps and 59.4 ps at FF (rel-2).
+gives 484.3 ps mean and 84.9 ps spread on ``clk`` at SS, and 289.5 ps and 56.8 ps at FF (rel-3).
 The ``clk`` insertion at SS lies above the 350 to 450 ps that the specification expected. It takes
 nothing from the port budgets, which count from the mean arrival.
 
 The registers on port paths are held within 50 ps of the mean on ``clk`` and 200 ps on ``hclk``.
-In rel-2 the worst stood 27.9 ps from the mean on ``clk`` and 5.1 ps on ``hclk`` (functional mode,
-SS). Clock-pin slew at TT is limited to 60 ps, and the worst register clock pin reads 48.61 ps in
-rel-2.
+In rel-3 the worst stood 27.6 ps from the mean on ``clk`` and 4.9 ps on ``hclk`` (functional mode,
+SS). Clock-pin slew at TT is limited to 60 ps, and the worst register clock pin reads 59.43 ps in
+rel-3.
 
 Inside the block both clocks are timed with a setup uncertainty of 30 ps on ``clk`` and 120 ps on
 ``hclk``, a hold uncertainty of 8 ps on both, 5% on-chip variation on cells and nets, and 10% more
@@ -267,50 +267,70 @@ block's hold checks take no credit from the chip's wires. ``rst_n`` reaches ``m_
 ``m_axi_awvalid`` and ``m_axi_wvalid`` through a gate at the port (see Resets), so these three
 outputs have a combinational arc from ``rst_n``.
 
-The slack left inside these budgets, in the functional mode except for the scan ports:
+The worst path from or to each group of ports in rel-3, timed by scripts/port_slack.tcl on the
+final netlist with sign-off's extracted parasitics in the functional mode (setup of the test
+ports in the shift mode), is:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Ports
-     - Setup at SS (rel-2)
-     - Hold at FF (rel-2)
-   * - ``m_axi_*`` outputs
-     - +234.5 ps (``m_axi_wvalid``)
-     - +43.2 ps (``m_axi_awaddr[11]``)
-   * - ``rst_n`` to ``m_axi_*valid``
-     - +391.1 ps (``m_axi_arvalid``)
-     -
+     - Setup at SS (rel-3)
+     - Hold at FF (rel-3)
+   * - ``m_axi_ar*`` outputs
+     - +240.6 ps (``m_axi_arvalid``)
+     - +49.8 ps (``m_axi_arid[1]``)
+   * - ``m_axi_arready``
+     - +28.9 ps
+     - +25.4 ps
+   * - ``m_axi_r*`` inputs
+     - +118.7 ps (``m_axi_rvalid``)
+     - +12.8 ps (``m_axi_rid[4]``)
+   * - ``m_axi_rready``
+     - +210.4 ps
+     - +132.9 ps
+   * - ``m_axi_aw*`` outputs
+     - +260.1 ps (``rst_n`` to ``m_axi_awvalid``)
+     - +53.3 ps (``m_axi_awaddr[38]``)
+   * - ``m_axi_awready``
+     - +52.4 ps
+     - +21.2 ps
+   * - ``m_axi_w*`` outputs
+     - +177.2 ps (``rst_n`` to ``m_axi_wvalid``)
+     - +38.8 ps (``m_axi_wdata[149]``)
+   * - ``m_axi_wready``
+     - +38.8 ps
+     - +17.2 ps
+   * - ``m_axi_b*`` inputs
+     - +230.2 ps (``m_axi_bid[3]``)
+     - +13.7 ps (``m_axi_bid[5]``)
+   * - ``m_axi_bready``
+     - +186.9 ps
+     - +151.3 ps
+   * - ``s_ahb_*`` inputs, ``hresetn``
+     - +989.5 ps (``s_ahb_haddr[9]``)
+     - +18.8 ps (``s_ahb_hwdata[27]``)
    * - ``s_ahb_*`` outputs
-     - +1,479.2 ps (``s_ahb_hrdata[13]``)
-     - +58.1 ps (``s_ahb_hrdata[7]``)
+     - +1,472.3 ps (``s_ahb_hrdata[14]``)
+     - +58.6 ps (``s_ahb_hrdata[2]``)
    * - ``irq``
-     - +1,494.8 ps
-     - +68.1 ps
-   * - ``scan_out``, shift mode
-     - +5,664.7 ps (``scan_out[0]``)
-     - +53.2 ps (``scan_out[12]``)
-   * - ``m_axi_*`` inputs
-     - +50.6 ps (``m_axi_awready``)
-     - +18.1 ps (``m_axi_rid[5]``)
-   * - ``s_ahb_*`` inputs
-     - +956.6 ps (``s_ahb_hwdata[0]``)
-     - +19.3 ps (``s_ahb_haddr[6]``)
-   * - ``hresetn``
-     - +1,092.2 ps
-     - +21.7 ps
-   * - ``scan_in``, shift mode
-     - +5,690.3 ps (``scan_in[14]``)
-     - +5.8 ps (``scan_in[1]``)
-   * - ``rst_n`` into the block
-     - +793.2 ps against its 1,000 ps bound
+     - +1,496.2 ps
+     - +68.8 ps
+   * - ``rst_n``
+     - +177.2 ps (to ``m_axi_wvalid``), against its 1,000 ps bound
      -
+   * - ``scan_in``, ``test_mode``, ``scan_en``
+     - +5,693.9 ps in shift (``scan_in[3]``)
+     - +8.7 ps (``scan_in[11]``)
+   * - ``scan_out``
+     - +5,648.5 ps in shift (``scan_out[14]``)
+     - +63.8 ps in shift (``scan_out[15]``)
 
-Sign-off reports the worst path of each endpoint. An output port is an endpoint, so its figures are
-exact. For the inputs the table gives the lowest slack among the endpoints whose worst path starts
-at a port of the group, so a path from an input that ends where another path is worse does not
-appear.
+The script searches every path that starts or ends at a port of the group, so each figure is the
+group's worst path, including paths that end where another path is worse. The hold figure of the
+test inputs is the same in the functional mode, where ``scan_en`` is held at 0 but the flops' scan
+pins are still timed for hold.
 
 In the block's Liberty models (see Timing models) the chip's own drivers take the place of the
 BUFx4 above.
@@ -404,8 +424,9 @@ A top timing the block with its models:
 with the flat block at three points of the tables: the lowest and highest transition and load, and
 50 ps with 10 fF, which lies between table points. It fails on any figure more than 0.5 ps on the
 optimistic side or more than 10 ps on the pessimistic side, and on any figure that either side
-lacks. On rel-2's database every one of the 38,412 figures lay 1.3 to 2.7 ps on the pessimistic
-side (run record handoff-4).
+lacks. On rel-3's database every one of the 38,412 figures lay 1.3 to 2.6 ps on the pessimistic
+side (run record rel-3). Each corner's views are written in a tool session of their own, from the
+SDC without its driving cells, so that no view takes another corner's delays or the port driver's.
 
 Resets
 ------
@@ -460,8 +481,8 @@ The block is full scan, with 16 chains stitched after placement and split by clo
 
    * - Chains
      - Clock
-     - Flops (rel-2)
-     - At ``scan_out`` (rel-2 scan shift simulation)
+     - Flops (rel-3)
+     - At ``scan_out`` (rel-3 scan shift simulation)
    * - 0, 2, 3, 5, 6, 8, 9, 11, 12, 14
      - ``clk``
      - 1,153 each
@@ -475,7 +496,7 @@ The block is full scan, with 16 chains stitched after placement and split by clo
      - 306
      - The data returns true after 306 shift cycles
 
-All 17,606 flops of rel-2 are on a chain.
+All 17,606 flops of rel-3 are on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +523,7 @@ Memory BIST
 
 The memory BIST runs March C- on the eight banks in parallel and then on the stack, on ``clk``, and
 is started and read through the AHB slave. A run takes 2,880 ``clk`` cycles and a few more for its
-start and end (2,916 to DONE in rel-2's simulation of the final netlist). It overwrites both
+start and end (2,916 to DONE in rel-3's simulation of the final netlist). It overwrites both
 record buffers and the stack, and it raises no interrupt.
 
 .. list-table::
@@ -553,13 +574,13 @@ A run:
 
 To show that the comparators can fail, write 0x3 (START and INVERT) instead. Every macro must then
 report FAIL, and BIST_STATUS reads 0x0001_FF06. ``hresetn`` during a run lets it finish and drops
-its result, and ``rst_n`` ends it without DONE. In rel-2's simulation of the final netlist all
+its result, and ``rst_n`` ends it without DONE. In rel-3's simulation of the final netlist all
 nine macros passed, and with INVERT BIST_STATUS read 0x0001_FF06.
 
 Sign-off margins
 ----------------
 
-Rel-2 passes sign-off in both modes (``SIGNOFF PASS strsort: 28 passed``). Its smallest margins,
+Rel-3 passes sign-off in both modes (``SIGNOFF PASS strsort: 28 passed``). Its smallest margins,
 which a chip-level change could use up:
 
 .. list-table::
@@ -567,22 +588,23 @@ which a chip-level change could use up:
    :widths: 40 30 30
 
    * - Figure (sign-off)
-     - rel-2
+     - rel-3
      - Limit
    * - Setup at SS, functional mode
-     - +5.4 ps, into ``gen_lane[0].u_partition_lane.pivot[1]``
+     - +5.1 ps, into ``compactor_write_data[168]``
      - no negative slack
    * - Hold at FF, both modes
-     - +3.3 ps, into ``batch_dst_addr[11]``
+     - +4.1 ps, into the SI pin of ``u_refetch_unit.read_data_valid``
      - no negative slack
    * - Clock-pin slew at TT
-     - 48.61 ps (11.39 ps under the limit), ``u_refetch_unit.beat_error``
+     - 59.43 ps (0.57 ps under the limit), ``u_sequencer.snoop_char[8]``
      - at most 60 ps
    * - Port registers from the mean, ``clk`` at SS
-     - 27.9 ps
+     - 27.6 ps
      - at most 50 ps
 
-The block's own hold margin at FF (+3.3 ps in rel-2) is small. A top that times the block flat,
+The block's own hold margin at FF (+4.1 ps in rel-3) is small, and the clock-pin slew leaves
+0.57 ps. A top that times the block flat,
 with its netlist and SPEF, should expect the hold figures inside the block to read a few ps
 differently from the block alone, since the chip's clock tree, drivers and loads take the place of
 the block's SDC at its pins. No such top-level figure has been measured.
@@ -603,14 +625,14 @@ These remain open for the block as handed off:
      - 2.8 mW from the stack's Liberty view (run record macro-power)
      - 1 mW in the specification, so power and drop read high at the stack
    * - Synthesized size
-     - 123,915 synthesized, 131,034 after routing (rel-2 sign-off)
+     - 123,915 synthesized, 130,443 after routing (rel-3 sign-off)
      - about 50,000 in the statement of work, within the fixed outline
    * - ``clk`` insertion at SS
-     - 470.7 ps mean (rel-2)
+     - 476.6 ps mean (rel-3)
      - 350 to 450 ps expected by the specification
 
 The power ratios of the standard cells against full load over the partition phase, open in rel-1
-at 17.8% idle and 54.5% refetch-bound, are met in rel-2 at 6.9% and 34.8% (rel-2 power-ratio
+at 17.8% idle and 54.5% refetch-bound, are met in rel-3 at 7.0% and 34.5% (rel-3 power-ratio
 check, limits 15% and 45%). The clock gating and the smaller clock tree cells that closed them are
 described in the run records power-2 and power-3.
 
@@ -620,15 +642,16 @@ These were not checked, or rest on estimates:
   their power and its share of the drop are estimates.
 - The kit has no LVS deck and no antenna rules. LVS traced the metal and vias to the cells' pins
   without device extraction, with the macros as black boxes.
-- The DRC deck ran on 112 of the die's 560 windows in rel-2, and 18 rules that the kit's own
-  blocks also break were not judged.
+- The DRC deck ran on 345 of the die's 560 windows in rel-3, over sign-off's own draw and ten
+  further draws (run record rel-3), none of them over the eight banks, and 18 rules that the kit's
+  own blocks also break were not judged. The router's own check covers the whole die.
 - Equivalence with the RTL was proved with ``scan_en`` and ``test_mode`` at 0 only, and
   ``scan_out`` was not compared. The chains are covered by the scan shift simulation.
 - No fault coverage figure exists for the chains.
-- Sign-off's mutants check draws 30 mutants. The default draw, which sign-off runs, and seeds 2
-  and 4 pass its bar of 85%, while seeds 3 and 5 catch 23 and 22 (run record mutants-1). Mutants
-  that no port shows are checked by assertions bound into the design and by a proof, outside
-  sign-off's bench (the project's bound checks), and sign-off still counts them as survivors.
+- Sign-off's mutants check draws 30 mutants. The default draw, which sign-off runs, and seeds 2, 3
+  and 4 pass its bar of 85%, while seed 5 catches 22 (run record mutants-1). Mutants that no port
+  shows are checked by assertions bound into the design and by a proof, outside sign-off's bench
+  (the project's bound checks, run record mutants-2), and sign-off still counts them as survivors.
 - That every crossing's event path is one flop longer than the foreign reset's path is checked by
   an assertion bound into every crossing, outside sign-off's bench (the project's crossing check).
 - The fetch unit writes a table entry's pointer one cycle after allocation, which is safe because

@@ -233,6 +233,24 @@ standard-cell and macro area that the placer reports.
      - 0
      - 0 (router and drc)
      - 17,417 (cells, sign-off)
+   * - rel-3
+     - b32357f, clean checkout, empty build folder (release 1.2)
+     - GDS, whole sign-off run, own checks, hand-off views and release run: SIGNOFF PASS, own checks 10 of 10
+     - +5.1 (sign-off, SS); -54.7 before the ECO, -51.1 at global routing
+     - 0
+     - +4.1 (sign-off, FF)
+     - 0
+     - 0 (router and drc)
+     - 17,409 (cells, sign-off)
+   * - eco-hold-1
+     - full-7's routed database with ``ECO=vt-hold``
+     - ECO stage and final stage on a copy, no sign-off
+     - +5.0 (flow's view)
+     - not read
+     - +3.1 (flow's view, with 10 ps input margin)
+     - 0
+     - 0 (router on the new nets)
+     - not read
    * - handoff-1
      - full-3 with the threshold-voltage ECO
      - hand-off views, read back and compared with the flat block
