@@ -157,7 +157,9 @@ Open items:
   an empty HOME beside two flow runs, it took 24.0 min (`ci: 11 passed, 0 failed`). With the bench
   steps beside the flow it took 18.2 min on b32357f with the lanes, beside one flow run at 8
   threads (runs/ci-2.rst). The flow through global placement, 16.5 min of that run, is the critical
-  path.
+  path. On commit 9060ccc with the `drc-windows` row in signoff/pending, beside rel-3's release run,
+  hand-off and DRC draws, CI took 23.2 min (`ci: 11 passed, 0 failed`), with the flow lane at
+  22.9 min.
 - Hold at FF closed with 0.9 ps in full-7, on `scan_in[3]` into a chain head whose cells were all
   RVT, so that the ECO stage could not slow it. In rel-3 the same input keeps +8.7 ps at the ports
   (`scan_in[11]` is the worst), but a hold miss on such a path still has no repair after routing.
