@@ -86,8 +86,15 @@ proc stages {path_end} {
   return $result
 }
 
+# Worst slacks come from the path search that report_checks uses. After a flop is swapped,
+# worst_slack can keep the new cell's data pin with no required time and return minus its arrival
+# (rel-3: -1174.52 ps at r_data[145]/D, while the paths gave +5.14 ps).
 proc wns {kind} {
-  return [format %.2f [worst_slack -$kind]]
+  set worst [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack]
+  if {[llength $worst] == 0} {
+    error "no constrained $kind path found"
+  }
+  return [format %.2f [get_property [lindex $worst 0] slack]]
 }
 proc counts {} {
   global block
