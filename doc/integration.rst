@@ -163,6 +163,62 @@ eight banks are active. The macro power is an estimate from typical-only views, 
 counted at 2.8 mW against the 1 mW of the specification, so the drop at the stack reads high.
 A bump pattern other than the one above invalidates the drop figures.
 
+Power
+-----
+
+The table gives the block's power at TT in the loads of the specification, from
+scripts/power_ratio.py (``make power-ratio``) on rel-3's final netlist and extracted parasitics.
+Every window comes from the bench's ``+test=workload`` run, and the engine's state in it was
+confirmed by the power-ratio check. Memory power is taken from the kit's typical-only views and is
+an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 30 9 9 9 9
+
+   * - Load
+     - Bench test and window (ns)
+     - How the window was found
+     - Standard cells (mW)
+     - Memory, estimate (mW)
+     - Total (mW)
+     - Standard cells against full load (limit)
+   * - Idle
+     - before ``workload_random``, 47 to 2046
+     - 500 ``hclk`` cycles after reset, before START. The sequencer is idle with its data gate
+       off, and every root and bank gate is off.
+     - 1.012
+     - 9.290
+     - 10.303
+     - 7.0% (15%)
+   * - Full (partition phase)
+     - ``workload_random``, 7089 to 16206
+     - Last R beat of the load to the rise of ``irq``. Every pass lies inside it, and no state
+       other than ``LOAD``, ``PASS``, ``FINISH`` and ``IDLE`` is seen.
+     - 14.477
+     - 18.149
+     - 32.626
+     - reference
+   * - Distribute sweep, 160 cycles
+     - ``workload_random``, 7409 to 7569
+     - 320 to 480 ``clk`` cycles after the last R beat of the load, in the first distribute sweep,
+       with all eight banks accessed
+     - 18.206
+     - 30.726
+     - 48.933
+     - 125.8% (no limit)
+   * - Refetch-bound
+     - ``workload_refetch``, 37319 to 38169
+     - Longest stretch of string reads in flight after the load. The engine is in ``REFETCH``,
+       with the datapath and loader gates off and the fetch and memory gates on.
+     - 5.000
+     - 10.283
+     - 15.283
+     - 34.5% (45%)
+
+The distribute sweep is sign-off's power and drop window (see Supply), for which sign-off's own
+power analysis gives 49.73 mW (rel-3).
+
 Clocks
 ------
 
