@@ -23,7 +23,7 @@ SETTINGS := flow/config.mk
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/func.sdc constraints/flow.sdc flow/synth.tcl $(SETTINGS)
 FLOORPLAN_INPUTS := $(RESULTS)/1_synth.hash flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SETTINGS)
 PLACE_INPUTS := $(RESULTS)/2_floorplan.hash flow/scan_stitch.tcl flow/pins.tcl flow/pin_plan.toml scripts/pin_plan.py flow/bank_gates.tcl flow/supplies.tcl $(SETTINGS)
-CTS_INPUTS := $(RESULTS)/3_place.hash flow/cts_pre.tcl flow/cts_post.tcl flow/delay_trim.tcl flow/port_taps.tcl flow/route.mk
+CTS_INPUTS := $(RESULTS)/3_place.hash flow/cts_pre.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_memory.tcl flow/port_taps.tcl flow/scan_order.tcl flow/scan_stitch.tcl flow/route.mk
 GRT_INPUTS := $(RESULTS)/4_cts.hash flow/grt_pre.tcl flow/route.mk
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.hash flow/route.mk
 ECO_INPUTS := $(RESULTS)/5_3_route.hash flow/eco.mk
@@ -161,9 +161,9 @@ stage-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$(basename $(STAGE_DB))_report \
 	  REPORT_DB=$(STAGE_DB) REPORT_SDC=$(patsubst %.odb,%.sdc,$(STAGE_DB))
 
-# the project's own checks on the final netlist (the chain list as the route ECO, if chosen, leaves it)
+# the project's own checks on the final netlist (the chain list as the clock tree stage orders it, or as the route ECO leaves it)
 scan-shift: final
-	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v $(REPORTS)/$(if $(filter route,$(ECO)),5_eco_scan_chains.txt,3_scan_chains.txt) \
+	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v $(REPORTS)/$(if $(filter route,$(ECO)),5_eco_scan_chains.txt,4_scan_chains.txt) \
 	  --work $(OUT)/scan_shift --jobs $(THREADS)
 
 four-state: final

@@ -8,7 +8,10 @@ review of the plan and were settled before the unit RTL. Cases G1 to G8 are from
 gating added after the RTL freeze (specification, section Clock gating), and G9 and G10 were found by
 the gating check while that change was built. Cases G11 to G13 are from a review of the later change
 that closes the sequencer's data gate in LOAD and REFETCH, made by reading the RTL and the bench
-without running them.
+without running them. Cases T1 to T5 are from the review of the plan for release 1.3's clock tree
+against the budgets and at the limits, before the tree was built (specification, section Clock
+tree). Cases T6 to T11 are from a review of the tree's own plan, once written, by one reviewer given
+only the requirements and the plan.
 
 The last column names the testbench run that covers each case (plusarg ``+test=NAME``), the sign-off
 check, or the project's own check (``make gating-check``, Scripts, section Gating check). Severity is High where a batch can give a wrong result, hang or break a limit, Medium where only a
@@ -265,3 +268,99 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - Kept. The enable then does not depend on the argument that those edges clear them, and the clock
        gating check of ``u_sequencer.u_data_gate`` is read on the routed run.
      - Clock gating check on a routed run
+   * - T1
+     - The insertion delay is a hand-off figure. A top balanced on release 1.2's ``clk`` insertion
+       (484 ps mean at SS on rel-3) would receive a block whose registers clock well over 100 ps
+       earlier with the new tree, and every boundary path would shift by that much.
+     - High
+     - The integration notes give the insertion at SS, TT and FF of release 1.2 and of release 1.3
+       and the change that a top balanced on 1.2 must make, and the specification's expected range
+       follows the new tree.
+     - scripts/clock_report.tcl on the closing run of release 1.3 (not yet run)
+   * - T2
+     - A memory clock offset chosen at SS alone, with variation counted over the whole clock path
+       and the memory pins inside the register spread, either overstates the margin that the bank
+       paths get or forces the register spread to cover the offset.
+     - Medium
+     - The offset is derived with on-chip variation counted from the point where the memory and
+       register clock paths split, setup at SS and hold at FF separately, and the memory pins stand
+       outside the register spread (specification, section Clock tree, Memory branch).
+     - scripts/clock_report.tcl, memory pins against the planned offset at SS and FF
+   * - T3
+     - The flow repairs clock slew at SS and FF, while sign-off reads register clock pins at TT, 4
+       to 10% lower than at SS. On rel-3 the flow left ``u_sequencer.snoop_char[8]``'s driver
+       unrepaired, sign-off read 59.43 ps against 60, and the ECO stage had swapped clock drivers to
+       SLVT to get there.
+     - Medium
+     - The tree's leaves are sized for 55 ps at TT, the flow's and sign-off's clock-pin slew are
+       compared pin by pin at TT on the routed parasitics, and the ECO stage reports a register clock
+       pin over 55 ps at TT as a fault of the tree instead of swapping its driver.
+     - Not yet covered: the comparison at TT has not run on a routed database of the new tree
+   * - T4
+     - A new tree that signs off with less hold or clock-slew margin than release 1.2 (+4.1 ps, 59.43
+       ps), or with more standard-cell power, would be released although it is worse at hand-off.
+     - Medium
+     - Release 1.3 needs sign-off, the own checks and the hand-off to pass, hold at FF and clock-pin
+       slew at TT no worse than rel-3's, and the partition-phase, idle and refetch-bound standard-cell
+       power no higher than rel-3's (14.48, 1.01 and 5.00 mW). Otherwise release 1.2 stays released.
+     - Closing run of release 1.3 (not yet run)
+   * - T5
+     - Drawing further DRC seeds until a coverage aim is met never ends, because sign-off's draws
+       never fall on the windows over the banks (rel-3: 345 of 560 windows after eleven draws).
+     - Low
+     - The closing database gets sign-off's draw and the same ten seeds as rel-3 (2 to 7 and 9 to
+       12), and its coverage is compared with rel-3's 345 windows.
+     - DRC draws on the closing run of release 1.3 (not yet run)
+   * - T6
+     - A memory clock offset of 0 ps takes 20 ps from the bank write path against rel-3, where the
+       memory clocks came 20 ps after the registers' mean and ``wd_in[43]`` of bank b2 kept 2.5 ps
+       at SS: 2.5 - 20 = -17.5 ps.
+     - High
+     - The memory clock pins are planned 30 ps after the registers' mean at SS. The read path keeps
+       about 82 ps of its 92.6, and the hold side needs 18 ps more at FF, where rel-3 used 2 hold
+       buffers on memory inputs.
+     - scripts/clock_report.tcl and sign-off's timing on the closing run (not yet run)
+   * - T7
+     - The plan let a unit move to any net of its branch. An ungated unit moved below the sequencer's
+       data gate would clock the state register, the root enables and the core half of the
+       crossings through a gate that opens in IDLE only on START, so START would never be taken.
+     - High
+     - A unit moves only to a net that its branch reaches through buffers alone, so it keeps exactly
+       the gates above it. flow/clock_balance.tcl collects its candidates that way
+       (``balance_cone`` without gates), and the plan now says so.
+     - ``make gating-check`` and sign-off's bench on the final netlist (not yet run on the new tree)
+   * - T8
+     - The stack's clock pin, driven by a buffer beside the tap, skips the bank gates' ICG stage and
+       arrives about 40 ps at SS (24 ps at FF) before the bank clock pins.
+     - Medium
+     - The stack's buffer hangs below the west half's buffer, two stages below the tap as the banks
+       are, and the stage log reports the stack's arrival beside the banks'.
+     - The clock tree stage log (``memory branch on ...``) on the closing run (not yet run)
+   * - T9
+     - The plan counted the shared clock path to the trunk repeater and said the variation from the
+       split was carried by the budgets. The write queues hang on ``clk_datapath``, so they share only
+       the root buffer with the memory branch, about 30 ps of variation at SS and 18 ps at FF, and the
+       budgets of section Timing hold none of it.
+     - Medium
+     - The plan counts from the root buffer and states that sign-off applies the derates, so the
+       variation comes out of the path margins. The closing run's timing is read on the extracted
+       wires with the derates.
+     - Sign-off's timing on the closing run (not yet run)
+   * - T10
+     - A bank gate's enable is timed against the gate's clock pin, one ICG delay ahead of the bank's
+       clock pin, so it has less time than the bank's data inputs. If the enable is formed as late
+       as the write data, the gate's setup fails before the bank input does.
+     - Medium
+     - None in the design: the enables are timed by sign-off's clock gating checks against the
+       gate's own clock pin, they passed on rel-3, and the RTL changes only on a failing report.
+       The closing run reads them again with the later memory clocks.
+     - Sign-off's timing (clock gating checks) on the closing run (not yet run)
+   * - T11
+     - The enable registers of the root gates sit on the ungated register tree, so the enable path
+       starts at the registers' mean and ends at the gate's clock pin about 300 ps earlier at SS.
+       The plan said the enables lose no insertion delay.
+     - Low
+     - The path keeps about 600 ps of its 1,000 ps, as on rel-3 (its enable registers were clocked
+       111 to 306 ps after their gates). The plan and section Clock gating now say that the enable
+       does not cross the block in the cycle it gates, and give this timing.
+     - Sign-off's timing on the closing run (not yet run)

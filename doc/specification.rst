@@ -513,8 +513,9 @@ Clock gating
 ------------
 
 The ``clk`` root has five root clock gates beside it. The sequencer computes each enable one cycle
-early (``root_enable_next``), and the top registers it on the ungated trunk beside the gate, ORed with
-``core_rst``. The enable therefore does not lose the tree's insertion delay while crossing the block.
+early (``root_enable_next``), and the top registers it on the ungated tree beside the gate, ORed with
+``core_rst``. The enable therefore does not cross the block in the cycle that it gates (section Clock
+tree gives its timing).
 A unit on a gated clock receives no command in a cycle whose edge is gated, and it holds its state
 while gated.
 
@@ -689,6 +690,125 @@ being written. Its 48 table entries (5,424 payload flops) are clocked only by th
 allocated or taking a first beat. By flop count alone the refetch-bound load clocks 22% of the flops
 that full load clocks. The measured ratio decides.
 
+Clock tree
+----------
+
+``clk`` enters at the north centre (x 136 um) and reaches about 17,300 registers and the nine
+memory clock pins. The tree is built by the flow scripts in three parts: a trunk that the scripts
+place, leaves that the tree builder clusters below each tap and each lower clock gate, and a memory
+branch that joins the register tree once it is built. Every clock buffer and clock gate is LVT,
+like the flops, so that the trunk, the gates and the leaves scale alike from SS to FF.
+
+Trunk and taps
+~~~~~~~~~~~~~~
+
+A root buffer (BUFx16f) stands 3 um inside the core below the ``clk`` pin, and the five root gates
+stand in a row beside it. Their enable registers and OR gates stand next to them, so that each
+enable travels a few microns, but the registers are clocked on the ungated register tree with the
+other registers. The enable path from such a register to its gate therefore starts at the
+registers' mean arrival and ends at the gate's clock pin, about 300 ps earlier at SS, which leaves
+it about 600 ps of its 1,000 ps. The root buffer drives the root gates and one trunk for the
+ungated registers. Each trunk runs from its gate (or from the root buffer) toward the centre of its
+branch's sinks, with a BUFx16f repeater every 80 um, and ends in taps.
+
+- A register tap (BUFx16f) at the centre of the branch's registers. The tree builder clusters the
+  registers below it, 20 sinks at most within 60 um, with BUFx12 buffers.
+- A gate tap (BUFx16f) for each group of the branch's lower clock gates, at most 50 um across. It
+  drives the gates directly, and the tree builder builds each gate's own tree below it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Region
+     - Branch
+     - Registers on the tap
+     - Lower clock gates
+   * - Lanes, aligner and compactor between the banks
+     - ``clk_datapath``
+     - 3,305
+     - none
+   * - Sequencer and the core's ungated registers
+     - ``clk`` (root buffer)
+     - 176, the root gates' enable registers among them
+     - the sequencer's data gate (749)
+   * - Fetch unit
+     - ``clk_fetch``
+     - 408
+     - 12 entry groups (440 each), 4 item slots (74 each), select, fill, event and beat
+   * - Pointer loader
+     - ``clk_loader``
+     - 194
+     - 16 rows (160 each)
+   * - AXI master and writeback
+     - ``clk_memory``
+     - 176
+     - AR, AW, R and W port registers, 8 queue groups, beat, group, input and response
+   * - BIST
+     - ``clk_bist``
+     - 68
+     - none
+
+``hclk`` (306 registers on the west edge) is left to the tree builder.
+
+Matching
+~~~~~~~~
+
+Branches differ in depth, because a lower gate and its tree add about one buffer stage and the
+builder's trees grow with their sink count. Once the tree is built, each register tap and each lower
+gate is a unit, and its mean register arrival at SS is compared with the latest unit's. A unit that
+lies more than one and a half pad delays early moves to another net of its own branch that the
+branch reaches through buffers alone, so that the unit keeps exactly the gates above it. The net
+must lie above the leaves, outside the unit's own cone, and have a load within 30 um of the unit,
+and its arrival there must make up the difference without passing it. Any rest is made up with at
+most two BUFx2 pads in front of the unit. No branch carries a longer delay chain. The tree builder
+moves every gate that drives a net of its list to the centre of that net's sinks, so each gate tap
+is moved back to the centre of its gates first.
+
+Memory branch
+~~~~~~~~~~~~~
+
+The eight bank gates (ICGx8DC) and the stack's clock pin are taken off ``clk`` before the tree is
+built. After the matching, a memory tap at the centre of the bank row drives one BUFx12 for each
+half row, each feeding four bank gates. The stack's BUFx12 hangs below the west half's buffer, so
+that the stack, which has no gate, sees two stages below the tap as the banks do. The branch joins
+the ungated tree at the net whose arrival puts the memory clock pins at the planned offset from the
+registers' mean.
+
+The memory clock pins are planned 30 ps after the registers' mean at SS. The offset follows from
+three paths, measured on rel-3's clock tree stage, where the memory clocks came about 20 ps after
+the registers' mean.
+
+- Into the banks (setup at SS, budget 915 ps): the write data leave the compactor's write queues in
+  the centre gap and cross the crossbar to the far banks. The worst bank input kept only 2.5 ps
+  (``wd_in[43]`` of bank b2). Every picosecond that the memories' clock comes later is added to
+  this path, so 30 ps gives it about 12 ps more than rel-3 had.
+- Out of the banks (setup at SS, budget 730 ps): the worst read path kept 92.6 ps, and keeps about
+  82 ps at 30 ps.
+- Into the banks at FF (hold, 63 ps): the paths from the write queues are long, and on rel-3 only 2
+  of 9,059 hold buffers served a memory input. The offset grows the hold requirement by its FF
+  value.
+
+On-chip variation counts from the point where the two clock paths split. The write queues hang on
+``clk_datapath``, which leaves at the root gate, while the memory branch leaves the ungated tree, so
+the two clock paths share only the root buffer. With 5% on the rest, about 300 ps on each side at
+SS and 180 ps at FF, a setup check between a write queue and a bank sees about 30 ps of variation,
+and a hold check at FF about 18 ps. Sign-off applies the derates itself, so this variation is not in
+the budgets of section Timing and comes out of the margins above. An offset planned at SS shrinks at
+FF with the delays, to about 0.6 of its SS value (18 ps here), which is the hold side's extra
+requirement.
+
+The memory clock pins are not registers, so the spread of the register tree counts without them.
+
+Figures
+~~~~~~~
+
+The aims for the tree are an insertion of at most 320 ps at SS, at most 50 ps between the earliest
+and the latest register clock pin, the memory clock pins within 10 ps of their planned offset at
+SS and at FF, every register clock pin at most 55 ps of slew at TT, and the port registers within
+50 ps of the mean. scripts/clock_report.tcl gives the insertion and spread per branch without the
+SDC's derates.
+
 Modes
 -----
 
@@ -841,7 +961,7 @@ The AXI pins stand 0.288 um apart (six M5 tracks), so that the 692 north pins sp
 to M4. The plan holds the outline of 272.033 x 194.303 um that it was made for.
 
 Signals use M1 to M7. The ``clk`` root is at the north center, with the root gates beside it, and the
-SRAM clock pins hang on the register tree.
+SRAM clock pins hang on the register tree (section Clock tree).
 
 Power grid
 ----------

@@ -139,16 +139,20 @@ foreach leaf $resized {
 estimate_parasitics -placement
 utl::info FLW 987 "[expr {[llength $resized] - $restored}] of $leaf_count leaf buffers resized, $restored put back"
 
-# delay chains and port registers against the mean arrival
+# taps matched, the memory branch and the port registers
 set flow_dir [file dirname [info script]]
-source $flow_dir/delay_trim.tcl
-trim_delay_chains clk
-small_delay_chains clk
+source $flow_dir/clock_balance.tcl
+source $flow_dir/clock_memory.tcl
 source $flow_dir/port_taps.tcl
 port_taps
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
+
+# scan chains in the order of the tree
+source $flow_dir/scan_order.tcl
+order_scan_chains
+estimate_parasitics -placement
 
 # setup and hold repair against the built tree
 repair_timing_helper

@@ -5,11 +5,11 @@ set_wire_rc -clock -layer M5
 # each memory's own clock gate at full drive
 # A bank's clock pin is 25 fF, which ICGx1 drives at about 160 ps of transition at TT against
 # the 60 ps that sign-off allows at a clock pin; ICGx8DC drives it at about 32 ps. The gate is
-# the only driver of that net (the tree builder adds no buffer below a gate with one sink).
+# the only driver of that net. LVT, like every other clock cell.
 set block [ord::get_db_block]
-set strong [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+set strong [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 if {$strong eq "NULL"} {
-  utl::error FLW 951 "ICGx8DC_ASAP7_75t_R is not in the libraries"
+  utl::error FLW 951 "ICGx8DC_ASAP7_75t_L is not in the libraries"
 }
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -26,23 +26,5 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock gates that drive a tree at four times the drive
-# A gate from the RTL is ICGx1, and the tree builder hangs a whole branch on it. In full-2 the
-# estimate put such a gate's delay 20 to 27 ps above the extracted one, so that hold repair
-# before routing saw a launch clock later than sign-off did (34 scan inputs at -9.5 ps).
-set tree_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-if {$tree_gate eq "NULL"} {
-  utl::error FLW 954 "ICGx4_ASAP7_75t_R is not in the libraries"
-}
-set count 0
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
-  set output [$gate findITerm GCLK]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  if {[llength [[$output getNet] getITerms]] <= 2} continue
-  if {![$gate swapMaster $tree_gate]} {
-    utl::error FLW 955 "[$gate getName] could not take ICGx4_ASAP7_75t_R"
-  }
-  incr count
-}
-utl::info FLW 956 "$count clock gates driving a tree are now ICGx4"
+# trunk, taps and the tree builder's net list
+source [file join [file dirname [info script]] clock_tree.tcl]

@@ -1,0 +1,277 @@
+# clk taps matched and the memories hung on the built tree
+# Needs the trunk of clock_tree.tcl, the built tree, propagated clocks and placement parasitics.
+set block [ord::get_db_block]
+
+# late arrival of a rising clock edge at a pin, in ps
+proc balance_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "" || $pin eq "NULL"} { return "" }
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock} [$path tag] -> corner clock]} continue
+    if {$corner ne "slow" || $clock ne "clk"} continue
+    set time [expr {[$path arrival] * 1e12}]
+    if {$latest eq "" || $time > $latest} { set latest $time }
+  }
+  $paths finish
+  return $latest
+}
+
+proc balance_output {inst} {
+  foreach name {Y GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  return "NULL"
+}
+
+proc balance_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  return "NULL"
+}
+
+# register clock pins below a clock cell, through buffers and gates
+proc balance_sinks {inst} {
+  set sinks {}
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set pending [lassign $pending cell]
+    set output [balance_output $cell]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match ICG* $master] || [regexp {^(BUF|INV|CKINV)} $master]} {
+        lappend pending $load
+      } elseif {[[$load getMaster] isSequential]} {
+        lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc balance_mean {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set time [balance_arrival $pin]
+    if {$time eq ""} continue
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc balance_pad {inst index cell} {
+  set block [ord::get_db_block]
+  set input [balance_input $inst]
+  set net [$input getNet]
+  set name clk_pad_${index}_[string map {. _ \\ {} [ {} ] {}} [$inst getName]]
+  set pad [odb::dbInst_create $block $cell $name]
+  set padded [odb::dbNet_create $block $name]
+  $padded setSigType CLOCK
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $padded
+  $input disconnect
+  $input connect $padded
+  $pad setLocation {*}[$inst getLocation]
+  $pad setPlacementStatus PLACED
+}
+
+# gate taps back beside their gates
+# The tree builder moves each gate that drives a net of its list to the centre of that net's
+# sinks, so a gate tap placed before the tree can end up far from its gates.
+foreach name $::clock_gate_taps {
+  set tap [$block findInst $name]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  $tap setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+}
+
+# units: the register taps and every gate below a gate tap
+set units {}
+foreach name $::clock_tap_nets {
+  lappend units [$block findInst $name]
+}
+foreach name $::clock_gate_taps {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal]} { lappend units [$iterm getInst] }
+  }
+}
+
+proc balance_unpad {inst} {
+  set input [balance_input $inst]
+  set padded [$input getNet]
+  foreach iterm [$padded getITerms] {
+    if {[$iterm isOutputSignal]} { set pad [$iterm getInst] }
+  }
+  set source [[$pad findITerm A] getNet]
+  $input disconnect
+  $input connect $source
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $padded
+}
+
+# pad the early units toward the latest
+# A unit's mean is taken over the registers below it. Each round gives every unit that lies more
+# than half a pad early one more pad, and takes it out again where it overshoots. Two rounds at
+# most, so that no branch carries a delay chain longer than two buffers.
+set pad_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set pad_estimate 25.0
+set sinks {}
+set means {}
+foreach unit $units {
+  dict set sinks [$unit getName] [balance_sinks $unit]
+  dict set means [$unit getName] [balance_mean [dict get $sinks [$unit getName]]]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+
+# nets below a net through buffers only, or through buffers and gates
+proc balance_cone {net through_gates} {
+  set found [list $net]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {![regexp {^(BUF|INV|CKINV)} $master] && !($through_gates && [string match ICG* $master])} continue
+      set output [balance_output $load]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      lappend found [$output getNet]
+      lappend pending [$output getNet]
+    }
+  }
+  return $found
+}
+
+# the net just below the root gate of a unit's branch, or the root buffer's for the ungated branch
+proc balance_branch_root {unit} {
+  set net [[balance_input $unit] getNet]
+  for {set depth 0} {$depth < 50} {incr depth} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[string match u_gate_* [$driver getName]] || [$driver getName] eq "clk_root"} { return $net }
+      set net [[balance_input $driver] getNet]
+    }
+  }
+  return ""
+}
+
+proc balance_driver_time {net} {
+  sta::worst_slack_cmd max
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [balance_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return ""
+}
+
+# early units rehung lower in their own branch
+# Where a unit lies more than one and a half pads early, it moves to the net of its branch whose
+# arrival at the load nearest the unit, plus the unit's own delay to its registers, comes nearest
+# the target without passing it. The nearest load must lie within 30 um, or the new wire would
+# add more than the arrival there tells. Candidates are the nets that the branch reaches through buffers alone,
+# above the leaves and outside the unit's own cone.
+set moved 0
+foreach unit $units {
+  set name [$unit getName]
+  set early [expr {$target - [dict get $means $name]}]
+  if {$early < 1.5 * $pad_estimate} continue
+  set root [balance_branch_root $unit]
+  if {$root eq ""} continue
+  set input [balance_input $unit]
+  sta::worst_slack_cmd max
+  set start [balance_arrival "$name/[[$input getMTerm] getName]"]
+  if {$start eq ""} continue
+  set own [balance_cone [[balance_output $unit] getNet] 1]
+  set best ""
+  set best_error [expr {abs($early)}]
+  lassign [$unit getLocation] unit_x unit_y
+  set reach [expr {30 * [$block getDbUnitsPerMicron]}]
+  foreach net [balance_cone $root 0] {
+    if {$net in $own || $net eq [$input getNet] || [string match *leaf* [$net getName]]} continue
+    set nearest ""
+    set distance 1e12
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set d [expr {abs($x - $unit_x) + abs($y - $unit_y)}]
+      if {$d < $distance} {
+        set nearest "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set distance $d
+      }
+    }
+    if {$nearest eq "" || $distance > $reach} continue
+    set time [balance_arrival $nearest]
+    if {$time eq ""} continue
+    set error [expr {$early - ($time - $start)}]
+    if {$error >= 0 && $error < $best_error - 5.0} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} continue
+  set old [[$input getNet] getName]
+  $input disconnect
+  $input connect $best
+  incr moved
+  utl::info FLW 912 [format "%s: %.1f ps early, rehung from %s to %s" $name $early $old [$best getName]]
+}
+if {$moved} {
+  estimate_parasitics -placement
+  foreach unit $units {
+    dict set means [$unit getName] [balance_mean [dict get $sinks [$unit getName]]]
+  }
+}
+
+set pads 0
+set padded {}
+for {set round 1} {$round <= 2} {incr round} {
+  set changed {}
+  foreach unit $units {
+    set name [$unit getName]
+    if {$target - [dict get $means $name] > $pad_estimate / 2} {
+      balance_pad $unit [incr pads] $pad_cell
+      lappend changed $unit
+    }
+  }
+  if {![llength $changed]} break
+  estimate_parasitics -placement
+  foreach unit $changed {
+    set name [$unit getName]
+    set after [balance_mean [dict get $sinks $name]]
+    if {abs($target - $after) >= abs($target - [dict get $means $name])} {
+      balance_unpad $unit
+    } else {
+      dict set means $name $after
+      dict incr padded $name
+    }
+  }
+  estimate_parasitics -placement
+}
+foreach unit $units {
+  set name [$unit getName]
+  set count [expr {[dict exists $padded $name] ? [dict get $padded $name] : 0}]
+  utl::info FLW 911 [format "%s: %d pad buffers, %d registers at %.1f ps against %.1f ps" $name $count \
+    [llength [dict get $sinks $name]] [dict get $means $name] $target]
+}

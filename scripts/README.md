@@ -21,7 +21,7 @@ modules, and any other cell without a model stops the run.
 ## Scan shift
 
 `scan_shift.py NETLIST CHAINS` shifts a pseudo-random pattern through every scan chain with
-Verilator. CHAINS is the chain report of the flow (`3_scan_chains.txt`), one chain a line with its
+Verilator. CHAINS is the chain report of the flow (`4_scan_chains.txt`, as the clock tree stage orders the chains), one chain a line with its
 index, clock port, length and first and last flop. The report must list the chains in the order of
 `SCAN_CHAIN_CLOCKS` in the flow settings.
 
