@@ -26,7 +26,7 @@ PLACE_INPUTS := $(RESULTS)/2_floorplan.hash flow/scan_stitch.tcl flow/pins.tcl f
 CTS_INPUTS := $(RESULTS)/3_place.hash flow/cts_pre.tcl flow/clock_tree.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_memory.tcl flow/port_taps.tcl flow/scan_order.tcl flow/scan_stitch.tcl flow/route.mk
 GRT_INPUTS := $(RESULTS)/4_cts.hash flow/grt_pre.tcl flow/route.mk
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.hash flow/route.mk
-ECO_INPUTS := $(RESULTS)/5_3_route.hash flow/eco.mk
+ECO_INPUTS := $(RESULTS)/5_3_route.hash flow/eco.mk scripts/clock_slew.tcl
 FINAL_INPUTS := $(RESULTS)/5_route.hash flow/final_pre.tcl flow/route.mk flow/eco.mk
 
 # A stage reruns when the hash of its inputs' content differs from the one stored beside its

@@ -9,9 +9,10 @@ estimate_parasitics -placement
 # The tree builder leaves some branches unclustered, and one of their buffers can drive pins far
 # away (full-2: five writeback pins 89 um from their buffer, 65.8 ps of slew at TT against 60).
 # The pins of a leaf net that lie more than 45 um from its driver, where the farthest lies beyond
-# 60 um, move to a BUFx12 at their centre. Where every pin is that far, all of them move, and the
-# driver keeps only the new buffer (full-3: the twelve pins of clknet_3_3__leaf_clk_bist lay
-# 46 to 68 um from their buffer, 61.75 ps of slew at TT, and this step had left them alone).
+# 60 um, move to a BUFx12 beside the driver, a tenth of the way toward them, so that the long wire
+# leaves the driver's net. Where every pin is that far, all of them move, and the driver keeps only
+# the new buffer. In rel-3 the buffer stood at the far pins, so the wire to it stayed on the
+# driver's net, and a register on that wire read 59.43 ps at TT (runs/clock-slew-1.rst).
 proc clock_output {driver} {
   set master [[$driver getMaster] getName]
   return [expr {[string match ICG* $master] ? [$driver findITerm GCLK] : [$driver findITerm Y]}]
@@ -71,7 +72,9 @@ foreach driver [$block getInsts] {
     $iterm disconnect
     $iterm connect $far_net
   }
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  set centre_x [expr {$sum_x / [llength $far]}]
+  set centre_y [expr {$sum_y / [llength $far]}]
+  $buffer setLocation [expr {$driver_x + ($centre_x - $driver_x) / 10}] [expr {$driver_y + ($centre_y - $driver_y) / 10}]
   $buffer setPlacementStatus PLACED
   utl::info FLW 981 [format "%s: %d of %d pins up to %.1f um away moved to %s" [$net getName] \
     [llength $far] [llength $loads] [expr {double($farthest) / $dbu}] $name]

@@ -4,7 +4,7 @@
 # shapes and one input capacitance within a few percent, so a swap needs no placement and no
 # routing: only the GDS changes. The specification allows SLVT on the critical paths, on at most
 # 28% of the cells (its section on cells and threshold voltage).
-#   clock: a clock driver whose register clock pins exceed 60 ps of slew goes to SLVT.
+#   clock: register clock pins over 55 ps at TT are reported after the swaps, never repaired.
 #   setup: cells on a path under the setup target go to SLVT, the slowest stages first, until the
 #          path's estimated gain covers its miss; flops and clock cells are left alone.
 #   hold:  cells on a path under the hold target go one step slower (SLVT to LVT, LVT to RVT),
@@ -111,37 +111,6 @@ proc counts {} {
 say "before: setup [wns max] ps, hold [wns min] ps, cells by threshold [counts]"
 set swapped [dict create]
 
-# clock-pin slew
-# Sign-off holds register clock pins to 60 ps at TT, a corner the flow does not load. The same
-# pins read 4 to 10% higher at SS (full-6), so a clock driver with a register clock pin over 60 ps
-# here goes to SLVT: on full-6 that took the worst pin at TT from 60.75 to 59.63 ps. It runs first,
-# so that the setup and hold steps see the earlier clock.
-set clock_slew_limit 60.0
-set clock_swaps 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set worst 0.0
-  set driver ""
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-      continue
-    }
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
-    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  if {$worst <= $clock_slew_limit || $driver eq ""} continue
-  set from [[$driver getMaster] getName]
-  set faster [twin $from SL]
-  if {$faster eq "" || $faster eq $from} continue
-  replace_cell [$driver getName] $faster
-  dict set swapped [$driver getName] $from
-  incr clock_swaps
-  say [format "clock net %s: register clock pins up to %.1f ps, driver %s to SLVT" [$net getName] $worst [$driver getName]]
-}
 set setup_swaps 0
 
 # setup
@@ -249,7 +218,7 @@ set cells [expr {[dict get $total R] + [dict get $total L] + [dict get $total SL
 say "after: setup [wns max] ps, hold [wns min] ps, cells by threshold $total"
 say [format "SLVT share %.2f%% of %d cells (the specification's limit is 28%%)" \
   [expr {100.0 * [dict get $total SL] / $cells}] $cells]
-say "swapped cells: [dict size $swapped] ($clock_swaps for clock-pin slew, $setup_swaps for setup, $hold_swaps for hold)"
+say "swapped cells: [dict size $swapped] ($setup_swaps for setup, $hold_swaps for hold)"
 foreach name [lsort [dict keys $swapped]] {
   puts $report "swap $name [dict get $swapped $name] [[[$block findInst $name] getMaster] getName]"
 }
@@ -259,3 +228,22 @@ close $report
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# clock-pin slew at TT, reported and not repaired
+# The stage loads no TT libraries, so scripts/clock_slew.tcl reads the written database with this
+# stage's parasitics in a session of its own. A pin over 55 ps is a fault of the clock tree and the
+# stage goes on, but a check that ends without its summary line stops the stage.
+set slew_report $::env(REPORTS_DIR)/5_eco_clock_slew.txt
+set slew_script [file normalize [file dirname [info script]]/../scripts/clock_slew.tcl]
+catch {exec env SLEW_DB=$::env(RESULTS_DIR)/5_route.odb SLEW_SPEF=$::env(RESULTS_DIR)/5_4_eco.spef \
+  SLEW_CORNER=TT SLEW_LIMIT=55 openroad -no_splash -no_init -threads 1 -exit $slew_script >$slew_report 2>@1}
+set channel [open $slew_report]
+set summary [lsearch -inline -regexp [split [read $channel] \n] {^clock_slew: (PASS|FAIL) \d+ of \d+ register}]
+close $channel
+if {$summary eq ""} {
+  utl::error FLW 975 "the clock-pin slew check at TT did not finish, see $slew_report"
+} elseif {[string match "clock_slew: FAIL*" $summary]} {
+  utl::warn FLW 976 "clock tree fault, not repaired: [string range $summary 17 end]"
+} else {
+  utl::info FLW 977 [string range $summary 12 end]
+}

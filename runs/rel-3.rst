@@ -152,8 +152,10 @@ its first sign-off pass had failed.
 
 The clock-pin slew is the thinnest figure: 0.57 ps under the limit. The ECO stage takes a clock
 driver to SLVT when one of its register clock pins reads over 60 ps in the flow's view at SS, and
-two did here. The driver of ``u_sequencer.snoop_char[8]`` was not among them, and why the flow's
-view kept it under 60 ps was not traced.
+two did here. The driver of ``u_sequencer.snoop_char[8]`` was one of them: the stage read the pin
+at 71.48 ps at SS and the swap took it to 59.43 ps at TT, because most of that slew comes from a
+long wire that a faster driver cannot shorten. An earlier version of this record said the driver
+was not among them, which was wrong (runs/clock-slew-1.rst).
 
 Port timing with the plan
 -------------------------
