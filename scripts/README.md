@@ -332,6 +332,23 @@ folder (`PORT_WORK`). It reads the platform's libraries of the corner, with the 
 condition removed from copies of the sequential ones as in `flow/handoff/mode_sdc.tcl`, and serves
 the run records' before-and-after tables, not sign-off.
 
+## Clock slew
+
+`clock_slew.tcl` reads a database (`SLEW_DB`) with its extracted parasitics (`SLEW_SPEF`) at one
+corner (`SLEW_CORNER`, TT by default, or SS or FF) and reports the worst register clock-pin slews
+with their drivers, and the count over `SLEW_LIMIT` (55 ps by default). It ends with a line
+`clock_slew: PASS` or `clock_slew: FAIL` and exits with 1 on a pin over the limit or on anything
+missing. On rel-3's final database it read the same slew as sign-off on every register clock pin
+at TT, SS and FF (runs/clock-slew-1.rst). The ECO stage runs it at TT and reports a pin over the
+limit as a fault of the clock tree.
+
+## Clock causes
+
+`clock_causes.tcl` gives the tables of runs/tree-causes-1.rst from a final database (`CAUSES_DB`)
+and its SPEF (`CAUSES_SPEF`): the hold buffers by the class of endpoint they feed, with the launch
+and capture arrivals at FF, and the clock tree's levels with the insertion each adds. With
+`CAUSES_MODE=power` it gives the clock power by part of the tree in each load.
+
 ## Layout digest
 
 `gds_digest.py GDS...` prints a sha256 of each GDS stream with the time stamps of its library and
