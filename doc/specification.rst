@@ -755,23 +755,26 @@ Matching
 ~~~~~~~~
 
 Branches differ in depth, because a lower gate and its tree add about one buffer stage and the
-builder's trees grow with their sink count. Once the tree is built, each register tap and each lower
-gate is a unit, and its mean register arrival at SS is compared with the latest unit's. A unit that
-lies more than one and a half pad delays early moves to another net of its own branch that the
-branch reaches through buffers alone, so that the unit keeps exactly the gates above it. The net
-must lie above the leaves, outside the unit's own cone, and have a load within 30 um of the unit,
-and its arrival there must make up the difference without passing it. Any rest is made up with at
-most two BUFx2 pads in front of the unit. No branch carries a longer delay chain. The tree builder
-moves every gate that drives a net of its list to the centre of that net's sinks, so each gate tap
-is moved back to the centre of its gates first.
+builder's trees grow with their sink count. The ungated trunk, which has no root gate, takes one
+repeater more in that gate's place. Once the tree is built, each register tap and each lower gate is
+a unit, and its mean register arrival at SS is compared with the latest unit's. A unit that lies
+more than one and a half pad delays early moves to another net of its own branch that the branch
+reaches through buffers alone, so that the unit keeps exactly the gates above it. The net must lie
+above the leaves, outside the unit's own cone, and have a load within 60 um of the unit, and its
+arrival there must make up the difference without passing it. The new wire is not in that estimate,
+so every move is timed again and taken back where the unit ends further from the target than it
+was. Any rest is made up with at most two BUFx2 pads in front of the unit. No branch carries a
+longer delay chain. The tree builder moves every gate that drives a net of its list to the centre of
+that net's sinks, so each gate tap is moved back to the centre of its gates first.
 
 Memory branch
 ~~~~~~~~~~~~~
 
 The eight bank gates (ICGx8DC) and the stack's clock pin are taken off ``clk`` before the tree is
 built. After the matching, a memory tap at the centre of the bank row drives one BUFx12 for each
-half row, each feeding four bank gates. The stack's BUFx12 hangs below the west half's buffer, so
-that the stack, which has no gate, sees two stages below the tap as the banks do. The branch joins
+half row, each feeding four bank gates, and one BUFx12 halfway from the tap to the stack. The
+stack has no gate, and the wire from that buffer down to the stack stands in for the bank gates'
+stage. The branch joins
 the ungated tree at the net whose arrival puts the memory clock pins at the planned offset from the
 registers' mean.
 

@@ -189,10 +189,12 @@ proc balance_driver_time {net} {
 # early units rehung lower in their own branch
 # Where a unit lies more than one and a half pads early, it moves to the net of its branch whose
 # arrival at the load nearest the unit, plus the unit's own delay to its registers, comes nearest
-# the target without passing it. The nearest load must lie within 30 um, or the new wire would
-# add more than the arrival there tells. Candidates are the nets that the branch reaches through buffers alone,
-# above the leaves and outside the unit's own cone.
-set moved 0
+# the target without passing it. Candidates are the nets that the branch reaches through buffers
+# alone, above the leaves, outside the unit's own cone and with a load within 60 um of the unit.
+# The new wire is not in that estimate, so every move is timed afterwards and taken back where the
+# unit ends further from the target than it was (tree-1: the R gate rehung 150 um away came 60 ps
+# late).
+set moves {}
 foreach unit $units {
   set name [$unit getName]
   set early [expr {$target - [dict get $means $name]}]
@@ -207,7 +209,7 @@ foreach unit $units {
   set best ""
   set best_error [expr {abs($early)}]
   lassign [$unit getLocation] unit_x unit_y
-  set reach [expr {30 * [$block getDbUnitsPerMicron]}]
+  set reach [expr {60 * [$block getDbUnitsPerMicron]}]
   foreach net [balance_cone $root 0] {
     if {$net in $own || $net eq [$input getNet] || [string match *leaf* [$net getName]]} continue
     set nearest ""
@@ -231,14 +233,27 @@ foreach unit $units {
     }
   }
   if {$best eq ""} continue
-  set old [[$input getNet] getName]
+  lappend moves [list $unit [$input getNet]]
   $input disconnect
   $input connect $best
-  incr moved
-  utl::info FLW 912 [format "%s: %.1f ps early, rehung from %s to %s" $name $early $old [$best getName]]
+  utl::info FLW 912 [format "%s: %.1f ps early, rehung from %s to %s" $name $early [[lindex $moves end 1] getName] [$best getName]]
 }
-if {$moved} {
+if {[llength $moves]} {
   estimate_parasitics -placement
+  set undone 0
+  foreach move $moves {
+    lassign $move unit old
+    set name [$unit getName]
+    set after [balance_mean [dict get $sinks $name]]
+    if {abs($target - $after) > abs($target - [dict get $means $name])} {
+      set input [balance_input $unit]
+      $input disconnect
+      $input connect $old
+      incr undone
+      utl::info FLW 913 [format "%s: %.1f ps from the target after the move, put back on %s" $name [expr {$after - $target}] [$old getName]]
+    }
+  }
+  if {$undone} { estimate_parasitics -placement }
   foreach unit $units {
     dict set means [$unit getName] [balance_mean [dict get $sinks [$unit getName]]]
   }

@@ -1,8 +1,8 @@
 # memory clock branch
 # The eight bank gates and the stack's clock pin, taken off clk by clock_tree.tcl, get a branch of
-# their own: a tap at the centre of the bank row, one buffer for each half of the row, and a buffer
-# at the stack below the west half's buffer, so that the stack sees two stages below the tap as
-# the banks do. The branch joins the ungated register tree at the net whose arrival puts the
+# their own: a tap at the centre of the bank row, one buffer for each half of the row, and one
+# buffer halfway from the tap to the stack, whose wire down to the stack stands in for the bank
+# gates' stage (tree-3: hung below the west half's buffer, the stack came 48 ps after the banks). The branch joins the ungated register tree at the net whose arrival puts the
 # memories' clock pins memory_offset after the registers' mean arrival at SS (the specification,
 # section Clock tree). Needs propagated clocks, placement parasitics and balance_arrival.
 set block [ord::get_db_block]
@@ -58,7 +58,9 @@ foreach {side group} [list west [lrange $gates 0 3] east [lrange $gates 4 7]] {
   foreach iterm $group { $iterm connect $half($side) }
 }
 set stack_box [[lindex $stack 0] getBBox]
-set net [memory_buffer clk_memory_stack $side_cell [$stack_box xMin] [expr {[$stack_box yMax] + 2 * $dbu}] $half(west)]
+lassign [[$block findInst clk_memory_tap] getLocation] tap_x tap_y
+set net [memory_buffer clk_memory_stack $side_cell [expr {($tap_x + [$stack_box xMin]) / 2}] \
+  [expr {($tap_y + [$stack_box yMax]) / 2}] $branch]
 [lindex $stack 0] connect $net
 
 # where the branch joins

@@ -38,9 +38,9 @@ proc trunk_buffer {name x y input} {
 }
 
 # repeaters from (x0, y0) toward (x1, y1), north to south first; returns the last net
-proc trunk_run {name x0 y0 x1 y1 input} {
+proc trunk_run {name x0 y0 x1 y1 input {extra 0}} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set stages [expr {int(floor($length / $::clock_trunk_span))}]
+  set stages [expr {int(floor($length / $::clock_trunk_span)) + $extra}]
   set net $input
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set walked [expr {$length * $stage / ($stages + 1)}]
@@ -162,7 +162,7 @@ foreach iterm $root_loads {
 # A lower gate thus hangs one buffer below the trunk instead of below the register tree, and the
 # gate's own delay and its smaller tree then match the register tree.
 set ::clock_tap_nets {}
-proc trunk_taps {region x0 y0 source loads} {
+proc trunk_taps {region x0 y0 source loads {extra 0}} {
   set registers {}
   set gates {}
   foreach iterm $loads {
@@ -173,7 +173,7 @@ proc trunk_taps {region x0 y0 source loads} {
     }
   }
   lassign [trunk_centre $loads] x y
-  set branch [trunk_run clk_tap_$region $x0 $y0 $x $y $source]
+  set branch [trunk_run clk_tap_$region $x0 $y0 $x $y $source $extra]
   if {[llength $registers]} {
     lassign [trunk_centre $registers] x y
     set tap [trunk_buffer clk_tap_$region $x $y $branch]
@@ -217,7 +217,11 @@ proc trunk_split {iterms} {
 }
 
 set ::clock_gate_taps {}
-trunk_taps core $root_x $root_y $trunk_net $ungated
+# The ungated trunk has no root gate, so it takes one repeater more in its place. Without it the
+# ungated registers and the sequencer's data gate came out 45 to 55 ps before the other branches,
+# too far from their gates for the matching to rehang them, and paths from the datapath into the
+# lanes' pivot registers and the sequencer lost that much (tree-2: -104.6 ps at the stage's end).
+trunk_taps core $root_x $root_y $trunk_net $ungated 1
 foreach gate $root_gates {
   regexp {^u_gate_([a-z]+)\.} [$gate getName] -> region
   lassign [$gate getLocation] x y
