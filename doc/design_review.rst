@@ -360,7 +360,7 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
        starts at the registers' mean and ends at the gate's clock pin about 300 ps earlier at SS.
        The plan said the enables lose no insertion delay.
      - Low
-     - The path keeps about 600 ps of its 1,000 ps, as on rel-3 (its enable registers were clocked
-       111 to 306 ps after their gates). The plan and section Clock gating now say that the enable
-       does not cross the block in the cycle it gates, and give this timing.
+     - The path keeps about 500 ps of its 1,000 ps, as on rel-3 (its enable registers were clocked
+       111 to 306 ps after their gates). The enable registers stay near the sequencer on the ungated
+       register tree, and the plan and section Clock gating now give this timing.
      - Sign-off's timing on the closing run (not yet run)

@@ -513,8 +513,8 @@ Clock gating
 ------------
 
 The ``clk`` root has five root clock gates beside it. The sequencer computes each enable one cycle
-early (``root_enable_next``), and the top registers it on the ungated tree beside the gate, ORed with
-``core_rst``. The enable therefore does not cross the block in the cycle that it gates (section Clock
+early (``root_enable_next``), and the top registers it on the ungated tree, ORed with
+``core_rst``. The enable is therefore known a full cycle before the edge that it gates (section Clock
 tree gives its timing).
 A unit on a gated clock receives no command in a cycle whose edge is gated, and it holds its state
 while gated.
@@ -703,11 +703,11 @@ Trunk and taps
 ~~~~~~~~~~~~~~
 
 A root buffer (BUFx16f) stands 3 um inside the core below the ``clk`` pin, and the five root gates
-stand in a row beside it. Their enable registers and OR gates stand next to them, so that each
-enable travels a few microns, but the registers are clocked on the ungated register tree with the
-other registers. The enable path from such a register to its gate therefore starts at the
-registers' mean arrival and ends at the gate's clock pin, about 300 ps earlier at SS, which leaves
-it about 600 ps of its 1,000 ps. The root buffer drives the root gates and one trunk for the
+stand in a row beside it. Their enable registers stay near the sequencer that computes the
+enables, on the ungated register tree with the other registers. The enable path from such a
+register to its gate therefore starts at the registers' mean arrival, crosses about 150 um, and
+ends at the gate's clock pin, about 300 ps earlier at SS, which leaves it about 500 ps of its
+1,000 ps. The root buffer drives the root gates and one trunk for the
 ungated registers. Each trunk runs from its gate (or from the root buffer) toward the centre of its
 branch's sinks, with a BUFx16f repeater every 80 um, and ends in taps.
 

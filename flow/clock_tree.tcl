@@ -111,8 +111,12 @@ foreach entry $::clock_memory_pins {
   [[$block findInst $name] getITerm $mterm] disconnect
 }
 
-# root gates and their enable registers beside the root
-# A root gate is a clock gate on the clk net with a wrapper of its own at the top (u_gate_*).
+# root gates beside the root
+# A root gate is a clock gate on the clk net with a wrapper of its own at the top (u_gate_*). Its
+# enable register stays where the placer put it, near the sequencer that computes the enable, and
+# is clocked on the ungated register tree. Beside the gate it would need an ungated branch of its
+# own to reach the registers' mean, or sit 300 ps before it (tree-3: the five enable registers,
+# moved beside their gates, came about 100 ps after the mean on a long branch of the ungated tap).
 set root_gates {}
 set gate_x [expr {$root_x - 12.0}]
 foreach iterm [trunk_loads $clock_net] {
@@ -123,21 +127,6 @@ foreach iterm [trunk_loads $clock_net] {
   $inst swapMaster $gate_cell
   $inst setLocation {*}[trunk_point $gate_x [expr {$root_y - 2.0}]]
   $inst setPlacementStatus PLACED
-  set enable [[$inst findITerm ENA] getNet]
-  foreach driver [$enable getITerms] {
-    if {![$driver isOutputSignal]} continue
-    set cell [$driver getInst]
-    if {[llength [$enable getITerms]] == 2 && ![[$cell getMaster] isSequential]} {
-      $cell setLocation {*}[trunk_point $gate_x [expr {$root_y - 4.0}]]
-      $cell setPlacementStatus PLACED
-    }
-  }
-  foreach other [$block getInsts] {
-    if {[string match "$wrapper.*" [$other getName]] && [[$other getMaster] isSequential] && $other ne $inst} {
-      $other setLocation {*}[trunk_point $gate_x [expr {$root_y - 6.0}]]
-      $other setPlacementStatus PLACED
-    }
-  }
   set gate_x [expr {$gate_x + 5.0}]
 }
 if {[llength $root_gates] != 5} {
