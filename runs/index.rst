@@ -296,6 +296,60 @@ standard-cell and macro area that the placer reports.
      - 0
      - not read
      - not read
+   * - scan-order-1
+     - rel-3's placed database (b32357f), rel-3's tree rebuilt
+     - clock tree without and with the scan order, hold repair only
+     - -225.1 and -227.6 before repair
+     - -202,958 and -202,209
+     - +10.0 and -6.1 after a hold-only repair
+     - not routed
+     - not routed
+     - not read
+   * - eco-log-1
+     - rel-3's routed database (b32357f)
+     - ECO stage's swaps again, before and after the log fix
+     - +5.14
+     - not read
+     - +1.98
+     - 0
+     - not read
+     - not read
+   * - tree-1
+     - 97113e6's flow with the memory offset at 0, no reach and no scan order, on rel-3's placement
+     - clock tree stage
+     - -39.6
+     - -113.8
+     - +9.0
+     - not routed
+     - not routed
+     - 133,346 cells
+   * - tree-2
+     - 97113e6's flow with the memory offset at 0 and the stack on the memory tap, on rel-3's placement
+     - global routing, stopped in its repair
+     - -104.6 (clock tree stage)
+     - -553.1
+     - +9.3
+     - 0
+     - not routed
+     - 123,828 cells
+   * - tree-3
+     - 97113e6 with e3c9b9d's repeater on the ungated trunk, on rel-3's placement
+     - global routing, stopped in its repair
+     - -91.0 (clock tree stage)
+     - -443.5
+     - +9.2
+     - 0
+     - not routed
+     - 124,501 cells
+   * - tree-4
+     - 43e72c5, on rel-3's placement
+     - global routing
+     - -98.0 (-91.2 at the clock tree stage)
+     - -797.0
+     - +7.1 (flow's view, under its 10 ps margin)
+     - 0
+     - not routed
+     - 125,673 cells, 17,064 um2 of standard cells
 
 runs/macro-power.rst derives the memories' power figures for the drop analysis from their Liberty views
 and the specification. It is a calculation, not a run of the flow, and has no row.

@@ -47,7 +47,8 @@ release run gave `SIGNOFF PASS strsort: 29 passed` with an empty signoff/pending
 
 Open items:
 
-- The clock tree is balanced by delay chains only, and hold at FF keeps 4.1 ps (runs/rel-3.rst).
+- Release 1.2's clock tree is balanced by delay chains only, and hold at FF keeps 4.1 ps (runs/rel-3.rst). The tree by plan of release 1.3 (specification, section Clock tree) is in the flow and has been tried to global routing only, with its insertion and spread aims still missed (runs/tree-1.rst).
+- `ECO=vt-hold`'s scripts still log slack from `worst_slack`, which misread after a flop swap in the ECO stage (runs/eco-log-1.rst).
 - The Liberty models carry no path exceptions and were not compared under ideal clocks (runs/handoff-4.rst).
 - The shift SDC needs sign-off's edited ICG cells, and the hand-off SDCs are SS only (runs/handoff-sdc-1.rst).
 - A hold miss on an all-RVT path has no repair after routing, and `ECO=vt-hold` is not signed off (runs/eco-hold-1.rst).
