@@ -707,9 +707,9 @@ stand in a row beside it. Their enable registers stay near the sequencer that co
 enables, on the ungated register tree with the other registers. The enable path from such a
 register to its gate therefore starts at the registers' mean arrival, crosses about 150 um, and
 ends at the gate's clock pin, about 300 ps earlier at SS, which leaves it about 500 ps of its
-1,000 ps. The root buffer drives the root gates and one trunk for the
-ungated registers. Each trunk runs from its gate (or from the root buffer) toward the centre of its
-branch's sinks, with a BUFx16f repeater every 80 um, and ends in taps.
+1,000 ps. The root buffer drives the root gates and one trunk for the ungated registers. Each trunk
+runs from its gate (or from the root buffer) toward the centre of its branch's sinks, with a
+BUFx16f repeater every 80 um, and ends in taps.
 
 - A register tap (BUFx16f) at the centre of the branch's registers. The tree builder clusters the
   registers below it, 20 sinks at most within 60 um, with BUFx12 buffers.

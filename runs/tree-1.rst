@@ -1,4 +1,4 @@
-tree-1 to tree-4: the clk tree by plan, to the clock tree stage and global routing
+tree-1 to tree-5: the clk tree by plan, to the clock tree stage and global routing
 ===================================================================================
 
 Release 1.2's tree is the tree builder's own result below the ``clk`` pin, with the root gates
@@ -157,6 +157,40 @@ The aims are missed at this stage: an insertion of 342.5 ps against 320 ps, and 
 against 50 ps. The spread comes from the builder's trees below each unit (up to 50 ps inside the
 writeback's write gate) and from the units that the matching cannot reach. The hold buffers are
 down 61% from rel-3, which meets the aim of halving them, on the stage's estimate.
+
+tree-5 tried the ungated trunk with three repeaters more instead of one, and the memory branch
+placed by the arrival at each candidate's load nearest the memory tap. It was not committed.
+
+.. list-table:: tree-5 against tree-4 at the end of the clock tree stage
+   :header-rows: 1
+
+   * - Figure
+     - tree-4
+     - tree-5
+   * - ``clk`` mean and spread at SS (ps)
+     - 342.5, 90.4
+     - 342.2, 143.1
+   * - Spread at FF (ps)
+     - 67.8
+     - 102.6
+   * - Ungated registers, sequencer's data gate, datapath, mean at SS (ps)
+     - 313.8, 316.0, 349.7
+     - 382.4, 332.9, 348.0
+   * - Memory clock pins after the registers' mean at SS (ps)
+     - 33.8
+     - 54.9
+   * - Hold buffers inserted
+     - 3,335
+     - 3,461
+   * - Setup WNS and TNS at SS (ps)
+     - -91.2, -447.1
+     - -74.2, -313.5
+
+The extra repeaters gained 17 ps on the datapath-to-sequencer paths, but the memory branch, hung on
+the ungated tap's pad net, loaded that net with its wire to the bank row and pushed the ungated
+registers 40 ps past the mean after the matching had set them, and the data gate stayed 15 ps
+early. The matching and the memory branch must be timed together before the ungated trunk can be
+deepened.
 
 Global routing
 --------------
