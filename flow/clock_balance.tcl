@@ -1,4 +1,4 @@
-# clk taps matched and the memories hung on the built tree
+# clk taps matched on the built tree
 # Needs the trunk of clock_tree.tcl, the built tree, propagated clocks and placement parasitics.
 set block [ord::get_db_block]
 

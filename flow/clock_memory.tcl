@@ -2,9 +2,10 @@
 # The eight bank gates and the stack's clock pin, taken off clk by clock_tree.tcl, get a branch of
 # their own: a tap at the centre of the bank row, one buffer for each half of the row, and one
 # buffer halfway from the tap to the stack, whose wire down to the stack stands in for the bank
-# gates' stage (tree-3: hung below the west half's buffer, the stack came 48 ps after the banks). The branch joins the ungated register tree at the net whose arrival puts the
-# memories' clock pins memory_offset after the registers' mean arrival at SS (the specification,
-# section Clock tree). Needs propagated clocks, placement parasitics and balance_arrival.
+# gates' stage (tree-3: hung below the west half's buffer, the stack came 48 ps after the banks).
+# The branch joins the ungated register tree at the net whose arrival puts the memories' clock pins
+# memory_offset after the registers' mean arrival at SS (the specification, section Clock tree).
+# Needs propagated clocks, placement parasitics and balance_arrival.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set memory_offset [expr {[info exists ::env(MEMORY_CLOCK_OFFSET)] ? $::env(MEMORY_CLOCK_OFFSET) : 30.0}]

@@ -1,10 +1,7 @@
 # clk trunk by plan
-# The root buffer sits at the clk pin with the five root gates and their enable registers beside
-# it. Each root gate drives one tap at the centre of its branch's sinks, and the ungated registers
-# with the sequencer's data gate get a tap of their own. Repeaters on the way keep each trunk wire
-# under trunk_span. The tree builder then clusters the leaves below each tap and each lower gate,
-# and never sees the trunk. The memories' clock pins leave the net here and are hung on the built
-# tree by clock_memory.tcl.
+# The tree builder gets only the tap nets and the lower gates' nets, so it never rebuffers the
+# trunk. The memories' clock pins leave the clk net here and are hung on the built tree by
+# clock_memory.tcl.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
