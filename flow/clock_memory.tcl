@@ -2,7 +2,7 @@
 # The eight bank gates and the stack's clock pin, taken off clk by clock_tree.tcl, get a branch of
 # their own: a tap at the centre of the bank row, one buffer for each half of the row, and one
 # buffer halfway from the tap to the stack, whose wire down to the stack stands in for the bank
-# gates' stage (tree-3: hung below the west half's buffer, the stack came 48 ps after the banks).
+# gates' stage (tree-3: hung below the west half's buffer, the stack came 54 ps after the banks).
 # The branch joins the ungated register tree at the net whose arrival puts the memories' clock pins
 # memory_offset after the registers' mean arrival at SS (the specification, section Clock tree).
 # Needs propagated clocks, placement parasitics and balance_arrival.

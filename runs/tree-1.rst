@@ -144,7 +144,7 @@ which the specification keeps on the ungated clock, lost that much::
 tree-3 gave the ungated trunk a repeater in place of the root gate it lacks, which moved it only
 14 ps. The same paths stayed the worst (``equal_final`` at -91.0 ps). Its five enable registers,
 moved beside their gates, hung on a long branch of the ungated tap, and its stack, hung below the
-west half's buffer, came 48 ps after the banks.
+west half's buffer, came 54 ps after the banks.
 
 tree-4 took the spread to 90.4 ps at SS, and put the memory clock pins 33.8 ps after the registers
 at SS and 30.1 ps at FF against the planned 30 ps. The ungated unit still ends 40 ps early after
