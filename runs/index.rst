@@ -350,6 +350,15 @@ standard-cell and macro area that the placer reports.
      - 0
      - not routed
      - 125,673 cells, 17,064 um2 of standard cells
+   * - tree-5
+     - 43e72c5's flow with three more ungated repeaters and the memory branch timed at its nearest load, on rel-3's placement (not committed)
+     - global routing, stopped with GRT-0116 in the incremental route after its first repair
+     - -74.2 (clock tree stage)
+     - -313.5
+     - +8.4
+     - 0 in the first route
+     - not routed
+     - 124,638 cells after the clock tree stage
 
 runs/macro-power.rst derives the memories' power figures for the drop analysis from their Liberty views
 and the specification. It is a calculation, not a run of the flow, and has no row.

@@ -192,6 +192,13 @@ registers 40 ps past the mean after the matching had set them, and the data gate
 early. The matching and the memory branch must be timed together before the ungated trunk can be
 deepened.
 
+tree-5's global routing stopped after the stage's first repair (61 buffers, 31 resized, a
+legalization that moved one cell 27.3 um): the incremental route ended with ``[ERROR GRT-0116]
+Global routing finished with congestion``, although the first route had no overflow (30.08% of
+demand). Its congestion report lists 64 one-track overflows, most over the banks at y 35 um on read data
+nets of banks a2 and b1, and one in the channel beside bank b2. Why the incremental route put them
+there was not traced.
+
 Global routing
 --------------
 
