@@ -755,8 +755,8 @@ Matching
 ~~~~~~~~
 
 Branches differ in depth, because a lower gate and its tree add about one buffer stage and the
-builder's trees grow with their sink count. The ungated trunk, which has no root gate, takes one
-repeater more in that gate's place. Once the tree is built, each register tap and each lower gate is
+builder's trees grow with their sink count. The ungated trunk, which has no root gate, takes three
+repeaters more than its length asks, in that gate's place. Once the tree is built, each register tap and each lower gate is
 a unit, and its mean register arrival at SS is compared with the latest unit's. A unit that lies
 more than one and a half pad delays early moves to another net of its own branch that the branch
 reaches through buffers alone, so that the unit keeps exactly the gates above it. The net must lie
@@ -767,16 +767,24 @@ was. Any rest is made up with at most two BUFx2 pads in front of the unit. No br
 longer delay chain. The tree builder moves every gate that drives a net of its list to the centre of
 that net's sinks, so each gate tap is moved back to the centre of its gates first.
 
+The datapath's register tap is left out of the matching and keeps its natural arrival, before the
+target. Its registers launch the block's longest paths, the comparison from the read aligner into
+the sequencer's data registers and the lanes' pivot registers, while the paths into them keep the
+most slack. The difference is useful skew for those paths, and the spread counts it.
+
 Memory branch
 ~~~~~~~~~~~~~
 
 The eight bank gates (ICGx8DC) and the stack's clock pin are taken off ``clk`` before the tree is
 built. After the matching, a memory tap at the centre of the bank row drives one BUFx12 for each
-half row, each feeding four bank gates, and one BUFx12 halfway from the tap to the stack. The
-stack has no gate, and the wire from that buffer down to the stack stands in for the bank gates'
+half row, each feeding four bank gates, and two BUFx12 at a third and two thirds of the way from
+the tap to the stack. The stack has no gate, and the two buffers stand in for the bank gates'
 stage. The branch joins
-the ungated tree at the net whose arrival puts the memory clock pins at the planned offset from the
-registers' mean.
+the ungated tree above its leaves, at the net whose arrival puts the memory clock pins nearest the
+planned offset from the registers' mean, through a split buffer beside that net's driver and a run
+of trunk repeaters from there to the memory tap. The split buffer's input is thus the only load
+that the branch adds to a register net, and the registers keep the arrival that the matching gave
+them.
 
 The memory clock pins are planned 30 ps after the registers' mean at SS. The offset follows from
 three paths, measured on rel-3's clock tree stage, where the memory clocks came about 20 ps after

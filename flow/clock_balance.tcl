@@ -105,8 +105,17 @@ foreach name $::clock_gate_taps {
 }
 
 # units: the register taps and every gate below a gate tap
+# The datapath's tap is no unit: it is never moved or padded. Its registers launch the block's
+# longest paths, the comparison from the read aligner into the sequencer's data registers and the
+# lanes' pivot registers, while the paths into them keep the most slack: at the end of tree-6's
+# clock tree stage, the worst path into the datapath kept +81 ps and the worst from it -74 ps. A pad
+# that the matching put in front of the datapath's tap (40 ps) took that path from the datapath's
+# natural arrival, about 30 ps before the target, to 8 ps after it. Left early, the datapath gives
+# those paths the difference as useful skew, and the spread still counts it.
+set balance_fixed {clk_tap_datapath}
 set units {}
 foreach name $::clock_tap_nets {
+  if {$name in $balance_fixed} continue
   lappend units [$block findInst $name]
 }
 foreach name $::clock_gate_taps {

@@ -1,11 +1,13 @@
 # memory clock branch
 # The eight bank gates and the stack's clock pin, taken off clk by clock_tree.tcl, get a branch of
-# their own: a tap at the centre of the bank row, one buffer for each half of the row, and one
-# buffer halfway from the tap to the stack, whose wire down to the stack stands in for the bank
-# gates' stage (tree-3: hung below the west half's buffer, the stack came 54 ps after the banks).
-# The branch joins the ungated register tree at the net whose arrival puts the memories' clock pins
-# memory_offset after the registers' mean arrival at SS (the specification, section Clock tree).
-# Needs propagated clocks, placement parasitics and balance_arrival.
+# their own: a tap at the centre of the bank row, one buffer for each half of the row, and two
+# buffers at a third and two thirds of the way from the tap to the stack, which stand in for the
+# bank gates' stage (tree-3: hung below the west half's buffer, the stack came 54 ps after the
+# banks; tree-7: with one buffer halfway, 38 ps before them).
+# The branch joins the ungated register tree through a split buffer at the net whose arrival puts
+# the memories' clock pins memory_offset after the registers' mean arrival at SS (the
+# specification, section Clock tree). Needs the trunk procedures of clock_tree.tcl, propagated
+# clocks, placement parasitics and balance_arrival.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set memory_offset [expr {[info exists ::env(MEMORY_CLOCK_OFFSET)] ? $::env(MEMORY_CLOCK_OFFSET) : 30.0}]
@@ -60,19 +62,19 @@ foreach {side group} [list west [lrange $gates 0 3] east [lrange $gates 4 7]] {
 }
 set stack_box [[lindex $stack 0] getBBox]
 lassign [[$block findInst clk_memory_tap] getLocation] tap_x tap_y
-set net [memory_buffer clk_memory_stack $side_cell [expr {($tap_x + [$stack_box xMin]) / 2}] \
-  [expr {($tap_y + [$stack_box yMax]) / 2}] $branch]
+set net $branch
+foreach stage {1 2} {
+  set net [memory_buffer clk_memory_stack_$stage $side_cell [expr {$tap_x + ([$stack_box xMin] - $tap_x) * $stage / 3}] \
+    [expr {$tap_y + ([$stack_box yMax] - $tap_y) * $stage / 3}] $net]
+}
 [lindex $stack 0] connect $net
 
-# where the branch joins
+# the registers' mean, without the memories
 estimate_parasitics -placement
 set memory_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend memory_pins "[$inst getName]/clk" }
 }
-sta::worst_slack_cmd max
-set start [balance_arrival clk_memory_tap/A]
-set delay [expr {[balance_mean $memory_pins] - $start}]
 set registers {}
 foreach pin [sta::all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -80,31 +82,85 @@ foreach pin [sta::all_registers -clock_pins] {
   lappend registers [sta::get_full_name $pin]
 }
 set register_mean [balance_mean $registers]
-set wanted [expr {$register_mean + $memory_offset - $delay}]
 
-# candidates: the ungated nets from the root down to the core tap's tree, above its leaves
-set best ""
-set best_error 1e9
+# where the branch joins
+# The branch joins the ungated register tree at one of its nets above the leaves, through a split
+# buffer beside that net's driver, so that the split buffer's input is the only load that it adds
+# to a register net (tree-5: the memory tap wired straight onto the ungated tap's net pushed the
+# ungated registers 40 ps past the mean after the matching had set them). From the split, a run of
+# trunk repeaters, one every clock_trunk_span, goes to the memory tap. The write queues hang on
+# clk_datapath, so a write path still shares only the root buffer with the memory clock, from
+# which the specification counts OCV. A run of its own from the root put the memory clock pins
+# 108 ps before the registers' mean and needed eight repeaters more than its length asks to reach
+# the offset, a delay chain in all but name. The candidates are ranked by the arrival at their
+# driver, and the three nearest the wanted arrival are each built and timed.
+set root [$block findInst clk_root]
+if {$root eq "NULL"} { utl::error FLW 922 "no root buffer clk_root to hang the memory branch on" }
+lassign [[$block findInst clk_memory_tap] getLocation] tap_x tap_y
+set tap_x [expr {$tap_x / double($dbu)}]
+set tap_y [expr {$tap_y / double($dbu)}]
+set input [[$block findInst clk_memory_tap] findITerm A]
+
+proc memory_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc memory_remove {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match clk_memory_split* [$inst getName]] && ![string match clk_memory_run_repeater_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# hangs the branch below net and returns the memory clock pins' offset from the registers' mean
+proc memory_hang {net} {
+  upvar input input tap_x tap_x tap_y tap_y memory_pins memory_pins register_mean register_mean
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $input disconnect
+  memory_remove
+  lassign [[[memory_driver $net] getInst] getLocation] x y
+  set x [expr {$x / double($dbu) + 2.0}]
+  set y [expr {$y / double($dbu)}]
+  set split [trunk_buffer clk_memory_split $x $y $net]
+  $input connect [trunk_run clk_memory_run $x $y $tap_x $tap_y $split]
+  estimate_parasitics -placement
+  return [expr {[balance_mean $memory_pins] - $register_mean}]
+}
+
+set root_offset [memory_hang $root_net]
+sta::worst_slack_cmd max
+set root_time [balance_arrival clk_root/Y]
+set ranked {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {$name ne "clk_root" && ![string match clk_tap_core_repeater_* $name] && ![string match clk_pad_*_clk_tap_core $name] \
-        && $name ne "clk_tap_core" && ![regexp {^clknet_[0-9_]+_clk_tap_core$} $name]} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
-  }
+        && $name ne "clk_tap_core" && ![string match clk_tap_core_gates_* $name] \
+        && ![regexp {^clknet_[0-9_]+_clk_tap_core$} $name]} continue
+  set driver [memory_driver $net]
   if {$driver eq ""} continue
   set time [balance_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
   if {$time eq ""} continue
-  if {abs($time - $wanted) < $best_error} {
+  lappend ranked [list [expr {abs($root_offset + $time - $root_time - $memory_offset)}] $net]
+}
+if {![llength $ranked]} { utl::error FLW 922 "no ungated clock net to hang the memory branch on" }
+set best ""
+set best_error 1e9
+foreach candidate [lrange [lsort -real -index 0 $ranked] 0 2] {
+  set net [lindex $candidate 1]
+  set offset [memory_hang $net]
+  utl::info FLW 924 [format "memory branch below %s: memory clock pins %.1f ps after the registers" [$net getName] $offset]
+  if {abs($offset - $memory_offset) < $best_error} {
     set best $net
-    set best_error [expr {abs($time - $wanted)}]
+    set best_error [expr {abs($offset - $memory_offset)}]
   }
 }
-if {$best eq ""} { utl::error FLW 922 "no ungated clock net to hang the memory branch on" }
-set input [[$block findInst clk_memory_tap] findITerm A]
-$input disconnect
-$input connect $best
+memory_hang $best
 estimate_parasitics -placement
 set memory_mean [balance_mean $memory_pins]
 set stack_time [balance_mean [lmap iterm $stack { expr {"[[$iterm getInst] getName]/clk"} }]]

@@ -203,11 +203,13 @@ proc trunk_split {iterms} {
 }
 
 set ::clock_gate_taps {}
-# The ungated trunk has no root gate, so it takes one repeater more in its place. Without it the
+# The ungated trunk has no root gate, so it takes three repeaters more in its place. With none the
 # ungated registers and the sequencer's data gate came out 45 to 55 ps before the other branches,
 # too far from their gates for the matching to rehang them, and paths from the datapath into the
 # lanes' pivot registers and the sequencer lost that much (tree-2: -104.6 ps at the stage's end).
-trunk_taps core $root_x $root_y $trunk_net $ungated 1
+# One more moved them 14 ps (tree-3); three brought both to the matching's target. The memory
+# branch no longer hangs on this trunk (clock_memory.tcl), so it cannot push them late again.
+trunk_taps core $root_x $root_y $trunk_net $ungated 3
 foreach gate $root_gates {
   regexp {^u_gate_([a-z]+)\.} [$gate getName] -> region
   lassign [$gate getLocation] x y
