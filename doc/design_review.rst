@@ -11,7 +11,9 @@ that closes the sequencer's data gate in LOAD and REFETCH, made by reading the R
 without running them. Cases T1 to T5 are from the review of the plan for release 1.3's clock tree
 against the budgets and at the limits, before the tree was built (specification, section Clock
 tree). Cases T6 to T11 are from a review of the tree's own plan, once written, by one reviewer given
-only the requirements and the plan.
+only the requirements and the plan. Cases T12 to T19 are from a second such review of the plan as
+changed after tree-5 to tree-7 (runs/tree-2.rst): the ungated trunk's three repeaters, the memory
+branch's split buffer and the datapath's tap left out of the matching.
 
 The last column names the testbench run that covers each case (plusarg ``+test=NAME``), the sign-off
 check, or the project's own check (``make gating-check``, Scripts, section Gating check). Severity is High where a batch can give a wrong result, hang or break a limit, Medium where only a
@@ -333,8 +335,10 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - The stack's clock pin, driven by a buffer beside the tap, skips the bank gates' ICG stage and
        arrives about 40 ps at SS (24 ps at FF) before the bank clock pins.
      - Medium
-     - The stack's buffer hangs below the west half's buffer, two stages below the tap as the banks
-       are, and the stage log reports the stack's arrival beside the banks'.
+     - The stack hangs from the memory tap behind two BUFx12 at a third and two thirds of the way
+       to it, two stages below the tap as the banks are, and the stage log reports the stack's
+       arrival beside the banks' (tree-3, below the west half's buffer: 54 ps after the banks;
+       tree-7, one buffer halfway: 38 ps before them; tree-8: about 19 ps before them).
      - The clock tree stage log (``memory branch on ...``) on the closing run (not yet run)
    * - T9
      - The plan counted the shared clock path to the trunk repeater and said the variation from the
@@ -364,3 +368,67 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
        111 to 306 ps after their gates). The enable registers stay near the sequencer on the ungated
        register tree, and the plan and section Clock gating now give this timing.
      - Sign-off's timing on the closing run (not yet run)
+   * - T12
+     - The memory offset counts from the mean of all registers, while it was derived from paths
+       between the banks and the datapath. With the datapath left early by L, the memory pins stand
+       about 30 + 0.8L after the datapath, which the read path out of the banks loses.
+     - High
+     - Kept for release 1.3: L was 11.6 ps at SS on tree-8's clock tree stage, so the read path
+       keeps about 70 ps of its 92.6 on the plan's own arithmetic. The closing run's sign-off
+       timing gives the bank read and write paths, and a later tree can take the offset from the
+       datapath's mean.
+     - Sign-off's timing on the closing run (not yet run)
+   * - T13
+     - The datapath's useful skew is whatever the tree builder gives, with no planned figure, no
+       bound and no check of the paths from other branches into the datapath, and it costs hold at
+       FF on every path that the datapath launches into a later branch.
+     - High
+     - The figure is measured and stated (11.6 ps before the mean at SS on tree-8), and the paths
+       that it serves run into registers behind the sequencer's data gate, not inside the
+       datapath (the reviewer read the lanes' pivot registers as datapath registers). A planned
+       figure with a target of its own is left to a later tree.
+     - scripts/clock_report.tcl and sign-off's setup and hold on the closing run (not yet run)
+   * - T14
+     - Three repeaters more than the ungated trunk's length asks are a delay chain of BUFx16f, and
+       their count is not derived from the root gate's delay that they stand in for.
+     - Medium
+     - Kept: they are spread along the trunk as repeaters, not stacked in one place, and they bring
+       the ungated tap and the data gate to the target (356.0 and 349.3 ps against 357.0 ps in the
+       matching's measure on tree-6 to tree-8), where one left them 40 ps early.
+     - The clock tree stage log (FLW-0911) on the closing run
+   * - T15
+     - A candidate net below the sequencer's data gate would gate the banks and the stack with the
+       sequencer's registers and lose loader and refetch writes. The plan did not restrict the
+       candidates nor say that each is timed once built.
+     - High
+     - The candidates are only nets that the root buffer reaches through buffers alone (the
+       ungated trunk, its pads and taps, and the builder's nets above the ungated leaves), and the
+       three nearest are each built and timed. The plan now says so.
+     - ``make gating-check`` and sign-off's bench and BIST on the closing run (not yet run)
+   * - T16
+     - The bank input margin was given as 12 ps more than rel-3's for an offset 10 ps larger, and
+       the section Timing still expects 350 to 450 ps of insertion against the tree's aim of 320 ps.
+     - Medium
+     - The sum is corrected to 10 ps. The expected insertion in section Timing is brought to the
+       closing run's figure.
+     - Sign-off's timing on ``wd_in`` of bank b2 on the closing run (not yet run)
+   * - T17
+     - The memory branch is a repeater run with long wires, which shrink less than cells from SS to
+       FF, so the offset can meet its aim at SS and miss it at FF, where hold is checked.
+     - Medium
+     - The offset is read at FF on the built tree, not taken from the 0.6 factor: +26.6 ps at FF
+       against +27.7 ps at SS on tree-8's clock tree stage.
+     - scripts/clock_report.tcl at FF on the closing run (not yet run)
+   * - T18
+     - The stack inherits the banks' offset, though its partners are the sequencer's registers,
+       and its two buffers at fixed thirds of the way are not trimmed.
+     - Low
+     - Kept: the stack came 12 ps after the registers' mean on tree-8's stage (366.3 ps against
+       354.1 ps), about 19 ps before the banks. Its paths are read in sign-off's timing.
+     - Sign-off's timing on the closing run (not yet run)
+   * - T19
+     - The ungated tree grows by two trunk repeaters and the memory branch, which every idle cycle
+       clocks.
+     - Low
+     - The idle ratio is checked against 15% of full load and rel-3's 1.01 mW.
+     - ``make power-ratio`` on the closing run (not yet run)

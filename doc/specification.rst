@@ -769,8 +769,10 @@ that net's sinks, so each gate tap is moved back to the centre of its gates firs
 
 The datapath's register tap is left out of the matching and keeps its natural arrival, before the
 target. Its registers launch the block's longest paths, the comparison from the read aligner into
-the sequencer's data registers and the lanes' pivot registers, while the paths into them keep the
-most slack. The difference is useful skew for those paths, and the spread counts it.
+registers behind the sequencer's data gate (``equal_final`` and the lanes' pivot registers among
+them), while the paths into the datapath keep the most slack. The difference is useful skew for
+those paths, and the spread counts it. On tree-8's clock tree stage the datapath's registers came
+11.6 ps before the registers' mean at SS.
 
 Memory branch
 ~~~~~~~~~~~~~
@@ -782,7 +784,9 @@ the tap to the stack. The stack has no gate, and the two buffers stand in for th
 stage. The branch joins
 the ungated tree above its leaves, at the net whose arrival puts the memory clock pins nearest the
 planned offset from the registers' mean, through a split buffer beside that net's driver and a run
-of trunk repeaters from there to the memory tap. The split buffer's input is thus the only load
+of trunk repeaters from there to the memory tap. The candidates are the nets that the root buffer
+reaches through buffers alone, so no gate but a bank's own stands above a memory clock pin. The
+three whose driver's arrival comes nearest are each built and timed, and the nearest is kept. The split buffer's input is thus the only load
 that the branch adds to a register net, and the registers keep the arrival that the matching gave
 them.
 
@@ -793,7 +797,7 @@ the registers' mean.
 - Into the banks (setup at SS, budget 915 ps): the write data leave the compactor's write queues in
   the centre gap and cross the crossbar to the far banks. The worst bank input kept only 2.5 ps
   (``wd_in[43]`` of bank b2). Every picosecond that the memories' clock comes later is added to
-  this path, so 30 ps gives it about 12 ps more than rel-3 had.
+  this path, so 30 ps gives it about 10 ps more than rel-3 had.
 - Out of the banks (setup at SS, budget 730 ps): the worst read path kept 92.6 ps, and keeps about
   82 ps at 30 ps.
 - Into the banks at FF (hold, 63 ps): the paths from the write queues are long, and on rel-3 only 2

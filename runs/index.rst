@@ -359,6 +359,33 @@ standard-cell and macro area that the placer reports.
      - 0 in the first route
      - not routed
      - 124,638 cells after the clock tree stage
+   * - tree-6
+     - three more ungated repeaters and the memory branch on a run of its own from the root, on rel-3's placement (not committed)
+     - clock tree stage, then stopped in global routing
+     - -74.4 (clock tree stage)
+     - -319.6
+     - +9.3
+     - not read
+     - not routed
+     - 2,775 hold buffers
+   * - tree-7
+     - tree-6 with the memory branch through a split buffer on the ungated tree, on rel-3's placement (not committed)
+     - clock tree stage, then stopped in global routing's repair
+     - -74.2 (clock tree stage)
+     - -313.5
+     - +9.3
+     - 0 in the first route
+     - not routed
+     - 2,992 hold buffers
+   * - tree-8
+     - 03abe1a, on rel-3's placement
+     - global routing
+     - -56.7 (-51.2 at the clock tree stage)
+     - -215.5
+     - +9.9
+     - 0
+     - not routed
+     - 129,087 cells with taps, 17,148 um2 of standard cells, 3,753 hold buffers
 
 runs/macro-power.rst derives the memories' power figures for the drop analysis from their Liberty views
 and the specification. It is a calculation, not a run of the flow, and has no row.
