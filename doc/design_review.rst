@@ -320,7 +320,8 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - High
      - The memory clock pins are planned 30 ps after the registers' mean at SS. The read path keeps
        about 82 ps of its 92.6, and the hold side needs 18 ps more at FF, where rel-3 used 2 hold
-       buffers on memory inputs.
+       buffers on memory inputs. On rel-4's routed wires 30 ps left the bank inputs -1.4 ps of hold
+       at FF with 77 ps of setup into the banks, and the offset is now 15 ps (runs/rel-4.rst).
      - scripts/clock_report.tcl and sign-off's timing on the closing run (not yet run)
    * - T7
      - The plan let a unit move to any net of its branch. An ungated unit moved below the sequencer's
@@ -403,7 +404,7 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - High
      - The candidates are only nets that the root buffer reaches through buffers alone (the
        ungated trunk, its pads and taps, and the builder's nets above the ungated leaves), and the
-       three nearest are each built and timed. The plan now says so.
+       eight nearest are each built and timed. The plan now says so.
      - ``make gating-check`` and sign-off's bench and BIST on the closing run (not yet run)
    * - T16
      - The bank input margin was given as 12 ps more than rel-3's for an offset 10 ps larger, and

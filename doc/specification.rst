@@ -781,25 +781,27 @@ The eight bank gates (ICGx8DC) and the stack's clock pin are taken off ``clk`` b
 built. After the matching, a memory tap at the centre of the bank row drives one BUFx12 for each
 half row, each feeding four bank gates, and two BUFx12 at a third and two thirds of the way from
 the tap to the stack. The stack has no gate, and the two buffers stand in for the bank gates'
-stage. The branch joins
-the ungated tree above its leaves, at the net whose arrival puts the memory clock pins nearest the
-planned offset from the registers' mean, through a split buffer beside that net's driver and a run
-of trunk repeaters from there to the memory tap. The candidates are the nets that the root buffer
-reaches through buffers alone, so no gate but a bank's own stands above a memory clock pin. The
-three whose driver's arrival comes nearest are each built and timed, and the nearest is kept. The split buffer's input is thus the only load
-that the branch adds to a register net, and the registers keep the arrival that the matching gave
-them.
+stage. The branch joins the ungated tree above its leaves, at the net whose arrival puts the
+memory clock pins nearest the planned offset from the registers' mean, through a split buffer
+beside that net's driver and a run of trunk repeaters from there to the memory tap. The candidates
+are the nets that the root buffer reaches through buffers alone, so no gate but a bank's own
+stands above a memory clock pin. The eight whose driver's arrival comes nearest are each built and
+timed, and the nearest is kept. The split buffer's input is thus the only load that the branch
+adds to a register net, and the registers keep the arrival that the matching gave them.
 
-The memory clock pins are planned 30 ps after the registers' mean at SS. The offset follows from
-three paths, measured on rel-3's clock tree stage, where the memory clocks came about 20 ps after
-the registers' mean.
+The memory clock pins are planned 15 ps after the registers' mean at SS. The offset was first set
+at 30 ps from three paths measured on rel-3's clock tree stage, where the memory clocks came about
+20 ps after the registers' mean, and then lowered on rel-4's routed database, read on correctly
+extracted wires (runs/rel-4.rst): at 30 ps the bank inputs kept -1.4 ps of hold at FF, while the
+paths into the banks kept 76.8 ps of setup at SS and the paths out of them 59.5 ps. Each
+picosecond less at SS gives the hold side about 0.6 ps at FF and moves one picosecond of setup
+from the paths into the banks to the paths out of them. The paths as first measured on rel-3:
 
 - Into the banks (setup at SS, budget 915 ps): the write data leave the compactor's write queues in
   the centre gap and cross the crossbar to the far banks. The worst bank input kept only 2.5 ps
   (``wd_in[43]`` of bank b2). Every picosecond that the memories' clock comes later is added to
-  this path, so 30 ps gives it about 10 ps more than rel-3 had.
-- Out of the banks (setup at SS, budget 730 ps): the worst read path kept 92.6 ps, and keeps about
-  82 ps at 30 ps.
+  this path.
+- Out of the banks (setup at SS, budget 730 ps): the worst read path kept 92.6 ps.
 - Into the banks at FF (hold, 63 ps): the paths from the write queues are long, and on rel-3 only 2
   of 9,059 hold buffers served a memory input. The offset grows the hold requirement by its FF
   value.
@@ -810,7 +812,7 @@ the two clock paths share only the root buffer. With 5% on the rest, about 300 p
 SS and 180 ps at FF, a setup check between a write queue and a bank sees about 30 ps of variation,
 and a hold check at FF about 18 ps. Sign-off applies the derates itself, so this variation is not in
 the budgets of section Timing and comes out of the margins above. An offset planned at SS shrinks at
-FF with the delays, to about 0.6 of its SS value (18 ps here), which is the hold side's extra
+FF with the delays, to about 0.6 of its SS value (9 ps here), which is the hold side's extra
 requirement.
 
 The memory clock pins are not registers, so the spread of the register tree counts without them.

@@ -75,7 +75,7 @@ proc balance_pad {inst index cell} {
   set input [balance_input $inst]
   set net [$input getNet]
   set name clk_pad_${index}_[string map {. _ \\ {} [ {} ] {}} [$inst getName]]
-  set pad [odb::dbInst_create $block $cell $name]
+  set pad [odb::dbInst_create $block $cell ${name}_buf]
   set padded [odb::dbNet_create $block $name]
   $padded setSigType CLOCK
   [$pad findITerm A] connect $net
@@ -89,8 +89,15 @@ proc balance_pad {inst index cell} {
 # gate taps back beside their gates
 # The tree builder moves each gate that drives a net of its list to the centre of that net's
 # sinks, so a gate tap placed before the tree can end up far from its gates.
+proc balance_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+
 foreach name $::clock_gate_taps {
-  set tap [$block findInst $name]
+  set tap [balance_driver [$block findNet $name]]
   set sum_x 0.0
   set sum_y 0.0
   set count 0
@@ -116,7 +123,7 @@ set balance_fixed {clk_tap_datapath}
 set units {}
 foreach name $::clock_tap_nets {
   if {$name in $balance_fixed} continue
-  lappend units [$block findInst $name]
+  lappend units [balance_driver [$block findNet $name]]
 }
 foreach name $::clock_gate_taps {
   foreach iterm [[$block findNet $name] getITerms] {
@@ -178,7 +185,7 @@ proc balance_branch_root {unit} {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set driver [$iterm getInst]
-      if {[string match u_gate_* [$driver getName]] || [$driver getName] eq "clk_root"} { return $net }
+      if {[string match u_gate_* [$driver getName]] || [$driver getName] eq "clk_root_buf"} { return $net }
       set net [[balance_input $driver] getNet]
     }
   }

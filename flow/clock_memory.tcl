@@ -10,13 +10,15 @@
 # clocks, placement parasitics and balance_arrival.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set memory_offset [expr {[info exists ::env(MEMORY_CLOCK_OFFSET)] ? $::env(MEMORY_CLOCK_OFFSET) : 30.0}]
+# 15 ps after the registers' mean at SS: on rel-4's routed wires 30 ps left the bank inputs -1.4 ps
+# of hold at FF, with 77 ps of setup into the banks and 60 ps out of them.
+set memory_offset [expr {[info exists ::env(MEMORY_CLOCK_OFFSET)] ? $::env(MEMORY_CLOCK_OFFSET) : 15.0}]
 set tap_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set side_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 proc memory_buffer {name cell x y input} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $cell $name]
+  set inst [odb::dbInst_create $block $cell ${name}_buf]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
@@ -61,7 +63,7 @@ foreach {side group} [list west [lrange $gates 0 3] east [lrange $gates 4 7]] {
   foreach iterm $group { $iterm connect $half($side) }
 }
 set stack_box [[lindex $stack 0] getBBox]
-lassign [[$block findInst clk_memory_tap] getLocation] tap_x tap_y
+lassign [[$block findInst clk_memory_tap_buf] getLocation] tap_x tap_y
 set net $branch
 foreach stage {1 2} {
   set net [memory_buffer clk_memory_stack_$stage $side_cell [expr {$tap_x + ([$stack_box xMin] - $tap_x) * $stage / 3}] \
@@ -93,13 +95,15 @@ set register_mean [balance_mean $registers]
 # which the specification counts OCV. A run of its own from the root put the memory clock pins
 # 108 ps before the registers' mean and needed eight repeaters more than its length asks to reach
 # the offset, a delay chain in all but name. The candidates are ranked by the arrival at their
-# driver, and the three nearest the wanted arrival are each built and timed.
-set root [$block findInst clk_root]
-if {$root eq "NULL"} { utl::error FLW 922 "no root buffer clk_root to hang the memory branch on" }
-lassign [[$block findInst clk_memory_tap] getLocation] tap_x tap_y
+# driver, and the eight nearest the wanted arrival are each built and timed, since the ranking
+# leaves out the run from each net to the memory tap (tree-9: with three, the ungated tap's pad
+# nets were not among them, and the branch ended 14 ps from the offset).
+set root [$block findInst clk_root_buf]
+if {$root eq "NULL"} { utl::error FLW 922 "no root buffer clk_root_buf to hang the memory branch on" }
+lassign [[$block findInst clk_memory_tap_buf] getLocation] tap_x tap_y
 set tap_x [expr {$tap_x / double($dbu)}]
 set tap_y [expr {$tap_y / double($dbu)}]
-set input [[$block findInst clk_memory_tap] findITerm A]
+set input [[$block findInst clk_memory_tap_buf] findITerm A]
 
 proc memory_driver {net} {
   foreach iterm [$net getITerms] {
@@ -135,11 +139,11 @@ proc memory_hang {net} {
 
 set root_offset [memory_hang $root_net]
 sta::worst_slack_cmd max
-set root_time [balance_arrival clk_root/Y]
+set root_time [balance_arrival clk_root_buf/Y]
 set ranked {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {$name ne "clk_root" && ![string match clk_tap_core_repeater_* $name] && ![string match clk_pad_*_clk_tap_core $name] \
+  if {$name ne "clk_root" && ![string match clk_tap_core_repeater_* $name] && ![string match clk_pad_*_clk_tap_core_buf $name] \
         && $name ne "clk_tap_core" && ![string match clk_tap_core_gates_* $name] \
         && ![regexp {^clknet_[0-9_]+_clk_tap_core$} $name]} continue
   set driver [memory_driver $net]
@@ -151,7 +155,7 @@ foreach net [$block getNets] {
 if {![llength $ranked]} { utl::error FLW 922 "no ungated clock net to hang the memory branch on" }
 set best ""
 set best_error 1e9
-foreach candidate [lrange [lsort -real -index 0 $ranked] 0 2] {
+foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
   set net [lindex $candidate 1]
   set offset [memory_hang $net]
   utl::info FLW 924 [format "memory branch below %s: memory clock pins %.1f ps after the registers" [$net getName] $offset]

@@ -22,9 +22,12 @@ proc trunk_point {x y} {
   return [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
 }
 
+# An instance named like a net makes the net's internal SPEF nodes (name:index) read as pins of
+# that instance, which OpenSTA drops with STA-1652, so the wires of every trunk net went missing
+# from the extracted timing of rel-4. The instance therefore takes the suffix _buf.
 proc trunk_buffer {name x y input} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $::clock_trunk_cell $name]
+  set inst [odb::dbInst_create $block $::clock_trunk_cell ${name}_buf]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input

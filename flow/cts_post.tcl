@@ -10,9 +10,10 @@ estimate_parasitics -placement
 # away (full-2: five writeback pins 89 um from their buffer, 65.8 ps of slew at TT against 60).
 # The pins of a leaf net that lie more than 45 um from its driver, where the farthest lies beyond
 # 60 um, move to a BUFx12 beside the driver, a tenth of the way toward them, so that the long wire
-# leaves the driver's net. Where every pin is that far, all of them move, and the driver keeps only
-# the new buffer. In rel-3 the buffer stood at the far pins, so the wire to it stayed on the
-# driver's net, and a register on that wire read 59.43 ps at TT (runs/clock-slew-1.rst).
+# leaves the driver's net, and a second BUFx12 at their centre. Where every pin is that far, all
+# of them move, and the driver keeps only the new buffer. In rel-3 the buffer stood at the far
+# pins, so the wire to it stayed on the driver's net, and a register on that wire read 59.43 ps at
+# TT (runs/clock-slew-1.rst).
 proc clock_output {driver} {
   set master [[$driver getMaster] getName]
   return [expr {[string match ICG* $master] ? [$driver findITerm GCLK] : [$driver findITerm Y]}]
@@ -76,6 +77,21 @@ foreach driver [$block getInsts] {
   set centre_y [expr {$sum_y / [llength $far]}]
   $buffer setLocation [expr {$driver_x + ($centre_x - $driver_x) / 10}] [expr {$driver_y + ($centre_y - $driver_y) / 10}]
   $buffer setPlacementStatus PLACED
+
+  # A second buffer at the far pins drives them, so that the long wire ends at its input. Driven
+  # from beside the driver alone, one register 130 um away read 64.56 ps at TT and eleven BIST
+  # registers about 50 um away up to 61.01 ps (rel-4, limit 60).
+  set repeater [odb::dbInst_create $block $leaf_buffer ${name}_far]
+  set repeated_net [odb::dbNet_create $block ${name}_far_net]
+  $repeated_net setSigType CLOCK
+  [$repeater findITerm A] connect $far_net
+  [$repeater findITerm Y] connect $repeated_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $repeated_net
+  }
+  $repeater setLocation $centre_x $centre_y
+  $repeater setPlacementStatus PLACED
   utl::info FLW 981 [format "%s: %d of %d pins up to %.1f um away moved to %s" [$net getName] \
     [llength $far] [llength $loads] [expr {double($farthest) / $dbu}] $name]
 }

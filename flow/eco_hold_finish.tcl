@@ -11,8 +11,14 @@ proc say {text} {
   puts $report $text
   flush $report
 }
+# worst slacks from the path search, as in flow/eco_vt.tcl, since worst_slack can misread a
+# swapped flop's data pin
 proc wns {kind} {
-  return [format %.2f [worst_slack -$kind]]
+  set worst [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack]
+  if {[llength $worst] == 0} {
+    error "no constrained $kind path found"
+  }
+  return [format %.2f [get_property [lindex $worst 0] slack]]
 }
 
 # The copied wires cannot take antenna diodes without another route, so a violation stops here.

@@ -5,6 +5,7 @@
 # routing: only the GDS changes. The specification allows SLVT on the critical paths, on at most
 # 28% of the cells (its section on cells and threshold voltage).
 #   clock: register clock pins over 55 ps at TT are reported after the swaps, never repaired.
+#   slew:  the driver of a net over the Liberty slew limit at SS goes to SLVT.
 #   setup: cells on a path under the setup target go to SLVT, the slowest stages first, until the
 #          path's estimated gain covers its miss; flops and clock cells are left alone.
 #   hold:  cells on a path under the hold target go one step slower (SLVT to LVT, LVT to RVT),
@@ -110,6 +111,44 @@ proc counts {} {
 
 say "before: setup [wns max] ps, hold [wns min] ps, cells by threshold [counts]"
 set swapped [dict create]
+
+# slew
+# A driver whose net breaks the Liberty slew limit at SS on the extracted wires goes to SLVT,
+# which drives harder in the same footprint (rel-4: a NOR2x1 over 76 um of wire gave 339 ps
+# against 320, where the repair at global routing had passed it on the estimate).
+proc slew_violators {} {
+  set file $::env(REPORTS_DIR)/5_eco_vt_slew.rpt
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return $pins
+}
+set violators [slew_violators]
+set slew_swaps 0
+foreach pin $violators {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  foreach candidate [$net getITerms] {
+    if {![$candidate isOutputSignal]} continue
+    set inst [$candidate getInst]
+    set master [[$inst getMaster] getName]
+    set faster [twin $master SL]
+    if {$faster eq "" || [dict exists $swapped [$inst getName]] || [[$inst getMaster] isSequential] || [on_clock $inst]} {
+      continue
+    }
+    dict set swapped [$inst getName] $master
+    replace_cell [$inst getName] $faster
+    incr slew_swaps
+  }
+}
+say "slew: [llength $violators] pins over the limit at SS, $slew_swaps drivers to SLVT, [llength [slew_violators]] pins over after"
 
 set setup_swaps 0
 
@@ -218,7 +257,7 @@ set cells [expr {[dict get $total R] + [dict get $total L] + [dict get $total SL
 say "after: setup [wns max] ps, hold [wns min] ps, cells by threshold $total"
 say [format "SLVT share %.2f%% of %d cells (the specification's limit is 28%%)" \
   [expr {100.0 * [dict get $total SL] / $cells}] $cells]
-say "swapped cells: [dict size $swapped] ($setup_swaps for setup, $hold_swaps for hold)"
+say "swapped cells: [dict size $swapped] ($slew_swaps for slew, $setup_swaps for setup, $hold_swaps for hold)"
 foreach name [lsort [dict keys $swapped]] {
   puts $report "swap $name [dict get $swapped $name] [[[$block findInst $name] getMaster] getName]"
 }
