@@ -386,6 +386,24 @@ standard-cell and macro area that the placer reports.
      - 0
      - not routed
      - 129,087 cells with taps, 17,148 um2 of standard cells, 3,753 hold buffers
+   * - rel-4
+     - 03abe1a, clean checkout, empty build folder (closing run for release 1.3, failed)
+     - GDS and whole sign-off run: SIGNOFF FAIL, buffers named like their nets broke the netlist and the extracted clock wires
+     - +5.5 (ECO stage, clock wires missing); -77.9 before the ECO, -56.7 at global routing
+     - not read
+     - -9.3 (sign-off, FF, clock wires missing); -1.4 with them
+     - 0
+     - 0 (router)
+     - not read
+   * - tree-9
+     - 03abe1a's flow with instances renamed, far-pin repeaters and a memory offset of 15 ps, on rel-3's placement (not committed)
+     - clock tree stage, stopped in its repair
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - memory clock pins 1.1 ps after the registers against 15 planned
 
 runs/macro-power.rst derives the memories' power figures for the drop analysis from their Liberty views
 and the specification. It is a calculation, not a run of the flow, and has no row.

@@ -20,7 +20,9 @@ Release 1.2 is commit b32357f, built by run rel-3 from a clean checkout (runs/re
 second sign-off pass gave `SIGNOFF PASS strsort: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record`, after a GDS rewritten under the first had failed its drc and lvs.
 The own checks passed 10 of 10, `make handoff` compared 38,412 rows with none out of bounds, and the
-release run gave `SIGNOFF PASS strsort: 29 passed` with an empty signoff/pending.
+release run gave `SIGNOFF PASS strsort: 29 passed` with an empty signoff/pending. The closing run
+of release 1.3, rel-4 of commit 03abe1a, failed sign-off (runs/rel-4.rst), so release 1.2 stays the
+released design.
 
 | Target | Specification | Measured | Run (rel-3 is commit b32357f) |
 |---|---|---|---|
@@ -47,12 +49,12 @@ release run gave `SIGNOFF PASS strsort: 29 passed` with an empty signoff/pending
 
 Open items:
 
-- Release 1.2's clock tree is balanced by delay chains only, and hold at FF keeps 4.1 ps (runs/rel-3.rst). The tree by plan of release 1.3 (specification, section Clock tree) is in the flow and has been tried to global routing only, with its insertion and spread aims still missed (runs/tree-1.rst).
-- `ECO=vt-hold`'s scripts still log slack from `worst_slack`, which misread after a flop swap in the ECO stage (runs/eco-log-1.rst).
+- Release 1.2's clock tree is balanced by delay chains only, and hold at FF keeps 4.1 ps (runs/rel-3.rst). Release 1.3's tree by plan (specification, section Clock tree) reached sign-off in rel-4, which failed because the tree's buffers were named like their nets. The fixes are in the flow, and the next closing run has not been made (runs/rel-4.rst, runs/tree-2.rst). The aims of 320 ps insertion and 50 ps spread are missed at the clock tree stage.
+- `ECO=vt-hold`'s scripts now log slack from the path search, as the ECO stage does, and have not run since (runs/eco-log-1.rst).
 - The Liberty models carry no path exceptions and were not compared under ideal clocks (runs/handoff-4.rst).
 - The shift SDC needs sign-off's edited ICG cells, and the hand-off SDCs are SS only (runs/handoff-sdc-1.rst).
 - A hold miss on an all-RVT path has no repair after routing, and `ECO=vt-hold` is not signed off (runs/eco-hold-1.rst).
-- Detailed routing peaks at 41.1 GB of 47, and `ECO=route` does not fit (runs/rel-3.rst, runs/route-mem-1.rst).
+- Detailed routing peaks at 41.1 GB of 47 (40.8 GB in rel-4, against the aim of 39), and `ECO=route` does not fit (runs/rel-3.rst, runs/rel-4.rst, runs/route-mem-1.rst).
 - The engine synthesizes to 123,915 cells against the estimate of 50,000, mostly scan flops of the fetch table, pointer buffer and writeback queue (runs/place-1.rst).
 - The stack counts 2.8 mW against the specification's 1 mW, and memory power is an estimate (runs/macro-power.rst).
 - Sign-off's mutants check catches 22 of 30 on seed 5, under its bar of 26, and eight survivors of seeds 3 to 5 have no check (runs/mutants-2.rst).
