@@ -786,7 +786,8 @@ memory clock pins nearest the planned offset from the registers' mean, through a
 beside that net's driver and a run of trunk repeaters from there to the memory tap. The candidates
 are the nets that the root buffer reaches through buffers alone, so no gate but a bank's own
 stands above a memory clock pin. The eight whose driver's arrival comes nearest are each built and
-timed, and the nearest is kept. The split buffer's input is thus the only load that the branch
+timed, and the nearest that is not late is kept. A weaker split buffer (BUFx12 down to BUFx2) then
+trims the arrival toward the offset. The split buffer's input is thus the only load that the branch
 adds to a register net, and the registers keep the arrival that the matching gave them.
 
 The memory clock pins are planned 15 ps after the registers' mean at SS. The offset was first set

@@ -72,6 +72,9 @@ foreach stage {1 2} {
 [lindex $stack 0] connect $net
 
 # the registers' mean, without the memories
+# The branch is built on the root net, whose wire to the bank row would slow every register (6 ps
+# in tree-8, which set the offsets that much short), so it floats while the registers are timed.
+[[$block findInst clk_memory_tap_buf] findITerm A] disconnect
 estimate_parasitics -placement
 set memory_pins {}
 foreach inst [$block getInsts] {
@@ -153,8 +156,12 @@ foreach net [$block getNets] {
   lappend ranked [list [expr {abs($root_offset + $time - $root_time - $memory_offset)}] $net]
 }
 if {![llength $ranked]} { utl::error FLW 922 "no ungated clock net to hang the memory branch on" }
+# An early branch can be trimmed by a weaker split buffer and a late one cannot, so the nearest
+# candidate that is not late is kept where there is one.
 set best ""
 set best_error 1e9
+set early ""
+set early_error 1e9
 foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
   set net [lindex $candidate 1]
   set offset [memory_hang $net]
@@ -163,8 +170,32 @@ foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
     set best $net
     set best_error [expr {abs($offset - $memory_offset)}]
   }
+  if {$offset <= $memory_offset + 2.0 && $memory_offset - $offset < $early_error} {
+    set early $net
+    set early_error [expr {$memory_offset - $offset}]
+  }
 }
-memory_hang $best
+if {$early ne ""} { set best $early }
+set offset [memory_hang $best]
+
+# trim by the split buffer's size
+# A weaker split buffer drives the run's first wire more slowly. Each size is timed, and the one
+# nearest the offset stays.
+set split [$block findInst clk_memory_split_buf]
+set kept [$split getMaster]
+foreach cell {BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+  if {$offset >= $memory_offset - 2.0} break
+  $split swapMaster [[ord::get_db] findMaster $cell]
+  estimate_parasitics -placement
+  set trimmed [expr {[balance_mean $memory_pins] - $register_mean}]
+  utl::info FLW 925 [format "memory split buffer %s: memory clock pins %.1f ps after the registers" $cell $trimmed]
+  if {abs($trimmed - $memory_offset) < abs($offset - $memory_offset)} {
+    set kept [$split getMaster]
+    set offset $trimmed
+  }
+  if {$trimmed > $memory_offset + 2.0} break
+}
+$split swapMaster $kept
 estimate_parasitics -placement
 set memory_mean [balance_mean $memory_pins]
 set stack_time [balance_mean [lmap iterm $stack { expr {"[[$iterm getInst] getName]/clk"} }]]
