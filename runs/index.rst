@@ -404,6 +404,24 @@ standard-cell and macro area that the placer reports.
      - not routed
      - not routed
      - memory clock pins 1.1 ps after the registers against 15 planned
+   * - tree-10
+     - tree-9 with the candidates' name pattern mended and eight candidates timed (not committed)
+     - clock tree stage, stopped after the memory join
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - memory clock pins 29.3 ps after the registers against 15 planned
+   * - tree-11
+     - 685e467, on rel-3's placement: registers timed with the memory branch floating, split buffer trim
+     - clock tree stage
+     - -50.7
+     - -163.4
+     - +5.5
+     - not routed
+     - not routed
+     - 3,041 hold buffers; memory clock pins 14.5 ps after the registers against 15 planned
 
 runs/macro-power.rst derives the memories' power figures for the drop analysis from their Liberty views
 and the specification. It is a calculation, not a run of the flow, and has no row.

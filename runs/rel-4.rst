@@ -33,6 +33,9 @@ Stages
      - 1 h 37 min, 41.1 GB
      - 1 h 56 min, 40.8 GB, 0 violations
 
+runs/rel-4-units.png is the routed block (``make final-image``), with the new ``clk`` trunk from the
+pin to the root gates, the ungated tap, the memory branch along the bank row and the stack.
+
 Detailed routing took 1 h 56 min 13 s, within rel-3's time plus a quarter (2 h 1 min), and peaked
 at 40.75 GB against the aim of 39 GB. Its iterations followed rel-3's closely: 42,319 violations
 after the first pass against 42,869, 7,020 after the second against 6,798, and a peak of 39.6 GB
@@ -152,9 +155,46 @@ Changes for the next closing run
   shares a net's name.
 - A far-pin split gets a second BUFx12 at the far pins' centre, so that the long wire ends at a
   buffer input instead of at register clock pins.
-- The memory clock offset is 15 ps instead of 30 ps (specification, section Clock tree).
+- The memory clock offset is 15 ps instead of 30 ps (specification, section Clock tree). The
+  join's eight nearest candidates are timed instead of three, the nearest that is not late is
+  kept, and a weaker split buffer trims it toward the offset. The registers' mean is now taken
+  with the memory branch floating: built on the root net first, its wire to the bank row slowed
+  every register by about 6 ps, so that each offset came out that much short of the branch's
+  real one (tree-8's candidate on ``clk_pad_1_clk_tap_core`` read +22.9 ps, and +29.3 ps once
+  built).
 - The ECO stage swaps the driver of a net over the slew limit at SS to SLVT, and aims hold at 6 ps
   instead of 3 ps.
+
+Trials of the changes at the clock tree stage
+---------------------------------------------
+
+Each started from rel-3's placed database like the trials of runs/tree-2.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Memory join
+   * - tree-9
+     - instances renamed, far-pin repeaters, offset 15 ps, three candidates
+     - ``clk_tap_core_gates_1``, 1.1 ps after the registers: the ungated tap's pad nets, renamed
+       with it, fell out of the candidates' name pattern
+   * - tree-10
+     - pattern mended, eight candidates
+     - ``clk_pad_1_clk_tap_core_buf`` at +22.9 ps as timed, +29.3 ps once built; candidates from
+       -107.6 to +58.7 ps
+   * - tree-11
+     - registers timed with the branch floating, the nearest early candidate, split buffer trim
+     - ``clk_tap_core_gates_1`` at +1.2 ps, then the split buffer trimmed: BUFx12 +7.6 ps, BUFx6f
+       +6.7 ps, BUFx4f +14.5 ps (kept); ``clk_pad_1_clk_tap_core_buf`` now read +29.4 ps as timed,
+       as it was once built
+
+Both earlier trials were stopped once the memory join had been read. tree-11 ran the stage to its
+end in 24 min 33 s: setup -50.7 ps (TNS -163.4 ps) and hold +5.5 ps in the flow's view, with 3,041
+hold buffers, against tree-8's -51.2 ps, -165.5 ps, +4.8 ps and 3,384. The ungated tap and the
+data gate kept 356.3 and 349.3 ps against the target of 357.0 ps. The routed effect of the
+far-pin repeaters, the names and the offset is for the next closing run to show.
 
 What was not run
 ----------------
