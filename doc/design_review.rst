@@ -278,7 +278,9 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - The integration notes give the insertion at SS, TT and FF of release 1.2 and of release 1.3
        and the change that a top balanced on 1.2 must make, and the specification's expected range
        follows the new tree.
-     - scripts/clock_report.tcl on the closing run of release 1.3 (not yet run)
+     - Sign-off's timing tables on rel-5, the closing run of release 1.3: ``clk`` insertion 325.0,
+       242.1 and 196.1 ps mean at SS, TT and FF against rel-3's 476.6, 354.7 and 285.4 ps, in the
+       integration notes' section Clocks
    * - T2
      - A memory clock offset chosen at SS alone, with variation counted over the whole clock path
        and the memory pins inside the register spread, either overstates the margin that the bank
@@ -297,7 +299,8 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - The tree's leaves are sized for 55 ps at TT, the flow's and sign-off's clock-pin slew are
        compared pin by pin at TT on the routed parasitics, and the ECO stage reports a register clock
        pin over 55 ps at TT as a fault of the tree instead of swapping its driver.
-     - Not yet covered: the comparison at TT has not run on a routed database of the new tree
+     - rel-5: the ECO stage read 52.64 ps at TT on ``cmd_src_addr[7]`` and sign-off 52.644 ps on the
+       same pin, with no clock driver swapped
    * - T4
      - A new tree that signs off with less hold or clock-slew margin than release 1.2 (+4.1 ps, 59.43
        ps), or with more standard-cell power, would be released although it is worse at hand-off.
@@ -305,14 +308,16 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - Release 1.3 needs sign-off, the own checks and the hand-off to pass, hold at FF and clock-pin
        slew at TT no worse than rel-3's, and the partition-phase, idle and refetch-bound standard-cell
        power no higher than rel-3's (14.48, 1.01 and 5.00 mW). Otherwise release 1.2 stays released.
-     - Closing run of release 1.3 (not yet run)
+     - rel-5: sign-off, the own checks, the hand-off and the release run pass, hold +6.0 ps at FF,
+       clock-pin slew 52.64 ps at TT, standard-cell power 14.460, 0.934 and 4.861 mW; release 1.3 made
    * - T5
      - Drawing further DRC seeds until a coverage aim is met never ends, because sign-off's draws
        never fall on the windows over the banks (rel-3: 345 of 560 windows after eleven draws).
      - Low
      - The closing database gets sign-off's draw and the same ten seeds as rel-3 (2 to 7 and 9 to
        12), and its coverage is compared with rel-3's 345 windows.
-     - DRC draws on the closing run of release 1.3 (not yet run)
+     - rel-5: sign-off's draw and seeds 2 to 7, all clean, 321 of 560 windows against rel-3's 323
+       after the same draws; seeds 9 to 12 were not run on rel-5
    * - T6
      - A memory clock offset of 0 ps takes 20 ps from the bank write path against rel-3, where the
        memory clocks came 20 ps after the registers' mean and ``wd_in[43]`` of bank b2 kept 2.5 ps
@@ -322,7 +327,8 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
        about 82 ps of its 92.6, and the hold side needs 18 ps more at FF, where rel-3 used 2 hold
        buffers on memory inputs. On rel-4's routed wires 30 ps left the bank inputs -1.4 ps of hold
        at FF with 77 ps of setup into the banks, and the offset is now 15 ps (runs/rel-4.rst).
-     - scripts/clock_report.tcl and sign-off's timing on the closing run (not yet run)
+     - rel-5 with an offset of 15 ps planned: setup into the banks +27.0 ps at SS, out of them
+       +26.7 ps, hold into them +6.0 ps at FF (sign-off's SPEF, scratch session, run record rel-5)
    * - T7
      - The plan let a unit move to any net of its branch. An ungated unit moved below the sequencer's
        data gate would clock the state register, the root enables and the core half of the
@@ -331,7 +337,8 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - A unit moves only to a net that its branch reaches through buffers alone, so it keeps exactly
        the gates above it. flow/clock_balance.tcl collects its candidates that way
        (``balance_cone`` without gates), and the plan now says so.
-     - ``make gating-check`` and sign-off's bench on the final netlist (not yet run on the new tree)
+     - rel-5: sign-off's bench and gate simulation pass on the final netlist, and ``make gating-check``
+       passes 20 of 20
    * - T8
      - The stack's clock pin, driven by a buffer beside the tap, skips the bank gates' ICG stage and
        arrives about 40 ps at SS (24 ps at FF) before the bank clock pins.
@@ -340,7 +347,9 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
        to it, two stages below the tap as the banks are, and the stage log reports the stack's
        arrival beside the banks' (tree-3, below the west half's buffer: 54 ps after the banks;
        tree-7, one buffer halfway: 38 ps before them; tree-8: about 19 ps before them).
-     - The clock tree stage log (``memory branch on ...``) on the closing run (not yet run)
+     - rel-5: the stage log put the stack at 351.5 ps and the banks at 368.5 ps; routed, with the
+       derates, the stack stood 13.7 ps after the registers' mean at SS and the banks 35.6 to
+       48.2 ps after it
    * - T9
      - The plan counted the shared clock path to the trunk repeater and said the variation from the
        split was carried by the budgets. The write queues hang on ``clk_datapath``, so they share only
@@ -350,7 +359,8 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - The plan counts from the root buffer and states that sign-off applies the derates, so the
        variation comes out of the path margins. The closing run's timing is read on the extracted
        wires with the derates.
-     - Sign-off's timing on the closing run (not yet run)
+     - rel-5: sign-off's setup and hold pass with the derates, the bank paths at +27.0 ps (into),
+       +26.7 ps (out) and +6.0 ps (hold into)
    * - T10
      - A bank gate's enable is timed against the gate's clock pin, one ICG delay ahead of the bank's
        clock pin, so it has less time than the bank's data inputs. If the enable is formed as late
@@ -359,7 +369,8 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - None in the design: the enables are timed by sign-off's clock gating checks against the
        gate's own clock pin, they passed on rel-3, and the RTL changes only on a failing report.
        The closing run reads them again with the later memory clocks.
-     - Sign-off's timing (clock gating checks) on the closing run (not yet run)
+     - rel-5: the clock gate enables keep +32.0 ps of setup at SS and +99.7 ps of hold at FF
+       (sign-off's SPEF, scratch session), and sign-off's slack passes
    * - T11
      - The enable registers of the root gates sit on the ungated register tree, so the enable path
        starts at the registers' mean and ends at the gate's clock pin about 300 ps earlier at SS.
@@ -368,7 +379,8 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - The path keeps about 500 ps of its 1,000 ps, as on rel-3 (its enable registers were clocked
        111 to 306 ps after their gates). The enable registers stay near the sequencer on the ungated
        register tree, and the plan and section Clock gating now give this timing.
-     - Sign-off's timing on the closing run (not yet run)
+     - rel-5: the five root gates' enables keep 371.6 to 393.5 ps of setup at SS, not the 500 ps
+       of the plan's estimate, and 276.4 to 281.4 ps of hold at FF (sign-off's SPEF, scratch session)
    * - T12
      - The memory offset counts from the mean of all registers, while it was derived from paths
        between the banks and the datapath. With the datapath left early by L, the memory pins stand
@@ -378,7 +390,8 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
        keeps about 70 ps of its 92.6 on the plan's own arithmetic. The closing run's sign-off
        timing gives the bank read and write paths, and a later tree can take the offset from the
        datapath's mean.
-     - Sign-off's timing on the closing run (not yet run)
+     - rel-5: the read path out of the banks keeps +26.7 ps, not the 70 ps of the arithmetic, since
+       the memory clock pins stood 36 to 48 ps after the registers' mean instead of 15 ps
    * - T13
      - The datapath's useful skew is whatever the tree builder gives, with no planned figure, no
        bound and no check of the paths from other branches into the datapath, and it costs hold at
@@ -388,7 +401,8 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
        that it serves run into registers behind the sequencer's data gate, not inside the
        datapath (the reviewer read the lanes' pivot registers as datapath registers). A planned
        figure with a target of its own is left to a later tree.
-     - scripts/clock_report.tcl and sign-off's setup and hold on the closing run (not yet run)
+     - rel-5: the worst setup path is the one the skew serves (``u_read_aligner.pivot_depth[15]``
+       to ``equal_final``, +5.6 ps at SS), and hold keeps +6.0 ps at FF at a bank input
    * - T14
      - Three repeaters more than the ungated trunk's length asks are a delay chain of BUFx16f, and
        their count is not derived from the root gate's delay that they stand in for.
@@ -405,31 +419,37 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - The candidates are only nets that the root buffer reaches through buffers alone (the
        ungated trunk, its pads and taps, and the builder's nets above the ungated leaves), and the
        eight nearest are each built and timed. The plan now says so.
-     - ``make gating-check`` and sign-off's bench and BIST on the closing run (not yet run)
+     - rel-5: sign-off's bench and gate simulation pass, the BIST own check passes 9 of 9 macros,
+       and ``make gating-check`` passes 20 of 20
    * - T16
      - The bank input margin was given as 12 ps more than rel-3's for an offset 10 ps larger, and
        the section Timing still expects 350 to 450 ps of insertion against the tree's aim of 320 ps.
      - Medium
      - The sum is corrected to 10 ps. The expected insertion in section Timing is brought to the
        closing run's figure.
-     - Sign-off's timing on ``wd_in`` of bank b2 on the closing run (not yet run)
+     - rel-5: the worst bank input keeps +27.0 ps of setup (``wd_in[77]`` of bank a0), and section
+       Timing now expects 320 to 330 ps (325.0 ps measured)
    * - T17
      - The memory branch is a repeater run with long wires, which shrink less than cells from SS to
        FF, so the offset can meet its aim at SS and miss it at FF, where hold is checked.
      - Medium
      - The offset is read at FF on the built tree, not taken from the 0.6 factor: +26.6 ps at FF
        against +27.7 ps at SS on tree-8's clock tree stage.
-     - scripts/clock_report.tcl at FF on the closing run (not yet run)
+     - rel-5, with the derates: the banks' clock pins 27.6 to 40.1 ps after the registers' mean at
+       FF against 35.6 to 48.2 ps at SS, so the offset shrank less than the 0.6 factor; both miss the
+       15 ps planned by 13 to 33 ps
    * - T18
      - The stack inherits the banks' offset, though its partners are the sequencer's registers,
        and its two buffers at fixed thirds of the way are not trimmed.
      - Low
      - Kept: the stack came 12 ps after the registers' mean on tree-8's stage (366.3 ps against
        354.1 ps), about 19 ps before the banks. Its paths are read in sign-off's timing.
-     - Sign-off's timing on the closing run (not yet run)
+     - rel-5: the stack's paths keep +223.3 ps (into) and +262.5 ps (out) of setup at SS and +9.3 ps
+       of hold at FF, with its clock pin 13.7 ps after the registers' mean at SS
    * - T19
      - The ungated tree grows by two trunk repeaters and the memory branch, which every idle cycle
        clocks.
      - Low
      - The idle ratio is checked against 15% of full load and rel-3's 1.01 mW.
-     - ``make power-ratio`` on the closing run (not yet run)
+     - rel-5 power ratio: idle 0.934 mW (6.5% of full load) against rel-3's 1.012 mW, with the
+       clock tree's share 0.536 mW

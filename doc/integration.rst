@@ -7,9 +7,11 @@ one hard block, laid out flat in ASAP7 with nine SRAM macros, with an AXI4 maste
 for its registers. The ports, registers and programming sequence are given in the strsort
 interface document, and the function, resets and clocking in the strsort specification.
 
-The measured figures below come from rel-3, the closing run of release 1.2: commit b32357f built
+The measured figures below come from rel-5, the closing run of release 1.3: commit 326e661 built
 from a clean checkout into an empty build folder through GDS, with the whole sign-off in both modes,
-the project's own checks and the hand-off views of its final database. Each figure names its run.
+the project's own checks and the hand-off views of its final database. Figures of rel-3, the closing
+run of release 1.2 (commit b32357f), stand beside them where a top built on release 1.2 must
+change. Each figure names its run.
 
 Outline
 -------
@@ -19,14 +21,14 @@ Outline
    :widths: 34 66
 
    * - Item
-     - rel-3
+     - rel-5
    * - Die
      - 272.033 x 194.303 um (52,857 um2), 1.400 wide to 1 tall
    * - Core
      - 267.948 x 190.080 um (50,932 um2), from (2.052, 2.160) to (270.000, 192.240) um in die
        coordinates
    * - Standard cells
-     - 130,443 cells, 17,409 um2 (56.6% of the core with the macros), of which 82 are SLVT
+     - 124,885 cells, 17,010 um2 (55.8% of the core with the macros), of which 75 are SLVT
    * - Macros
      - 11,304 um2. Eight fakeram_256x128 banks in one row along the south edge and the
        fakeram_32x46 stack at the centre of that edge, each with a 2 um halo inside the block.
@@ -143,7 +145,7 @@ bumps outwards (bumps, package and chip grid) is not included.
    :widths: 40 30 30
 
    * - Figure (sign-off, TT, 0.7 V)
-     - rel-3
+     - rel-5
      - Limit
    * - Static drop, VSS
      - 1.60% (11.2 mV)
@@ -155,7 +157,7 @@ bumps outwards (bumps, package and chip grid) is not included.
      - the stack macro, at (135.988, 7.584) um
      -
    * - Power in the drop window
-     - 49.73 mW, of which 31.47 mW macros and 3.72 mW clock
+     - 49.88 mW, of which 31.49 mW macros and 3.67 mW clock
      -
 
 The drop window is the first partition pass's distribute sweep of the throughput workload, where all
@@ -167,7 +169,7 @@ Power
 -----
 
 The table gives the block's power at TT in the loads of the specification, from
-scripts/power_ratio.py (``make power-ratio``) on rel-3's final netlist and extracted parasitics.
+scripts/power_ratio.py (``make power-ratio``) on rel-5's final netlist and extracted parasitics.
 Every window comes from the bench's ``+test=workload`` run, and the engine's state in it was
 confirmed by the power-ratio check. Memory power is taken from the kit's typical-only views and is
 an estimate.
@@ -187,37 +189,37 @@ an estimate.
      - before ``workload_random``, 47 to 2046
      - 500 ``hclk`` cycles after reset, before START. The sequencer is idle with its data gate
        off, and every root and bank gate is off.
-     - 1.012
+     - 0.934
      - 9.290
-     - 10.303
-     - 7.0% (15%)
+     - 10.224
+     - 6.5% (15%)
    * - Full (partition phase)
      - ``workload_random``, 7089 to 16206
      - Last R beat of the load to the rise of ``irq``. Every pass lies inside it, and no state
        other than ``LOAD``, ``PASS``, ``FINISH`` and ``IDLE`` is seen.
-     - 14.477
+     - 14.460
      - 18.149
-     - 32.626
+     - 32.609
      - reference
    * - Distribute sweep, 160 cycles
      - ``workload_random``, 7409 to 7569
      - 320 to 480 ``clk`` cycles after the last R beat of the load, in the first distribute sweep,
        with all eight banks accessed
-     - 18.206
+     - 18.306
      - 30.726
-     - 48.933
-     - 125.8% (no limit)
+     - 49.032
+     - 126.6% (no limit)
    * - Refetch-bound
      - ``workload_refetch``, 37319 to 38169
      - Longest stretch of string reads in flight after the load. The engine is in ``REFETCH``,
        with the datapath and loader gates off and the fetch and memory gates on.
-     - 5.000
+     - 4.861
      - 10.283
-     - 15.283
-     - 34.5% (45%)
+     - 15.144
+     - 33.6% (45%)
 
 The distribute sweep is sign-off's power and drop window (see Supply), for which sign-off's own
-power analysis gives 49.73 mW (rel-3).
+power analysis gives 49.88 mW (rel-5).
 
 Clocks
 ------
@@ -238,28 +240,64 @@ synchronizer or a handshake inside the block. The chip need not balance one agai
    * - ``clk``
      - 1.0 ns
      - North, M5, centre
-     - rel-3: 476.6 ps (447.5 to 532.8)
-     - rel-3: 354.7 ps (332.3 to 390.5)
-     - rel-3: 285.4 ps (257.7 to 313.6)
+     - rel-5: 325.0 ps (298.5 to 423.9); rel-3: 476.6 ps (447.5 to 532.8)
+     - rel-5: 242.1 ps (220.1 to 327.3); rel-3: 354.7 ps (332.3 to 390.5)
+     - rel-5: 196.1 ps (173.7 to 271.9); rel-3: 285.4 ps (257.7 to 313.6)
    * - ``hclk``
      - 4.0 ns
      - West, M4
-     - rel-3: 95.7 ps (90.8 to 97.6)
-     - rel-3: 70.5 ps (66.7 to 72.2)
-     - rel-3: 56.1 ps (52.8 to 57.7)
+     - rel-5: 95.3 ps (90.4 to 96.7); rel-3: 95.7 ps (90.8 to 97.6)
+     - rel-5: 70.2 ps (66.4 to 71.5); rel-3: 70.5 ps (66.7 to 72.2)
+     - rel-5: 55.8 ps (52.6 to 57.1); rel-3: 56.1 ps (52.8 to 57.7)
 
 Insertion is the clock arrival at the register clock pins (17,300 on ``clk``, 306 on ``hclk``),
-midway between early and late, on rel-3's extracted wires. The skew within the block is thus
-85.4 ps on ``clk`` at SS (58.2 ps at TT, 55.9 ps at FF) and at most 6.8 ps on ``hclk`` (rel-3).
+midway between early and late, on the extracted wires, from sign-off's timing tables. The skew
+within the block is thus 125.4 ps on ``clk`` at SS (107.2 ps at TT, 98.1 ps at FF) and at most
+6.2 ps on ``hclk`` (rel-5). On ``clk``, 17,254 of the 17,300 registers arrive within 61.5 ps of the
+earliest at SS; the latest are three registers of the record buffer's fetch side, up to 423.9 ps.
 The project's clock report, which drops the derates and also counts the nine memories' clock pins,
-gives 484.3 ps mean and 84.9 ps spread on ``clk`` at SS, and 289.5 ps and 56.8 ps at FF (rel-3).
-The ``clk`` insertion at SS lies above the 350 to 450 ps that the specification expected. It takes
-nothing from the port budgets, which count from the mean arrival.
+gives 333.5 ps mean and 127.9 ps spread on ``clk`` at SS, and 200.6 ps and 98.6 ps at FF (rel-5;
+rel-3: 484.3, 84.9, 289.5 and 56.8 ps). The specification's section Clock tree gives the tree's
+plan and its figures. The insertion takes nothing from the port budgets, which count from the mean
+arrival.
+
+Release 1.3 moves the block's ``clk`` registers earlier against its ``clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - ``clk`` insertion, mean
+     - SS
+     - TT
+     - FF
+   * - Release 1.2 (rel-3)
+     - 476.6 ps
+     - 354.7 ps
+     - 285.4 ps
+   * - Release 1.3 (rel-5)
+     - 325.0 ps
+     - 242.1 ps
+     - 196.1 ps
+   * - Change
+     - 151.6 ps earlier
+     - 112.6 ps earlier
+     - 89.3 ps earlier
+
+A top that balanced its clock on release 1.2, so that the partner registers of the block's ports
+are clocked 476.6 ps (SS) after the edge at the block's ``clk`` pin, must take those partners'
+clock earlier by the change at each corner, or delay the edge at the block's pin by it. Left as it
+was, each path from the block into the top loses the change of hold (89.3 ps at FF, more than most
+output ports keep in the table under Port timing), and each path from the top into the block loses
+it of setup. The change shrinks from SS to FF by a factor of 1.70 and the insertions themselves by
+1.66 (release 1.3) and 1.67 (release 1.2), so a delay sized on the SS figure alone is about 2 ps
+off at FF. The top's balance is best taken again from the release 1.3 views, whose ``clock_tree``
+figures carry the new insertion. ``hclk`` is unchanged within 0.4 ps.
 
 The registers on port paths are held within 50 ps of the mean on ``clk`` and 200 ps on ``hclk``.
-In rel-3 the worst stood 27.6 ps from the mean on ``clk`` and 4.9 ps on ``hclk`` (functional mode,
-SS). Clock-pin slew at TT is limited to 60 ps, and the worst register clock pin reads 59.43 ps in
-rel-3.
+In rel-5 the worst stood 35.6 ps from the mean on ``clk`` and 4.8 ps on ``hclk`` (functional mode,
+SS; rel-3: 27.6 and 4.9 ps). Clock-pin slew at TT is limited to 60 ps, and the worst register clock
+pin reads 52.64 ps in rel-5 (rel-3: 59.43 ps).
 
 Inside the block both clocks are timed with a setup uncertainty of 30 ps on ``clk`` and 120 ps on
 ``hclk``, a hold uncertainty of 8 ps on both, 5% on-chip variation on cells and nets, and 10% more
@@ -323,65 +361,69 @@ block's hold checks take no credit from the chip's wires. ``rst_n`` reaches ``m_
 ``m_axi_awvalid`` and ``m_axi_wvalid`` through a gate at the port (see Resets), so these three
 outputs have a combinational arc from ``rst_n``.
 
-The worst path from or to each group of ports in rel-3, timed by scripts/port_slack.tcl on the
+The worst path from or to each group of ports in rel-5, timed by scripts/port_slack.tcl on the
 final netlist with sign-off's extracted parasitics in the functional mode (setup of the test
-ports in the shift mode), is:
+ports in the shift mode), with rel-3's figure after it, is:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Ports
-     - Setup at SS (rel-3)
-     - Hold at FF (rel-3)
+     - Setup at SS, rel-5 (rel-3)
+     - Hold at FF, rel-5 (rel-3)
    * - ``m_axi_ar*`` outputs
-     - +240.6 ps (``m_axi_arvalid``)
-     - +49.8 ps (``m_axi_arid[1]``)
+     - +221.6 ps, ``m_axi_araddr[5]`` (+240.6 ps)
+     - +63.6 ps, ``m_axi_araddr[3]`` (+49.8 ps)
    * - ``m_axi_arready``
-     - +28.9 ps
-     - +25.4 ps
+     - +68.0 ps (+28.9 ps)
+     - +37.5 ps (+25.4 ps)
    * - ``m_axi_r*`` inputs
-     - +118.7 ps (``m_axi_rvalid``)
-     - +12.8 ps (``m_axi_rid[4]``)
+     - +199.9 ps, ``m_axi_rvalid`` (+118.7 ps)
+     - +19.0 ps, ``m_axi_rdata[23]`` (+12.8 ps)
    * - ``m_axi_rready``
-     - +210.4 ps
-     - +132.9 ps
+     - +226.3 ps (+210.4 ps)
+     - +107.8 ps (+132.9 ps)
    * - ``m_axi_aw*`` outputs
-     - +260.1 ps (``rst_n`` to ``m_axi_awvalid``)
-     - +53.3 ps (``m_axi_awaddr[38]``)
+     - +255.4 ps, ``m_axi_awaddr[28]`` (+260.1 ps)
+     - +64.1 ps, ``m_axi_awaddr[15]`` (+53.3 ps)
    * - ``m_axi_awready``
-     - +52.4 ps
-     - +21.2 ps
+     - +76.5 ps (+52.4 ps)
+     - +35.1 ps (+21.2 ps)
    * - ``m_axi_w*`` outputs
-     - +177.2 ps (``rst_n`` to ``m_axi_wvalid``)
-     - +38.8 ps (``m_axi_wdata[149]``)
+     - +187.5 ps, ``rst_n`` to ``m_axi_wvalid`` (+177.2 ps)
+     - +39.4 ps, ``m_axi_wdata[149]`` (+38.8 ps)
    * - ``m_axi_wready``
-     - +38.8 ps
-     - +17.2 ps
+     - +65.3 ps (+38.8 ps)
+     - +47.8 ps (+17.2 ps)
    * - ``m_axi_b*`` inputs
-     - +230.2 ps (``m_axi_bid[3]``)
-     - +13.7 ps (``m_axi_bid[5]``)
+     - +241.4 ps, ``m_axi_bid[1]`` (+230.2 ps)
+     - +35.4 ps, ``m_axi_bid[0]`` (+13.7 ps)
    * - ``m_axi_bready``
-     - +186.9 ps
-     - +151.3 ps
+     - +204.7 ps (+186.9 ps)
+     - +125.2 ps (+151.3 ps)
    * - ``s_ahb_*`` inputs, ``hresetn``
-     - +989.5 ps (``s_ahb_haddr[9]``)
-     - +18.8 ps (``s_ahb_hwdata[27]``)
+     - +988.8 ps, ``s_ahb_haddr[9]`` (+989.5 ps)
+     - +19.2 ps, ``s_ahb_hwdata[27]`` (+18.8 ps)
    * - ``s_ahb_*`` outputs
-     - +1,472.3 ps (``s_ahb_hrdata[14]``)
-     - +58.6 ps (``s_ahb_hrdata[2]``)
+     - +1,471.3 ps, ``s_ahb_hrdata[14]`` (+1,472.3 ps)
+     - +58.8 ps, ``s_ahb_hrdata[2]`` (+58.6 ps)
    * - ``irq``
-     - +1,496.2 ps
-     - +68.8 ps
+     - +1,484.2 ps (+1,496.2 ps)
+     - +74.3 ps (+68.8 ps)
    * - ``rst_n``
-     - +177.2 ps (to ``m_axi_wvalid``), against its 1,000 ps bound
+     - +187.5 ps to ``m_axi_wvalid``, against its 1,000 ps bound (+177.2 ps)
      -
    * - ``scan_in``, ``test_mode``, ``scan_en``
-     - +5,693.9 ps in shift (``scan_in[3]``)
-     - +8.7 ps (``scan_in[11]``)
+     - +5,672.5 ps in shift, ``scan_in[3]`` (+5,693.9 ps)
+     - +14.9 ps, ``scan_in[11]`` (+8.7 ps)
    * - ``scan_out``
-     - +5,648.5 ps in shift (``scan_out[14]``)
-     - +63.8 ps in shift (``scan_out[15]``)
+     - +5,522.9 ps in shift, ``scan_out[4]`` (+5,648.5 ps)
+     - +62.4 ps in shift, ``scan_out[15]`` (+63.8 ps)
+
+The block's registers now clock about 150 ps earlier against its pin at SS, but the port budgets
+count from their mean arrival, so the port figures changed with the arrivals of the port registers
+and clock gates around that mean and with the routing, not by the 150 ps.
 
 The script searches every path that starts or ends at a port of the group, so each figure is the
 group's worst path, including paths that end where another path is worse. The hold figure of the
@@ -480,8 +522,8 @@ A top timing the block with its models:
 with the flat block at three points of the tables: the lowest and highest transition and load, and
 50 ps with 10 fF, which lies between table points. It fails on any figure more than 0.5 ps on the
 optimistic side or more than 10 ps on the pessimistic side, and on any figure that either side
-lacks. On rel-3's database every one of the 38,412 figures lay 1.3 to 2.6 ps on the pessimistic
-side (run record rel-3). Each corner's views are written in a tool session of their own, from the
+lacks. On rel-5's database every one of the 38,412 figures lay 1.3 to 2.7 ps on the pessimistic
+side (run record rel-5; rel-3: 1.3 to 2.6 ps). Each corner's views are written in a tool session of their own, from the
 SDC without its driving cells, so that no view takes another corner's delays or the port driver's.
 
 Resets
@@ -537,8 +579,8 @@ The block is full scan, with 16 chains stitched after placement and split by clo
 
    * - Chains
      - Clock
-     - Flops (rel-3)
-     - At ``scan_out`` (rel-3 scan shift simulation)
+     - Flops (rel-5)
+     - At ``scan_out`` (rel-5 scan shift simulation)
    * - 0, 2, 3, 5, 6, 8, 9, 11, 12, 14
      - ``clk``
      - 1,153 each
@@ -552,7 +594,7 @@ The block is full scan, with 16 chains stitched after placement and split by clo
      - 306
      - The data returns true after 306 shift cycles
 
-All 17,606 flops of rel-3 are on a chain.
+All 17,606 flops of rel-5 are on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +621,7 @@ Memory BIST
 
 The memory BIST runs March C- on the eight banks in parallel and then on the stack, on ``clk``, and
 is started and read through the AHB slave. A run takes 2,880 ``clk`` cycles and a few more for its
-start and end (2,916 to DONE in rel-3's simulation of the final netlist). It overwrites both
+start and end (2,916 to DONE in rel-5's simulation of the final netlist). It overwrites both
 record buffers and the stack, and it raises no interrupt.
 
 .. list-table::
@@ -630,40 +672,43 @@ A run:
 
 To show that the comparators can fail, write 0x3 (START and INVERT) instead. Every macro must then
 report FAIL, and BIST_STATUS reads 0x0001_FF06. ``hresetn`` during a run lets it finish and drops
-its result, and ``rst_n`` ends it without DONE. In rel-3's simulation of the final netlist all
+its result, and ``rst_n`` ends it without DONE. In rel-5's simulation of the final netlist all
 nine macros passed, and with INVERT BIST_STATUS read 0x0001_FF06.
 
 Sign-off margins
 ----------------
 
-Rel-3 passes sign-off in both modes (``SIGNOFF PASS strsort: 28 passed``). Its smallest margins,
+Rel-5 passes sign-off in both modes (``SIGNOFF PASS strsort: 28 passed``). Its smallest margins,
 which a chip-level change could use up:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 33 33
 
    * - Figure (sign-off)
-     - rel-3
+     - rel-5 (rel-3)
      - Limit
    * - Setup at SS, functional mode
-     - +5.1 ps, into ``compactor_write_data[168]``
+     - +5.6 ps, into ``equal_final`` (rel-3: +5.1 ps)
      - no negative slack
    * - Hold at FF, both modes
-     - +4.1 ps, into the SI pin of ``u_refetch_unit.read_data_valid``
+     - +6.0 ps, into ``wd_in[11]`` of bank a3 (rel-3: +4.1 ps, into a register's SI pin)
      - no negative slack
    * - Clock-pin slew at TT
-     - 59.43 ps (0.57 ps under the limit), ``u_sequencer.snoop_char[8]``
+     - 52.64 ps, ``cmd_src_addr[7]`` (rel-3: 59.43 ps)
      - at most 60 ps
    * - Port registers from the mean, ``clk`` at SS
-     - 27.6 ps
+     - 35.6 ps (rel-3: 27.6 ps)
      - at most 50 ps
 
-The block's own hold margin at FF (+4.1 ps in rel-3) is small, and the clock-pin slew leaves
-0.57 ps. A top that times the block flat,
-with its netlist and SPEF, should expect the hold figures inside the block to read a few ps
-differently from the block alone, since the chip's clock tree, drivers and loads take the place of
-the block's SDC at its pins. No such top-level figure has been measured.
+The block keeps 6.0 ps of hold at FF, and its worst hold is a bank input, whose clock comes from the
+memory branch, not a register path. A top that times the block flat, with its netlist and SPEF,
+should expect the hold figures inside the block to read a few ps differently from the block alone,
+since the chip's clock tree, drivers and loads take the place of the block's SDC at its pins. The
+sign-off tool's notes on closing (section asap7, at 20,000 cells and more) report hold inside a
+block 4 to 6 ps worse in flat timing than alone on this kit, which would leave 0 to 2 ps here. A top
+should therefore not take the block's clock pin later than the views give, nor count on more than
+those 6 ps. No top-level figure has been measured.
 
 Known misses
 ------------
@@ -681,16 +726,19 @@ These remain open for the block as handed off:
      - 2.8 mW from the stack's Liberty view (run record macro-power)
      - 1 mW in the specification, so power and drop read high at the stack
    * - Synthesized size
-     - 123,915 synthesized, 130,443 after routing (rel-3 sign-off)
+     - 123,915 synthesized, 124,885 after routing (rel-5 sign-off)
      - about 50,000 in the statement of work, within the fixed outline
    * - ``clk`` insertion at SS
-     - 476.6 ps mean (rel-3)
-     - 350 to 450 ps expected by the specification
+     - 325.0 ps mean, 298.5 to 423.9 ps (rel-5)
+     - at most 320 ps and 50 ps between earliest and latest, the tree's aims in the specification
+   * - Memory clock pins against the registers' mean, SS
+     - 36 to 48 ps after (rel-5, late arrivals with the derates)
+     - 15 ps planned, within 10 ps
 
 The power ratios of the standard cells against full load over the partition phase, open in rel-1
-at 17.8% idle and 54.5% refetch-bound, are met in rel-3 at 7.0% and 34.5% (rel-3 power-ratio
-check, limits 15% and 45%). The clock gating and the smaller clock tree cells that closed them are
-described in the run records power-2 and power-3.
+at 17.8% idle and 54.5% refetch-bound, are met in rel-5 at 6.5% and 33.6% (rel-5 power-ratio
+check, limits 15% and 45%; rel-3: 7.0% and 34.5%). The clock gating and the smaller clock tree
+cells that closed them are described in the run records power-2 and power-3.
 
 These were not checked, or rest on estimates:
 
@@ -698,8 +746,9 @@ These were not checked, or rest on estimates:
   their power and its share of the drop are estimates.
 - The kit has no LVS deck and no antenna rules. LVS traced the metal and vias to the cells' pins
   without device extraction, with the macros as black boxes.
-- The DRC deck ran on 345 of the die's 560 windows in rel-3, over sign-off's own draw and ten
-  further draws (run record rel-3), none of them over the eight banks, and 18 rules that the kit's
+- The DRC deck ran on 321 of the die's 560 windows in rel-5, over sign-off's own draw and six
+  further draws (run record rel-5; rel-3: 345 over ten further draws), none of them over the eight
+  banks, and 18 rules that the kit's
   own blocks also break were not judged. The router's own check covers the whole die.
 - Equivalence with the RTL was proved with ``scan_en`` and ``test_mode`` at 0 only, and
   ``scan_out`` was not compared. The chains are covered by the scan shift simulation.

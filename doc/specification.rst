@@ -827,6 +827,16 @@ SS and at FF, every register clock pin at most 55 ps of slew at TT, and the port
 50 ps of the mean. scripts/clock_report.tcl gives the insertion and spread per branch without the
 SDC's derates.
 
+Measured on rel-5, the closing run of release 1.3, in sign-off: ``clk`` insertion 325.0 ps mean at
+SS, from 298.5 to 423.9 ps (17,254 of the 17,300 registers within 61.5 ps of the earliest), 242.1 ps
+at TT and 196.1 ps at FF; the worst register clock pin 52.64 ps at TT; port registers within 35.6 ps
+of the mean; hold +6.0 ps at FF and setup +5.6 ps at SS. The insertion misses its aim by 5 ps and
+the spread by 75 ps, the latter through a few far registers. With the SDC's derates the memory
+clock pins stood 36 to 48 ps after the registers' mean at SS and 28 to 40 ps at FF, against the
+15 ps planned (the clock tree stage had estimated 14.5 ps): the memory paths pass (setup into the
+banks +27.0 ps, out of them +26.7 ps, hold into them +6.0 ps), but the offset's aim is missed
+(run record rel-5).
+
 Modes
 -----
 
@@ -1110,8 +1120,9 @@ hold uncertainty 8 ps on both.
      - 1,000 ps
      - Maximum delay without clock latency
 
-The AXI port budgets count from the mean clock arrival at the registers, so the insertion delay of
-350 to 450 ps at SS is not taken from them. The AXI port registers stay on the balanced register tree
+The AXI port budgets count from the mean clock arrival at the registers, so the insertion delay,
+expected at about 320 to 330 ps at SS with the tree of section Clock tree (325.0 ps mean on rel-5,
+the closing run of release 1.3), is not taken from them. The AXI port registers stay on the balanced register tree
 and never sit behind a bank gate, and their distance from the mean arrival is held by sign-off's
 clock check. Every input is driven by BUFx4_ASAP7_75t_L, and the output loads are 3 fF on AXI, 10 fF
 on AHB and ``irq``, and 5 fF on the scan ports. The class pointer update and the root gate enables

@@ -422,6 +422,15 @@ standard-cell and macro area that the placer reports.
      - not routed
      - not routed
      - 3,041 hold buffers; memory clock pins 14.5 ps after the registers against 15 planned
+   * - rel-5
+     - 326e661, clean checkout, empty build folder (closing run for release 1.3)
+     - GDS and whole sign-off run: SIGNOFF PASS (28 passed), own checks 10 of 10
+     - +5.6 (sign-off); -57.4 before the ECO, -60.7 at global routing
+     - -222.3 at global routing
+     - +6.0 (sign-off, FF, both modes)
+     - 0
+     - 0 (router); deck clean on its draws
+     - 124,885 cells, 17,010 um2 of standard cells, 3,422 hold buffers
 
 runs/macro-power.rst derives the memories' power figures for the drop analysis from their Liberty views
 and the specification. It is a calculation, not a run of the flow, and has no row.

@@ -7,60 +7,60 @@ The block is laid out flat in ASAP7 at 1.0 GHz, with eight 256x128 record banks 
 SRAM. The strsort specification, interface and integration documents are in doc/, the last with
 the power of each load, the insertion delay and the margins that a top must leave.
 
-<img src="runs/rel-3-units.png" width="420" alt="routed strsort, cells coloured by unit">
+<img src="runs/rel-5-units.png" width="420" alt="routed strsort, cells coloured by unit">
 
-The picture is the routed block of rel-3, drawn by `make final-image`: buffer A's four banks in the
-south-west, buffer B's in the south-east, the stack at the centre of the south edge, the standard
-cells coloured by unit, the AXI pins on the north edge, the AHB and test pins on the west edge, and
-the `clk` trunk from its pin to the clock gates.
+The picture is the routed block of rel-5, drawn by the scripts of `make final-image`: buffer A's
+four banks in the south-west, buffer B's in the south-east, the stack at the centre of the south
+edge, the standard cells coloured by unit, the AXI pins on the north edge, the AHB and test pins on
+the west edge, and the `clk` trunk from its pin to the root gates, the taps and the memory branch.
 
 ## Status
 
-Release 1.2 is commit b32357f, built by run rel-3 from a clean checkout (runs/rel-3.rst). Its
-second sign-off pass gave `SIGNOFF PASS strsort: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, after a GDS rewritten under the first had failed its drc and lvs.
-The own checks passed 10 of 10, `make handoff` compared 38,412 rows with none out of bounds, and the
-release run gave `SIGNOFF PASS strsort: 29 passed` with an empty signoff/pending. The closing run
-of release 1.3, rel-4 of commit 03abe1a, failed sign-off (runs/rel-4.rst), so release 1.2 stays the
-released design.
+Release 1.3 is commit 326e661, built by run rel-5 from a clean checkout into an empty build folder
+(runs/rel-5.rst). Its clock tree is built by plan (specification, section Clock tree). Sign-off
+gave `SIGNOFF PASS strsort: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`, the own checks passed 10 of 10, `make handoff` compared 38,412 rows with none out of
+bounds and the pin plan of release 1.2, and the release run gave `SIGNOFF PASS strsort: 29 passed`
+with an empty signoff/pending. Release 1.2 (commit b32357f, rel-3) stays buildable from its
+commit.
 
-| Target | Specification | Measured | Run (rel-3 is commit b32357f) |
+| Target | Specification | Measured | Run (rel-5 is commit 326e661) |
 |---|---|---|---|
-| Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | rel-3 (bench) |
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | +5.1 ps (sign-off); -54.7 ps on the routed wires before the ECO stage, -51.1 ps at global routing | rel-3 |
+| Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | rel-5 (bench) |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | +5.6 ps (sign-off); -57.4 ps on the routed wires before the ECO stage, -60.7 ps at global routing | rel-5 |
 | Placement bar | WNS no worse than -50 ps at SS after placement | -41.7 ps, TNS -1,132 ps | runs/place-4.rst, commit 252e6c7 |
-| Hold at FF, 8 ps uncertainty | no negative slack | +4.1 ps (sign-off, both modes) | rel-3 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (sign-off electrical) | rel-3 |
-| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | 59.43 ps worst clock pin; port registers within 27.6 ps; insertion 484 ps mean at SS, 85 ps spread | rel-3 (sign-off clocks, scripts/clock_report.tcl) |
-| Placed standard cells | about 125,000 synthesized at four lanes (the statement of work estimated 50,000) | 123,915 synthesized, 130,443 placed | rel-3 |
-| SLVT share of cells | at most 28% | 0.06% (82 cells after the ECO stage) | rel-3 (ECO stage report) |
-| Starting utilization | 52% | 52% at floorplan, 56.6% routed | rel-3 |
-| Outline | 1.4 wide by 1 tall, die at most 53,000 um2 | die 272.0 by 194.3 um = 52,857 um2 (1.400 to 1); core 50,932 um2, macros 11,304 um2 | rel-3 |
-| Full-load power | reported | 32.63 mW over the partition phase at TT (14.48 mW standard cells, 18.15 mW memory, an estimate); sign-off's distribute-sweep window 49.73 mW | rel-3 (power-ratio own check and sign-off) |
-| Idle and refetch-bound power against full load | at most 15% and 45% | 7.0% and 34.5% | rel-3 (power-ratio own check) |
-| Static IR drop at the measured full load | at most 2.4% per rail | 1.60% (11.2 mV) on VSS, 1.57% on VDD | rel-3 |
-| DRC, routing | clean | clean (router over the whole die, and the deck on 345 of the 560 windows over sign-off's draw and ten further draws) | rel-3 |
-| LVS, supply grid | clean, in one piece | pass (lvs and grid) | rel-3 |
-| Scan chains | every chain shifts | 16 of 16 chains, and the chain report | scripts/scan_shift.py on rel-3 |
-| Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on rel-3 |
-| Memory BIST on the final netlist | every macro passes, and fails with INVERT | 9 of 9 macros pass March C- and fail with INVERT; with a stuck bit planted in bank b1, only bank b1 fails March C- (BIST_STATUS 0x0000_2006, the `make bist-fault` build) | scripts/bist_netlist.py on rel-3 |
-| RTL line and branch coverage | 90% each | 99.4% lines, 98.5% branches | rel-3 (coverage) |
-| Equivalence and gate simulation | final netlist equals the RTL | rtl, equiv and gatesim pass | rel-3 |
+| Hold at FF, 8 ps uncertainty | no negative slack | +6.0 ps (sign-off, both modes) | rel-5 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (sign-off electrical) | rel-5 |
+| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | 52.64 ps worst clock pin; port registers within 35.6 ps; insertion 325.0 ps mean at SS, 298.5 to 423.9 ps | rel-5 (sign-off clocks and timing) |
+| Placed standard cells | about 125,000 synthesized at four lanes (the statement of work estimated 50,000) | 123,915 synthesized, 124,885 placed | rel-5 |
+| SLVT share of cells | at most 28% | 0.06% (75 cells after the ECO stage) | rel-5 (ECO stage report) |
+| Starting utilization | 52% | 52% at floorplan, 55.8% routed | rel-5 |
+| Outline | 1.4 wide by 1 tall, die at most 53,000 um2 | die 272.0 by 194.3 um = 52,857 um2 (1.400 to 1); core 50,932 um2, macros 11,304 um2 | rel-5 |
+| Full-load power | reported | 32.61 mW over the partition phase at TT (14.46 mW standard cells, 18.15 mW memory, an estimate); sign-off's distribute-sweep window 49.88 mW | rel-5 (power-ratio own check and sign-off) |
+| Idle and refetch-bound power against full load | at most 15% and 45% | 6.5% and 33.6% | rel-5 (power-ratio own check) |
+| Static IR drop at the measured full load | at most 2.4% per rail | 1.60% (11.2 mV) on VSS, 1.57% on VDD | rel-5 |
+| DRC, routing | clean | clean (router over the whole die, and the deck on 321 of the 560 windows over sign-off's draw and six further draws) | rel-5 |
+| LVS, supply grid | clean, in one piece | pass (lvs and grid) | rel-5 |
+| Scan chains | every chain shifts | 16 of 16 chains, and the chain report | scripts/scan_shift.py on rel-5 |
+| Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on rel-5 |
+| Memory BIST on the final netlist | every macro passes, and fails with INVERT | 9 of 9 macros pass March C- and fail with INVERT; with a stuck bit planted in bank b1, only bank b1 fails March C- (BIST_STATUS 0x0000_2006, the `make bist-fault` build) | scripts/bist_netlist.py on rel-5 |
+| RTL line and branch coverage | 90% each | 99.4% lines, 98.5% branches | rel-5 (coverage) |
+| Equivalence and gate simulation | final netlist equals the RTL | rtl, equiv and gatesim pass | rel-5 |
 
 Open items:
 
-- Release 1.2's clock tree is balanced by delay chains only, and hold at FF keeps 4.1 ps (runs/rel-3.rst). Release 1.3's tree by plan (specification, section Clock tree) reached sign-off in rel-4, which failed because the tree's buffers were named like their nets. The fixes are in the flow, and the next closing run has not been made (runs/rel-4.rst, runs/tree-2.rst). The aims of 320 ps insertion and 50 ps spread are missed at the clock tree stage.
+- The clock tree's aims are missed on rel-5: `clk` insertion 325.0 ps mean at SS against 320, 125.4 ps between the earliest and the latest register against 50 (17,254 of 17,300 within 61.5 ps), and the memory clock pins 36 to 48 ps after the registers against 15 planned, where the clock tree stage estimated 14.5 ps (runs/rel-5.rst).
 - `ECO=vt-hold`'s scripts now log slack from the path search, as the ECO stage does, and have not run since (runs/eco-log-1.rst).
 - The Liberty models carry no path exceptions and were not compared under ideal clocks (runs/handoff-4.rst).
 - The shift SDC needs sign-off's edited ICG cells, and the hand-off SDCs are SS only (runs/handoff-sdc-1.rst).
 - A hold miss on an all-RVT path has no repair after routing, and `ECO=vt-hold` is not signed off (runs/eco-hold-1.rst).
-- Detailed routing peaks at 41.1 GB of 47 (40.8 GB in rel-4, against the aim of 39), and `ECO=route` does not fit (runs/rel-3.rst, runs/rel-4.rst, runs/route-mem-1.rst).
+- Detailed routing peaks at 40.8 GB of 47 (rel-4 and rel-5, against the aim of 39; rel-3 41.1 GB), and `ECO=route` does not fit (runs/rel-5.rst, runs/rel-4.rst, runs/route-mem-1.rst).
 - The engine synthesizes to 123,915 cells against the estimate of 50,000, mostly scan flops of the fetch table, pointer buffer and writeback queue (runs/place-1.rst).
 - The stack counts 2.8 mW against the specification's 1 mW, and memory power is an estimate (runs/macro-power.rst).
 - Sign-off's mutants check catches 22 of 30 on seed 5, under its bar of 26, and eight survivors of seeds 3 to 5 have no check (runs/mutants-2.rst).
 - `make gating-check` is outside CI and needs the freeze commit in the history (runs/power-3.rst).
-- CI takes 18.2 to 23.2 min beside flow runs, against the aim of 20 min (runs/ci-2.rst, runs/rel-3.rst).
-- The DRC deck has checked 345 of the die's 560 windows on rel-3 (sign-off's draw and seeds 2 to 7 and 9 to 12, all clean). It never reached 162 over the banks, 25 on the outer ring and 28 elsewhere, where the router's check (0 violations over the whole die) stands in and the rules that the deck adds to the router's stay unchecked. Release 1.3's closing database will get the same draws (runs/rel-3.rst).
+- CI takes 18.2 to 24.5 min beside flow runs, against the aim of 20 min (runs/ci-2.rst, runs/rel-5.rst).
+- The DRC deck has checked 321 of the die's 560 windows on rel-5 (sign-off's draw and seeds 2 to 7, all clean; seeds 9 to 12 were not run on rel-5, and took rel-3 from 323 to 345). It never reached 162 windows over the banks, 34 on the outer ring and 43 elsewhere, where the router's check (0 violations over the whole die) stands in and the rules that the deck adds to the router's stay unchecked (runs/rel-5.rst).
 
 ## Releases
 
@@ -69,9 +69,11 @@ Open items:
 | 1.0 | b888cfe | rel-1 (runs/rel-1.rst) | first release, with idle and refetch-bound power at 17.8% and 54.5%, over their limits |
 | 1.1 | 1016965 | rel-2 (runs/rel-2.rst) | clock gating and smaller clock tree cells (runs/power-3.rst) |
 | 1.2 | b32357f | rel-3 (runs/rel-3.rst) | fixed pin plan, late and early models, SDCs on sign-off's registers, bump sources, bound, crossing and reset path checks |
+| 1.3 | 326e661 | rel-5 (runs/rel-5.rst) | clock tree by plan: trunk, taps and memory branch, 3,422 hold buffers against 9,059, insertion 325 ps against 477 at SS; hold +6.0 ps, clock-pin slew 52.64 ps (runs/tree-2.rst, runs/rel-4.rst) |
 
 The RTL is frozen at commit 927e77b (runs/freeze-1.rst), and the clock gates of release 1.1 are its
-only later change.
+only later change. Release 1.3 changed the flow only: its RTL, constraints, sign-off configuration and pin plan are
+release 1.2's, and tb/ gained the locked bench's four check modules.
 
 ## Using the repository
 
