@@ -206,11 +206,11 @@ the 17,615 register clock pins, both with the SDC's derates. rel-3's database wa
 
 The memory clock pins stand 36 to 48 ps after the registers at SS on the routed wires, against the
 15 ps planned and the 14.5 ps that the clock tree stage estimated before routing on its wire
-estimate and without derates. Where the 20 to 30 ps came from, the routed wires of the branch along
-the bank row or the derates over its longer path, was not traced in this run. The paths at the banks
-show the later memory clocks: setup into the banks rose
-from +6.4 to +27.0 ps, the read path fell from +82.0 to +26.7 ps, and hold into the banks is the
-block's worst hold, +6.0 ps at FF. Every figure passes, but the aim of the memory pins within 10 ps
+estimate. The clock report, which drops the derates, agrees: the bank gates' clock pins, one ICG
+ahead of the banks, read 368.1 ps at SS against 333.5 ps for the mean of all clock pins. Where the
+20 to 30 ps against the estimate came from was not traced in this run. The paths at the banks show
+the later memory clocks: setup into the banks rose from +6.4 to +27.0 ps, the read path fell from
++82.0 to +26.7 ps, and hold into the banks is the block's worst hold, +6.0 ps at FF. Every figure passes, but the aim of the memory pins within 10 ps
 of their offset is missed.
 
 Port timing with the plan
