@@ -70,7 +70,9 @@
       "+test=registers +seed=7",
       "+test=bist +seed=8",
       "+test=resets +seed=9",
-      "+test=review +seed=10"
+      "+test=review +seed=10",
+      "+test=loader +seed=11",
+      "+test=windows +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

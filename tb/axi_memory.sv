@@ -78,6 +78,16 @@ module axi_memory (
   logic [7:0] bytes [0:WINDOW_BYTES-1];
   logic [255:0] mapped;
 
+  // other windows, as pages anywhere in the 40-bit space
+  logic [7:0] far_bytes [longint];
+  bit far_pages [longint];
+
+  // address bits seen at accepted AR and AW requests
+  logic [39:0] ar_ones;
+  logic [39:0] ar_zeros;
+  logic [39:0] aw_ones;
+  logic [39:0] aw_zeros;
+
   // batch under test
   longint pointer_base;
   int pointer_count;
@@ -146,18 +156,56 @@ module axi_memory (
     $display("BENCH FAIL: axi at %0.1f ns: %s", $realtime, message);
   endfunction
 
-  function automatic bit in_window(longint address, int size);
+  function automatic bit in_main(longint address, int size);
     return address >= WINDOW_BASE && address + size <= WINDOW_BASE + WINDOW_BYTES;
   endfunction
 
+  function automatic bit in_window(longint address, int size);
+    if (in_main(address, size))
+      return 1;
+    for (longint page = address / PAGE_BYTES; page <= (address + size - 1) / PAGE_BYTES; page++)
+      if (!far_pages.exists(page))
+        return 0;
+    return 1;
+  endfunction
+
   function automatic bit page_mapped(longint address);
+    if (!in_main(address, 1))
+      return far_pages.exists(address / PAGE_BYTES);
     return mapped[int'((address - WINDOW_BASE) / PAGE_BYTES)];
   endfunction
 
   function automatic logic [7:0] read_byte(longint address);
-    if (!in_window(address, 1))
-      return 8'hA5;
-    return bytes[int'(address - WINDOW_BASE)];
+    if (in_main(address, 1))
+      return bytes[int'(address - WINDOW_BASE)];
+    if (far_bytes.exists(address))
+      return far_bytes[address];
+    return 8'hA5;
+  endfunction
+
+  function automatic void write_byte(longint address, logic [7:0] value);
+    if (in_main(address, 1))
+      bytes[int'(address - WINDOW_BASE)] = value;
+    else if (far_pages.exists(address / PAGE_BYTES))
+      far_bytes[address] = value;
+  endfunction
+
+  // a far window of whole pages, outside the main one
+  function automatic void map_far(longint base, int size);
+    for (longint page = base / PAGE_BYTES; page < (base + size + PAGE_BYTES - 1) / PAGE_BYTES; page++)
+      far_pages[page] = 1;
+  endfunction
+
+  function automatic void unmap_far();
+    far_pages.delete();
+    far_bytes.delete();
+  endfunction
+
+  function automatic void clear_address_bits();
+    ar_ones = '0;
+    ar_zeros = '0;
+    aw_ones = '0;
+    aw_zeros = '0;
   endfunction
 
   function automatic logic [63:0] read_word(longint address);
@@ -176,6 +224,7 @@ module axi_memory (
       return 0;
     end
     $fclose(file);
+    unmap_far();
     for (int i = 0; i < WINDOW_BYTES; i++)
       bytes[i] = 8'hA5;
     $readmemh({name, ".mem"}, bytes);
@@ -258,7 +307,7 @@ module axi_memory (
     if (address / PAGE_BYTES != (address + size - 1) / PAGE_BYTES)
       fail($sformatf("read burst at %h length %0d crosses 4 KB", araddr, arlen));
     if (!in_window(address, size)) begin
-      fail($sformatf("read at %h length %0d outside the window", araddr, arlen));
+      fail($sformatf("read at %h length %0d outside every window", araddr, arlen));
     end else begin
       for (longint block = address; block < address + size; block += 32)
         if (!page_mapped(block))
@@ -296,7 +345,7 @@ module axi_memory (
     if (address / PAGE_BYTES != (address + size - 1) / PAGE_BYTES)
       fail($sformatf("write burst at %h crosses 4 KB", awaddr));
     if (!in_window(address, size))
-      fail($sformatf("write at %h outside the window", awaddr));
+      fail($sformatf("write at %h outside every window", awaddr));
   endfunction
 
   // one W beat against its AW
@@ -322,8 +371,7 @@ module axi_memory (
       if (written[int'((entry_address - output_base) / 8)] > 1)
         fail($sformatf("entry %0d written twice", (entry_address - output_base) / 8));
       for (int k = 0; k < 8; k++)
-        if (in_window(entry_address + k, 1))
-          bytes[int'(entry_address + k - WINDOW_BASE)] = beat.data[64*entry+8*k +: 8];
+        write_byte(entry_address + k, beat.data[64*entry+8*k +: 8]);
     end
   endfunction
 
@@ -362,6 +410,7 @@ module axi_memory (
     errors = 0;
     cycle = 0;
     mapped = '0;
+    clear_address_bits();
     clear_errors_injected();
     reset_link();
     begin_batch(0, 0, 0, 0);
@@ -420,6 +469,8 @@ module axi_memory (
       if (arvalid === 1'b1 && arready) begin
         read_t request;
         check_read_request();
+        ar_ones |= araddr;
+        ar_zeros |= ~araddr;
         request.id = int'(arid);
         request.addr = longint'(araddr);
         request.len = int'(arlen);
@@ -524,6 +575,8 @@ module axi_memory (
       if (awvalid === 1'b1 && awready) begin
         write_t request;
         check_write_request();
+        aw_ones |= awaddr;
+        aw_zeros |= ~awaddr;
         request.addr = longint'(awaddr);
         request.len = int'(awlen);
         request.beat = 0;

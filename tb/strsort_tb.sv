@@ -457,33 +457,68 @@ module strsort_tb;
   localparam int MEMORY_BYTES = 1 << 20;
 
   longint built_pointers [$];
+  logic [23:0] built_upper;
 
   function automatic void built_begin();
     for (int i = 0; i < MEMORY_BYTES; i++)
       memory.bytes[i] = 8'hA5;
+    memory.unmap_far();
     memory.mapped = '0;
     memory.mapped[1] = 1'b1;
     memory.mapped[3] = 1'b1;
     memory.mapped[11:8] = '1;
     built_pointers.delete();
+    built_upper = '0;
+  endfunction
+
+  function automatic void built_at(longint address, string text);
+    for (int k = 0; k <= text.len(); k++)
+      if (!memory.page_mapped(address + k))
+        fail($sformatf("%s: built string at %h outside every window", case_name, address));
+    for (int k = 0; k < text.len(); k++)
+      memory.write_byte(address + k, text[k]);
+    memory.write_byte(address + text.len(), 8'h00);
+    built_pointers.push_back(address);
   endfunction
 
   function automatic void built_string(int offset, string text);
-    for (int k = 0; k < text.len(); k++)
-      memory.bytes[offset + k] = text[k];
-    memory.bytes[offset + text.len()] = 8'h00;
-    built_pointers.push_back(WINDOW_BASE + longint'(offset));
+    built_at(WINDOW_BASE + longint'(offset), text);
+  endfunction
+
+  // One to ten letters from a batch and an index. A shared text starts with the same eight letters
+  // as every other, so that its pass refetches at depth 8.
+  function automatic string made_text(int batch, int index, bit shared);
+    int unsigned state = (32'(batch) * 32'd7919 + 32'(index) * 32'd104729 + 32'd1) * 32'h9E37_79B9;
+    string text = shared ? "fetchpad" : "";
+    int letters;
+    state = state ^ (state >> 16);
+    letters = 1 + int'(state % 10);
+    for (int k = 0; k < letters; k++) begin
+      state = state * 32'd1664525 + 32'd1013904223;
+      text = $sformatf("%s%c", text, 8'h61 + 8'(state >> 24) % 8'd26);
+    end
+    return text;
+  endfunction
+
+  // strings at a stride, every third of them shared
+  function automatic void built_run(longint first, int count, int stride, int batch);
+    for (int i = 0; i < count; i++)
+      built_at(first + longint'(stride) * i, made_text(batch, built_pointers.size(), built_pointers.size() % 3 == 0));
   endfunction
 
   // pointer array, configuration and the order of the strings
   function automatic void built_end(int destination);
+    built_array(WINDOW_BASE + longint'(BUILT_SOURCE), WINDOW_BASE + longint'(destination));
+  endfunction
+
+  function automatic void built_array(longint source, longint destination);
     longint order [$];
     foreach (built_pointers[i])
       for (int k = 0; k < 8; k++)
-        memory.bytes[BUILT_SOURCE + 8 * i + k] = 8'(built_pointers[i] >> (8 * k));
+        memory.write_byte(source + 8 * i + k, k < 5 ? 8'(built_pointers[i] >> (8 * k)) : built_upper[8 * (k - 5) +: 8]);
     case_count = built_pointers.size();
-    case_source = WINDOW_BASE + longint'(BUILT_SOURCE);
-    case_destination = WINDOW_BASE + longint'(destination);
+    case_source = source;
+    case_destination = destination;
     case_config_error = 0;
     case_estimate = 4000;
     input_pointers = built_pointers;
@@ -539,13 +574,151 @@ module strsort_tb;
     built_end(32'h3000);
   endfunction
 
+  // Pointer arrays that start 8, 16 or 24 bytes into a 32-byte block, so that first and last beats
+  // of one to three pointers land at every place of the 64-entry pointer buffer. Every batch puts
+  // its strings after those of the batch before, and keeps them, so that a pointer lost in the
+  // buffer leaves one of an earlier batch there and shows as a wrong output array.
+  int loader_batches = 0;
+  int loader_next;
+
+  function automatic void build_loader(int offset, int count);
+    if (loader_batches == 0) begin
+      built_begin();
+      loader_next = BUILT_STRINGS;
+    end
+    built_pointers.delete();
+    memory.mapped[1] = 1'b1;
+    memory.mapped[3] = 1'b1;
+    for (int page = loader_next / 4096; page <= (loader_next + 16 * count) / 4096; page++)
+      memory.mapped[page] = 1'b1;
+    for (int i = 0; i < count; i++)
+      built_string(loader_next + 16 * i, made_text(loader_batches, i, 0));
+    built_array(WINDOW_BASE + longint'(BUILT_SOURCE + 32 * (loader_batches % 8) + offset),
+                WINDOW_BASE + longint'(32'h3000 + 8 * (loader_batches % 4)));
+    loader_next += (16 * count + 31) / 32 * 32;
+    loader_batches++;
+  endfunction
+
+  // far windows of two pages each
+  localparam int FAR_BYTES = 8192;
+  localparam longint BOTTOM_WINDOW = 64'h00_0000_0000;
+  localparam longint CARRY_WINDOW = 64'h13_FFFF_F000;
+  localparam longint EVEN_WINDOW = 64'h2A_AAAA_A000;
+  localparam longint MIDDLE_WINDOW = 64'h7F_FFFF_F000;
+  localparam longint ODD_WINDOW = 64'hD5_5555_5000;
+  localparam longint TOP_WINDOW = 64'hFF_FFFF_E000;
+  localparam longint ADDRESS_END = 64'h100_0000_0000;
+
+  function automatic void windows_begin();
+    built_begin();
+    memory.map_far(BOTTOM_WINDOW, FAR_BYTES);
+    memory.map_far(CARRY_WINDOW, FAR_BYTES);
+    memory.map_far(EVEN_WINDOW, FAR_BYTES);
+    memory.map_far(MIDDLE_WINDOW, FAR_BYTES);
+    memory.map_far(ODD_WINDOW, FAR_BYTES);
+    memory.map_far(TOP_WINDOW, FAR_BYTES);
+  endfunction
+
+  // strings at a window's first byte, across its inner page boundary, in its second page and
+  // ending at its last byte, where the next page is not mapped
+  function automatic void window_edges(longint base, int batch);
+    string last = made_text(batch, built_pointers.size() + 3, 0);
+    built_at(base, made_text(batch, built_pointers.size(), 1));
+    built_at(base + 4096 - 3, made_text(batch, built_pointers.size(), 1));
+    built_at(base + 4096 + 2048, made_text(batch, built_pointers.size(), 0));
+    built_at(base + FAR_BYTES - last.len() - 1, last);
+  endfunction
+
+  // pointer and output arrays in the main window, strings at the edges of every far window
+  function automatic void build_windows_spread();
+    windows_begin();
+    window_edges(BOTTOM_WINDOW, 0);
+    window_edges(CARRY_WINDOW, 0);
+    window_edges(EVEN_WINDOW, 0);
+    window_edges(MIDDLE_WINDOW, 0);
+    window_edges(ODD_WINDOW, 0);
+    window_edges(TOP_WINDOW, 0);
+    built_run(WINDOW_BASE + BUILT_STRINGS, 4, 32'h40, 0);
+    built_end(32'h3008);
+  endfunction
+
+  // Every pointer has address bit 20 set, and the array at address 0 is sorted in place.
+  function automatic void build_windows_in_place();
+    string last = made_text(1, 0, 0);
+    windows_begin();
+    built_at(TOP_WINDOW + FAR_BYTES - last.len() - 1, last);
+    built_run(TOP_WINDOW + 32'hF00, 12, 32'h130, 1);
+    built_run(ODD_WINDOW + 32'h40, 12, 32'h2A0, 1);
+    built_run(MIDDLE_WINDOW + 32'h100, 10, 32'h180, 1);
+    built_at(MIDDLE_WINDOW + 4096 - 3, made_text(1, built_pointers.size(), 1));
+    built_run(CARRY_WINDOW + 32'h80, 10, 32'h170, 1);
+    built_array(BOTTOM_WINDOW, BOTTOM_WINDOW);
+  endfunction
+
+  // The pointer array crosses the page at 0x14_0000_0000 with ones in bits 63:40 of its entries,
+  // and the output array ends at the last byte of the address space.
+  function automatic void build_windows_top();
+    windows_begin();
+    built_run(BOTTOM_WINDOW, 12, 32'h2A0, 2);
+    built_run(EVEN_WINDOW + 32'h30, 12, 32'h2A8, 2);
+    built_run(WINDOW_BASE + BUILT_STRINGS, 12, 32'h40, 2);
+    built_upper = '1;
+    built_array(CARRY_WINDOW + 32'hF80, ADDRESS_END - 8 * built_pointers.size());
+  endfunction
+
+  // The pointer array crosses 0x80_0000_0000 and the output array the inner page of its window.
+  function automatic void build_windows_middle();
+    windows_begin();
+    window_edges(BOTTOM_WINDOW, 3);
+    window_edges(CARRY_WINDOW, 3);
+    window_edges(ODD_WINDOW, 3);
+    window_edges(TOP_WINDOW, 3);
+    built_run(EVEN_WINDOW + 32'h100, 8, 32'h100, 3);
+    built_run(MIDDLE_WINDOW + 32'h1200, 8, 32'h100, 3);
+    built_array(MIDDLE_WINDOW + 32'hF40, EVEN_WINDOW + 32'hFA0);
+  endfunction
+
+  // One to three single letters finish first, then 36 copies of "z" finish four a cycle in whole
+  // output blocks, so the four-pointer beats start at each place of the writeback queue modulo 4.
+  // Every string address has bit 20 set.
+  function automatic void build_windows_equal(int singles);
+    windows_begin();
+    for (int k = 0; k < singles; k++)
+      built_at(TOP_WINDOW + 32'h1F00 + 16 * k, $sformatf("%c", 8'h61 + k));
+    for (int i = 0; i < 36; i++)
+      built_at((i % 2 ? ODD_WINDOW : TOP_WINDOW) + 32'h7F0 + 16 * i, "z");
+    built_array(CARRY_WINDOW + 32'h400, MIDDLE_WINDOW + 32'h1100 + 8 * ((4 - singles) % 4));
+  endfunction
+
+  // loader batches are named loader_OFFSET_COUNT
   function automatic bit build_case(string name);
+    string fields;
+    int offset;
+    int count;
+    if (name.len() > 7 && name.substr(0, 6) == "loader_") begin
+      fields = name.substr(7, name.len() - 1);
+      foreach (fields[k])
+        if (fields[k] == "_")
+          fields[k] = " ";
+      if ($sscanf(fields, "%d %d", offset, count) != 2)
+        return 0;
+      build_loader(offset, count);
+      return 1;
+    end
     case (name)
       "split_read_high_byte": build_split_read_high_byte();
       "queue_wrap_1":         build_queue_wrap(1);
       "queue_wrap_2":         build_queue_wrap(2);
       "queue_wrap_3":         build_queue_wrap(3);
       "pivot_ended":          build_pivot_ended();
+      "windows_spread":       build_windows_spread();
+      "windows_in_place":     build_windows_in_place();
+      "windows_top":          build_windows_top();
+      "windows_middle":       build_windows_middle();
+      "windows_equal_0":      build_windows_equal(0);
+      "windows_equal_1":      build_windows_equal(1);
+      "windows_equal_2":      build_windows_equal(2);
+      "windows_equal_3":      build_windows_equal(3);
       default:                return 0;
     endcase
     return 1;
@@ -556,8 +729,6 @@ module strsort_tb;
     string path = {CASES, name};
     int file;
     case_name = name;
-    if (build_case(name))
-      return 1;
     if (!memory.load(path))
       return 0;
     for (int i = 0; i < 8; i++)
@@ -741,7 +912,10 @@ module strsort_tb;
     logic [31:0] expected_status;
     logic [31:0] data;
     cycles = 0;
-    if (!load_case(name))
+
+    // Built cases are made here alone, because the compiled bench repeats a function at each call.
+    case_name = name;
+    if (!build_case(name) && !load_case(name))
       return;
     memory.backpressure = backpressure;
     memory.clear_errors_injected();
@@ -981,6 +1155,61 @@ module strsort_tb;
       run_clean(names[i], (i % 2) ? 30 : 0);
     foreach (built[i])
       run_clean(built[i]);
+  endtask
+
+  task automatic test_loader();
+    int eight [] = '{1, 5, 18, 33, 47, 61};
+
+    // every buffer entry written once, so that a lost write leaves a known pointer
+    run_clean("loader_0_64");
+
+    // 16 bytes in, 4r + 3 strings: a last beat of one pointer, at entry 4r + 2
+    for (int row = 0; row < 16; row++)
+      run_clean($sformatf("loader_16_%0d", 4 * row + 3), (row % 2) ? 30 : 0);
+
+    // 24 bytes in, 4r + 2 strings: a first beat of one pointer, beats of four from entry 1, and a
+    // last beat of one at entry 4r + 1
+    for (int row = 0; row < 16; row++)
+      run_clean($sformatf("loader_24_%0d", 4 * row + 2), (row % 2) ? 30 : 0);
+
+    // 8 bytes in: a first beat of three pointers, then beats of four from entry 3
+    foreach (eight[i])
+      run_clean($sformatf("loader_8_%0d", eight[i]), (i % 2) ? 30 : 0);
+  endtask
+
+  // address bits 39:5 that never took a value, or bits 4:0 that were ever set
+  function automatic string bit_list(logic [39:0] bits);
+    string text = "";
+    int high = 39;
+    while (high >= 0) begin
+      int low = high;
+      if (bits[high]) begin
+        while (low > 0 && bits[low - 1])
+          low--;
+        text = {text, text.len() > 0 ? " " : "", low == high ? $sformatf("%0d", high) : $sformatf("%0d:%0d", high, low)};
+      end
+      high = low - 1;
+    end
+    return text.len() > 0 ? text : "none";
+  endfunction
+
+  function automatic void check_address_bits(string port, logic [39:0] ones, logic [39:0] zeros);
+    logic [39:0] never_one = {~ones[39:5], 5'b0};
+    logic [39:0] never_zero = {~zeros[39:5], 5'b0};
+    if (ones[4:0] != '0)
+      fail($sformatf("%s bits %s set in an accepted request", port, bit_list({35'b0, ones[4:0]})));
+    if (never_one != '0 || never_zero != '0)
+      fail($sformatf("%s bits never 1: %s; never 0: %s", port, bit_list(never_one), bit_list(never_zero)));
+  endfunction
+
+  task automatic test_windows();
+    string names [] = '{"windows_spread", "windows_in_place", "windows_top", "windows_middle",
+                        "windows_equal_0", "windows_equal_1", "windows_equal_2", "windows_equal_3"};
+    memory.clear_address_bits();
+    foreach (names[i])
+      run_clean(names[i], (i % 2) ? 30 : 0);
+    check_address_bits("araddr", memory.ar_ones, memory.ar_zeros);
+    check_address_bits("awaddr", memory.aw_ones, memory.aw_zeros);
   endtask
 
   task automatic test_large();
@@ -1779,6 +2008,8 @@ module strsort_tb;
       "bist":       test_bist();
       "resets":     test_resets();
       "review":     test_review();
+      "loader":     test_loader();
+      "windows":    test_windows();
       default:      fail({"unknown test ", test_name});
     endcase
     wait_clk(20);
