@@ -24,7 +24,20 @@ foreach {corner kit} {slow SS fast FF} {
 read_db $::env(CLOCK_DB)
 
 # parasitics
-if {[info exists ::env(CLOCK_SPEF)]} {
+# CLOCK_ESTIMATE=placement gives the clock tree stage's own estimate: the platform's layer RC with
+# clock wires on the layers of CLOCK_LAYERS (M5 and M6 by default)
+if {[info exists ::env(CLOCK_ESTIMATE)]} {
+  if {$::env(CLOCK_ESTIMATE) ne "placement"} { stop "CLOCK_ESTIMATE is $::env(CLOCK_ESTIMATE), not placement" }
+  source /opt/orfs/flow/platforms/asap7/setRC.tcl
+  set clock_layers [expr {[info exists ::env(CLOCK_LAYERS)] ? $::env(CLOCK_LAYERS) : {M5 M6}}]
+  if {[llength $clock_layers] == 1} {
+    set_wire_rc -clock -layer $clock_layers
+  } else {
+    set_wire_rc -clock -layers $clock_layers
+  }
+  estimate_parasitics -placement
+  puts "parasitics placement estimate, clock wires as $clock_layers"
+} elseif {[info exists ::env(CLOCK_SPEF)]} {
   set fast_spef $::env(CLOCK_SPEF)
   if {[info exists ::env(CLOCK_SPEF_FAST)]} { set fast_spef $::env(CLOCK_SPEF_FAST) }
   read_spef -corner slow $::env(CLOCK_SPEF)

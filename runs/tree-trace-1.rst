@@ -1,0 +1,286 @@
+tree-trace-1: the memory clock branch and the late registers, estimate against extraction
+==========================================================================================
+
+On rel-5 (release 1.3, commit 326e661) the clock tree stage put the memory clock pins 14.5 ps after
+the registers' mean at SS (``FLW-0923``, planned 15 ps), and the routed database put them 31 to 44
+ps after it. This record traces the gap net by net, and names the registers that set the tree's
+spread. Both come from scripts/clock_trace.tcl, which loads the two corners as the flow does, reads
+constraints/func.sdc with its derates, and walks each memory clock pin, each register tap and each
+late register back to the ``clk`` port. For every stage it gives the driver, the net's length, the
+cell delay and the wire delay at SS and FF (late rising arrival, as the flow's matching reads it).
+scripts/spef_nets.py gives each net's R and C from a SPEF.
+
+The two views are rel-5's 4_cts.odb with the stage's own estimate (the platform's layer RC, clock
+wires as M5, ``CLOCK_LAYERS=M5``, written out with ``estimate_parasitics -spef_file``) and rel-5's
+6_final.odb with sign-off's SPEF of each corner::
+
+    TRACE_DB=.../4_cts.odb TRACE_PARASITICS=placement CLOCK_LAYERS=M5 openroad -exit scripts/clock_trace.tcl
+    TRACE_DB=.../6_final.odb TRACE_PARASITICS=<sign-off>/parasitics openroad -exit scripts/clock_trace.tcl
+
+    registers: slow 17300 clock pins, mean 354.6 ps        (clock tree stage)
+    registers: slow 17300 clock pins, mean 350.1 ps        (routed)
+
+The registers' mean moved 4.5 ps earlier. The memory clock pins moved 17 to 26 ps later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory clock pin
+     - After the mean, SS, stage / routed
+     - After the mean, FF, stage / routed
+   * - bank a0
+     - +18.3 / +36.5 ps
+     - +19.5 / +29.7 ps
+   * - bank a1
+     - +14.6 / +32.4 ps
+     - +15.7 / +25.6 ps
+   * - bank a2
+     - +15.2 / +36.3 ps
+     - +16.2 / +29.4 ps
+   * - bank a3
+     - +18.4 / +44.0 ps
+     - +19.8 / +37.5 ps
+   * - bank b0
+     - +16.8 / +37.0 ps
+     - +18.4 / +30.8 ps
+   * - bank b1
+     - +12.4 / +31.3 ps
+     - +13.8 / +25.0 ps
+   * - bank b2
+     - +14.2 / +35.2 ps
+     - +15.3 / +28.7 ps
+   * - bank b3
+     - +17.9 / +38.7 ps
+     - +19.2 / +32.2 ps
+   * - stack
+     - -3.2 / +9.4 ps
+     - +9.1 / +15.9 ps
+
+Net by net
+----------
+
+The memory branch and the trunk above it, on the path to bank a3 and to the stack. Lengths are the
+pins' bounding box at the stage (the estimate's Steiner tree is about as long) and the routed length
+by layer. Delays are at SS, the wire delay to the next stage of the path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 23 11 9 11 11
+
+   * - Net (driver)
+     - Length, stage
+     - Routed length (layers)
+     - R (ohm)
+     - C (fF)
+     - Cell delay (ps)
+     - Wire delay (ps)
+   * - ``clk_root`` (BUFx16f)
+     - 51.9 um
+     - 52.8 um (M4 19.6, M5 32.6)
+     - 1,466 / 1,424
+     - 9.1 / 7.9
+     - 28.7 / 27.9
+     - 5.3 / 5.2
+   * - ``clk_tap_core_repeater_1`` to ``_3``
+     - 32 to 33 um each
+     - 32 to 33 um (M4 1 to 32, M5 0 to 31)
+     - 753 to 765 / 718 to 800
+     - 5.6 to 5.7 / 5.2 to 5.5
+     - 23.6 to 27.1 / 23.2 to 26.5
+     - 3.7 to 3.8 / 3.8 to 4.3
+   * - ``clk_tap_core_repeater_4`` (BUFx16f)
+     - 44.0 um
+     - 44.2 um (M4 4.9, M5 38.8)
+     - 976 / 995
+     - 7.5 / 9.5
+     - 24.0 / 23.9
+     - 5.5 / 8.0
+   * - ``clk_tap_core_gates_1`` (BUFx16f)
+     - 4.7 um
+     - 4.8 um
+     - 344 / 355
+     - 0.8 / 1.0
+     - 23.4 / 25.4
+     - 0.3 / 0.2
+   * - ``clk_memory_split`` (BUFx4f)
+     - 57.3 um
+     - 57.2 um (M4 17.6, M5 17.8, M6 21.8)
+     - 1,232 / 1,069
+     - 9.8 / 12.0
+     - 30.6 / 32.2
+     - 8.7 / 9.6
+   * - ``clk_memory_tap`` (BUFx16f, to both halves and the stack)
+     - 180.9 um
+     - 212.4 um (M2 4.0, M4 91.0, M5 55.9, M6 60.5)
+     - 3,755 / 4,295
+     - 31.1 / 37.0
+     - 39.0 / 40.2
+     - 13.3 / 17.3
+   * - ``clk_memory_west`` (BUFx12, four bank gates)
+     - 75.2 um
+     - 95.8 um (M4 47.2, M5 23.3, M6 24.2)
+     - 1,768 / 2,004
+     - 12.9 / 17.8
+     - 50.2 / 53.6
+     - 10.6 / 17.0
+   * - ``clk_memory_east`` (BUFx12, four bank gates)
+     - 74.1 um
+     - 78.1 um (M4 70.2, M5 5.3)
+     - 1,748 / 1,765
+     - 12.7 / 15.4
+     - 50.1 / 53.4
+     - 10.1 / 11.6
+   * - ``u_record_buffer.bank_a3.clk`` (ICGx8DC)
+     - 4.3 um
+     - 3.1 um
+     - 166 / 104
+     - 0.7 / 0.6
+     - 37.8 / 40.0
+     - 4.3 / 2.7
+   * - ``clk_memory_stack_1`` (BUFx12)
+     - 26.2 um
+     - 25.8 um (M5 24.5)
+     - 633 / 647
+     - 4.5 / 3.9
+     - 34.8 / 35.7
+     - 2.2 / 2.3
+   * - ``clk_memory_stack_2`` (BUFx12, to the stack)
+     - 26.3 um
+     - 26.2 um (M3 25.0)
+     - 876 / 937
+     - 4.6 / 3.8
+     - 31.9 / 30.7
+     - 21.2 / 22.8
+
+Each cell is "stage / routed". The trunk down to the split buffer's input came out within 3 ps of
+its estimate (178.6 ps against 181.4 ps at SS). Below it the three long nets of the branch grew:
+the memory tap's net by 17% in length and 19% in C, the west half's by 27% and 38%, the east half's
+by 21% in C. On bank a3's path the branch then lost 21.1 ps against the estimate (373.0 ps at the
+macro's clock pin at the stage, 394.1 ps routed): 9.7 ps in the wires themselves and 8.4 ps in the
+cells that drive the larger loads (split buffer +1.6, memory tap +1.2, west half +3.4, bank gate
++2.2), on top of 2.8 ps in the trunk.
+
+Cause
+-----
+
+The clock tree stage estimates every non-leaf clock net as M5 in both directions, while global
+routing had no layer range for clock nets. The router put the memory branch's horizontal runs
+along the bank row on M4, between and around the banks, which block the layers up to M4: the
+memory tap's net took 91 of its 212 um on M4, the east half 70 of 78 um. Those detours make the
+extra length, and the extra length makes the extra C and delay. Elsewhere the router took M6 for
+long runs, which is faster than the M5 estimate: the loader's trunk took 66 of its 110 um on M6,
+and its tap came 11.2 ps earlier than estimated, which moved the loader's registers 13.2 ps against
+the stage (next table). The estimate is therefore neither optimistic nor pessimistic as a whole,
+but wrong by up to 25 ps in either direction per branch, depending on where the router went.
+
+Leaf nets (those that drive register or macro clock pins) take the signal estimate and the signal
+layers in OpenROAD (``isNonLeafClock``), and short leaves stayed close to their estimate. The
+stack's last net, a leaf on M3, came within 1.6 ps.
+
+Branch means (scripts/clock_report.tcl, without derates, at SS; the stage view with
+``CLOCK_ESTIMATE=placement CLOCK_LAYERS=M5`` on rel-5's 4_cts.odb, the routed view on 6_final.odb
+with sign-off's SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Stage (ps)
+     - Routed (ps)
+     - Routed minus stage (ps)
+   * - ungated
+     - 340.7
+     - 341.9
+     - +1.2
+   * - ``clk_datapath``
+     - 326.2
+     - 324.5
+     - -1.7
+   * - ``clk_fetch``
+     - 337.9
+     - 332.6
+     - -5.3
+   * - ``clk_memory``
+     - 344.1
+     - 343.5
+     - -0.6
+   * - ``clk_bist``
+     - 336.9
+     - 335.0
+     - -1.9
+   * - ``clk_loader``
+     - 343.8
+     - 330.6
+     - -13.2
+   * - ``u_sequencer.data_clk``
+     - 333.7
+     - 341.6
+     - +7.9
+   * - bank gates
+     - 353.0
+     - 368.1
+     - +15.1
+   * - ``hclk``
+     - 108.0
+     - 98.0
+     - -10.0
+
+Late registers
+--------------
+
+In sign-off's tables at SS (``timing/func/SS/sta.tsv``, midway between early and late arrival) the
+earliest register, ``u_mbist.stack_group_q[1]``, is clocked at 298.5 ps, and 21 registers come
+later than 363.5 ps, the earliest plus 65 ps. Every one of them hangs behind one of the seven far-pin
+splits of flow/cts_post.tcl (``FLW-0981``), which move the pins of a leaf net that lie more than 45
+um from its driver to a split buffer beside the driver and a far buffer at the pins, for the clock
+pin slew limit. The split buffer hangs on the leaf net itself, so the far pins get two more cell
+stages and the long wire on top of the leaf's own arrival:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 14 14
+
+   * - Split
+     - Leaf net
+     - Late registers (sign-off, SS)
+     - Farthest pin
+     - Far pins after the split buffer's input (routed, SS)
+   * - ``clksplit_1``
+     - ``clknet_leaf_10_u_writeback.u_write_gate.gated_clk``
+     - ``u_axi_master.write_addr[8]`` (400.2 ps)
+     - 61.5 um
+     - 62.2 ps
+   * - ``clksplit_2``
+     - ``clknet_3_3__leaf_clk_tap_bist``
+     - 11 BIST registers (370.5 to 371.0 ps): ``bist_fail``, ``bist_busy``, ``bist_done``, ...
+     - 61.8 um
+     - 80.5 to 81.2 ps
+   * - ``clksplit_3``
+     - ``clknet_3_2__leaf_clk_tap_bist``
+     - none over the limit (all 9 pins moved)
+     - 63.1 um
+     - 75.7 to 76.0 ps
+   * - ``clksplit_4``
+     - ``clknet_3_1__leaf_clk_tap_bist``
+     - 6 BIST registers (381.5 to 381.8 ps): ``u_mbist.element[0]``, ``u_mbist.bank_check``, ...
+     - 65.2 um
+     - 77.7 to 78.0 ps
+   * - ``clksplit_5``
+     - ``clknet_4_15__leaf_clk_tap_core``
+     - ``u_record_buffer.fetch_read_bank[2]`` (423.9 ps)
+     - 144.6 um
+     - 99.2 ps
+   * - ``clksplit_6``
+     - ``clknet_4_9__leaf_clk_tap_core``
+     - ``u_record_buffer.fetch_read_bank[0]`` (411.6 ps)
+     - 115.3 um
+     - 89.8 ps
+   * - ``clksplit_7``
+     - ``clknet_4_5__leaf_clk_tap_core``
+     - ``u_record_buffer.fetch_read_bank[1]`` (395.6 ps)
+     - 93.0 um
+     - 70.5 ps
+
+The three read bank registers of the record buffer belong to the ungated branch but stand beside the
+banks, over 90 um from the core tap's registers. On ``fetch_read_bank[2]``'s path the split buffer
+adds 33.4 ps, its 155 um wire (M4 to M7) 33.7 ps and the far buffer 32.1 ps at SS.
