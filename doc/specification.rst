@@ -751,6 +751,29 @@ BUFx16f repeater every 80 um, and ends in taps.
 
 ``hclk`` (306 registers on the west edge) is left to the tree builder.
 
+Far pins and wires
+~~~~~~~~~~~~~~~~~~
+
+A leaf whose farthest register lies more than 60 um from its driver hands every register beyond 45
+um to a split buffer beside the driver and a far buffer at the registers, so that the long wire
+reaches no register clock pin. The split buffer then moves higher in the same branch, to a net that
+the leaf's nearest clock gate (or its register tap, where no gate lies below the tap) reaches
+through buffers alone, so that the far registers keep exactly the gates above them. Of those nets,
+it takes the one whose driver's arrival, plus the delay from the leaf's driver to the far registers
+as first built, comes nearest the mean of the registers on the leaf and its sibling leaves without
+passing it, or the earliest where every one passes it. The split buffer stands beside the new net's
+driver, a tenth of the way toward the far registers. These moves come before the matching and the
+memory branch, and all of them are timed together once built. A group that is still early is then
+trimmed by a weaker split buffer (BUFx6f down to BUFx2), one size a round for every group, and a
+size that leaves a group further from its mean is taken back.
+
+Every non-leaf clock net (the trunks, the taps' nets, the memory branch and the tree builder's upper
+levels) is routed on M5 and M6 alone, and the clock tree stage estimates those nets with M5's RC for
+vertical and M6's for horizontal wires. Leaf nets, which drive register or memory clock pins, are
+routed on the signal layers and estimated as signal nets. Without the layer range the router ran
+the memory branch's horizontal wires on M4 around the banks, and the memory clock pins came 17 to
+26 ps later than the clock tree stage had estimated (run record tree-trace-1).
+
 Matching
 ~~~~~~~~
 
@@ -763,7 +786,7 @@ reaches through buffers alone, so that the unit keeps exactly the gates above it
 above the leaves, outside the unit's own cone, and have a load within 60 um of the unit, and its
 arrival there must make up the difference without passing it. The new wire is not in that estimate,
 so every move is timed again and taken back where the unit ends further from the target than it
-was. Any rest is made up with at most two BUFx2 pads in front of the unit. No branch carries a
+was, or more than 5 ps after it, since no pad can make up a late unit. Any rest is made up with at most two BUFx2 pads in front of the unit. No branch carries a
 longer delay chain. The tree builder moves every gate that drives a net of its list to the centre of
 that net's sinks, so each gate tap is moved back to the centre of its gates first.
 
@@ -824,8 +847,12 @@ Figures
 The aims for the tree are an insertion of at most 320 ps at SS, at most 50 ps between the earliest
 and the latest register clock pin, the memory clock pins within 10 ps of their planned offset at
 SS and at FF, every register clock pin at most 55 ps of slew at TT, and the port registers within
-50 ps of the mean. scripts/clock_report.tcl gives the insertion and spread per branch without the
-SDC's derates.
+50 ps of the mean. No register may come later than the earliest plus 65 ps in sign-off's tables at
+SS, and each branch's mean at the clock tree stage must lie within 5 ps of the routed figure, so
+that the matching and the memory offset hold after routing. scripts/clock_report.tcl gives the
+insertion and spread per branch without the SDC's derates (``CLOCK_ESTIMATE=placement`` for the
+clock tree stage's own estimate), and scripts/clock_trace.tcl gives each stage of the memory branch
+and of the late registers' paths.
 
 Measured on rel-5, the closing run of release 1.3, in sign-off: ``clk`` insertion 325.0 ps mean at
 SS, from 298.5 to 423.9 ps (17,254 of the 17,300 registers within 61.5 ps of the earliest), 242.1 ps

@@ -1,6 +1,8 @@
-# clock wires on M5
-# The platform's clock estimate assumes 51 ohm/um, while the tree is routed on M5 and above.
-set_wire_rc -clock -layer M5
+# clock wires on M5 and M6
+# The estimate gives the layers that global routing keeps the non-leaf clock nets on
+# (flow/grt_pre.tcl): M5 for vertical and M6 for horizontal wires. The platform's own clock
+# estimate assumes 51 ohm/um. Leaf nets take the signal estimate and the signal layers.
+set_wire_rc -clock -layers {M5 M6}
 
 # each memory's own clock gate at full drive
 # A bank's clock pin is 25 fF, which ICGx1 drives at about 160 ps of transition at TT against

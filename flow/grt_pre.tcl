@@ -12,3 +12,9 @@ set ::env(SETUP_SLACK_MARGIN) 30
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.2
+
+# non-leaf clock nets on M5 and M6
+# The trunk, taps, memory branch and the tree builder's upper levels stay on the layers of the
+# clock tree stage's wire estimate. Left free on rel-5 they ran on M4 around the banks and on M6,
+# and the memory clock pins came 17 to 26 ps later than the estimate (runs/tree-trace-1.rst).
+set_routing_layers -clock M5-M6

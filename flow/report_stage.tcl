@@ -10,7 +10,7 @@ if {[regexp {^[456]_} $::env(REPORT_DB)]} {
   source $::env(CONSTRAINTS_DIR)/func.sdc
 }
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layers {M5 M6}
 if {[string match 5_* $::env(REPORT_DB)] || [string match 6_* $::env(REPORT_DB)]} {
   estimate_parasitics -global_routing
 } else {
