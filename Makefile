@@ -96,7 +96,7 @@ route: grt
 #   off    the routed database goes to the final stage as it is, as the stock flow does.
 # From this stage on the flow reads the SLVT views as well.
 include flow/eco.mk
-LATE_VT := 'ASAP7_USE_VT=$(ECO_VT)' ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)
+LATE_VT := 'ASAP7_USE_VT=$(ECO_VT)' 'CORNERS=$(ECO_CORNERS)' ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)
 ECO_HOLD_SCRIPTS := flow/eco_hold.tcl flow/eco_hold_route.py flow/eco_hold_finish.tcl
 eco: route
 ifeq ($(ECO),vt)

@@ -8,3 +8,9 @@ ECO_VT := LVT RVT SLVT
 # the block's own timing.
 ECO_SETUP_TARGET := 5
 ECO_HOLD_TARGET := 6
+# The fast corner is read first from this stage on. With the slow corner first, the fast view
+# lacks the non-unate arcs that only the kit's FF RVT XOR2 and XNOR2 cells have (STA-1111), and
+# 58 register paths read up to 5.82 ps more hold than sign-off gives them, which times each corner
+# alone. With the fast corner first, both views agree on every register and memory endpoint of
+# rel-5 at both corners (runs/eco-view-1.rst), so the targets above are sign-off's own figures.
+ECO_CORNERS := fast slow

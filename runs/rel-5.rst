@@ -75,8 +75,10 @@ end.
      - +5.6 ps, -0.1 ps, 75 SLVT
 
 The ECO stage's hold of -0.1 ps is ``scan_in[11]`` into a chain head with the flow's 10 ps input
-margin; the stage's ten worst hold paths all start at input ports, down to +8.98 ps, so no
-register-to-register path was worse. The stage's slew pass found no pin
+margin. The stage's hold report lists five paths for each clock group, and all ten start at input
+ports, down to +8.98 ps, the fifth ``hclk`` path. An earlier version of this record read that as a
+floor for the register paths, which it is not: the worst register path in the stage's view was
++6.04 ps into bank a3, as in sign-off (runs/eco-view-1.rst). The stage's slew pass found no pin
 over the limit, and its clock slew check printed ``[INFO FLW-0977] PASS 0 of 17606 register clock
 pins over 55.0 ps at TT, worst 52.64 ps at cmd_src_addr[7]$_SDFFE_PP0P_/CLK``, so no clock driver
 was swapped.
