@@ -349,6 +349,7 @@ ci:
 	  --step bench bound-checks "$(MAKE) bound-checks THREADS=$(CI_BENCH_THREADS)" \
 	  --step bench crossing-check "$(MAKE) crossing-check THREADS=$(CI_BENCH_THREADS)" \
 	  --step bench power-windows "$(MAKE) power-windows" \
+	  --step bench gating-check "$(MAKE) gating-check THREADS=$(CI_BENCH_THREADS)" \
 	  --step flow check "$(MAKE) check CHECK_DB=ci_placed.odb" \
 	  --step database pin-check "$(MAKE) pin-check CHECK_DB=ci_placed.odb" \
 	  --step database reset-path-check "$(MAKE) reset-path-check CHECK_DB=ci_placed.odb" \

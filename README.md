@@ -82,8 +82,10 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the model's self-test, sign-off's lock, design, bench, coverage and mutants checks, the
-fetch, bound and crossing checks, the power windows, and the flow through global placement with its
-floorplan, grid, pin, `hresetn` and early sign-off checks, in three lanes (runs/ci-2.rst).
+fetch, bound and crossing checks, the power windows, the gating check against the freeze commit,
+and the flow through global placement with its floorplan, grid, pin, `hresetn` and early sign-off
+checks, in three lanes (runs/ci-2.rst). The gating check needs the freeze commit 927e77b in the
+clone's history.
 
 | Target | Use |
 |---|---|
