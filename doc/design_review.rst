@@ -13,7 +13,11 @@ against the budgets and at the limits, before the tree was built (specification,
 tree). Cases T6 to T11 are from a review of the tree's own plan, once written, by one reviewer given
 only the requirements and the plan. Cases T12 to T19 are from a second such review of the plan as
 changed after tree-5 to tree-7 (runs/tree-2.rst): the ungated trunk's three repeaters, the memory
-branch's split buffer and the datapath's tap left out of the matching.
+branch's split buffer and the datapath's tap left out of the matching. Cases T20 to T26 are from a review of the
+plan as changed for release 1.4 (the far-pin groups hung higher in their branch, and the non-leaf
+clock nets on M5 and M6 with a matching estimate), by one reviewer given only the requirements and
+the plan. Cases P1 to P5 are the findings of the review of the job plan for release 1.4, in
+ordinary operation, at limits and against the budgets, before the work began.
 
 The last column names the testbench run that covers each case (plusarg ``+test=NAME``), the sign-off
 check, or the project's own check (``make gating-check``, Scripts, section Gating check). Severity is High where a batch can give a wrong result, hang or break a limit, Medium where only a
@@ -453,3 +457,92 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - The idle ratio is checked against 15% of full load and rel-3's 1.01 mW.
      - rel-5 power ratio: idle 0.934 mW (6.5% of full load) against rel-3's 1.012 mW, with the
        clock tree's share 0.536 mW
+   * - T20
+     - A far group's split buffer allowed up to "the branch's tap or gate" could hang above the far
+       registers' own lower clock gate, for example on a gate tap's net above an item slot gate,
+       and clock them without that gate.
+     - High
+     - The candidates are the nets that the leaf's nearest clock gate, or its register tap where no
+       gate lies below the tap, reaches through buffers alone; the walk stops at the first gate.
+       The plan now says so in the words of the matching.
+     - tree-14's clock tree stage (``FLW-0916``: every group on a net of its own gate's or tap's
+       tree); the release run's rtl and equiv checks
+   * - T21
+     - Candidate nets lie a whole buffer stage apart, so where a leaf hangs directly below its tap
+       or gate no candidate comes near the mean, and a trimmed group can land early enough to become
+       the block's earliest register.
+     - High
+     - Where every candidate passes the mean, the earliest is taken, and an early group is trimmed
+       by weaker split buffers. In this design every group had two or three candidates above its
+       leaf. The early case happened: on tree-14 the write address group (``clksplit_1``) came
+       35.4 ps before its leaf's registers at the stage.
+     - tree-14 (routed): the far groups' arrivals in sign-off's tables at SS (runs/tree-trace-1.rst)
+   * - T22
+     - The far-pin estimate leaves out the new wire and the split buffer's load on the higher net,
+       no step times the moves, and their order against the matching is not given.
+     - Medium
+     - The moves come before the matching and the memory branch, are timed together once built,
+       and each trim is taken back where it leaves its group further from the mean.
+     - tree-14's clock tree stage (``FLW-0915`` estimates against ``FLW-0916`` timed figures)
+   * - T23
+     - The layer range stops at the leaf nets into the memory clock pins, which could take M4 around
+       the banks, and the plan does not place the bank gates at their banks.
+     - Medium
+     - Kept: flow/bank_gates.tcl places each bank gate at its bank's clock pin, and on rel-5 the gate
+       to bank nets were 2.4 to 7.3 um long and the stack's last net 26 um on M3, 1.6 ps from its
+       estimate (runs/tree-trace-1.rst).
+     - tree-14 (routed): scripts/clock_trace.tcl on the memory clock pins
+   * - T24
+     - M5 and M6 alone must carry every non-leaf clock net through the crowded gap between the banks,
+       with a via stack at every pin, and the estimate sees neither detours nor the stacks.
+     - Medium
+     - Judged at global routing before detailed routing.
+     - tree-14's global routing: no overflow on any layer, M5 19.7% and M6 23.3% used
+   * - T25
+     - The slew aim is set at TT, and a BUFx2 split buffer can drive a long wire to a far buffer,
+       which no aim covers.
+     - Medium
+     - TT is the corner of sign-off's clock-pin slew check; every pin's slew at SS and FF, far
+       buffers' inputs included, is in sign-off's electrical check against the Liberty limits.
+     - tree-14 (routed): sign-off's clocks and electrical checks
+   * - T26
+     - The memory offset's FF figure is taken as 0.6 of the SS one, while rel-5 measured about 0.8,
+       and the aims mix figures with and without derates.
+     - Low
+     - The offset is read at both corners with the SDC's derates, as sign-off reads it, and the FF
+       figure is measured, not scaled.
+     - tree-14 (routed): memory clock pins after the registers' mean at SS and FF (runs/tree-trace-1.rst)
+   * - P1
+     - The address-bit check must hold within one run, since a run writes no file, and must count
+       only bits 39:5, since the interface aligns every burst to 32 bytes.
+     - Medium
+     - The windows run keeps OR masks of both values of every address bit at each accepted request
+       and fails at its end; bits 4:0 must stay 0.
+     - ``test=windows``; seen failing over the edges run's single window (runs/mutants-3.rst)
+   * - P2
+     - A new test that fails on the design is a finding against release 1.3, and must not be
+       weakened or swapped for one that passes.
+     - High
+     - A failing new test stays in the bench and the fault is fixed in the RTL with that run as the
+       reason. No new test failed: the loader and windows runs pass on release 1.3's RTL.
+     - ``test=loader``, ``test=windows`` (commit b20133b, sign-off's bench and coverage)
+   * - P3
+     - The ECO stage's targets were set without knowing how its view differs from sign-off's, so
+       sign-off could read less than the stoppers.
+     - Medium
+     - The difference was measured per endpoint on rel-5: 0.00 ps on every register and memory
+       endpoint that sets sign-off's figures, once the stage reads the fast corner first, so the
+       targets stay 5 and 6 ps.
+     - runs/eco-view-1.rst
+   * - P4
+     - The workload run feeds the throughput figure and the power windows, so its cases and memory
+       placement must not change, and clock wire changes move idle power.
+     - Medium
+     - The new cases go into new runs, and no clock wire was widened or spaced.
+     - ``test=workload``: 14,093 cycles and unchanged windows; tree-14's power (runs/tree-trace-1.rst)
+   * - P5
+     - "The late registers" needs a fixed rule, or the aim cannot be checked.
+     - Low
+     - Every register later than the earliest plus 65 ps in sign-off's tables at SS is named with its
+       cause (specification, section Clock tree, Figures).
+     - runs/tree-trace-1.rst (rel-5's 21 registers and tree-14's)

@@ -786,8 +786,10 @@ reaches through buffers alone, so that the unit keeps exactly the gates above it
 above the leaves, outside the unit's own cone, and have a load within 60 um of the unit, and its
 arrival there must make up the difference without passing it. The new wire is not in that estimate,
 so every move is timed again and taken back where the unit ends further from the target than it
-was, or more than 5 ps after it, since no pad can make up a late unit. Any rest is made up with at most two BUFx2 pads in front of the unit. No branch carries a
-longer delay chain. The tree builder moves every gate that drives a net of its list to the centre of
+was, or more than 5 ps after it, since no pad can make up a late unit. A move that is taken back
+is tried once more on an earlier net, with its first overshoot added to the estimate. Any rest is
+made up with at most two BUFx2 pads in front of the unit, and a pad is taken out again where the
+unit ends more than 10 ps after the target. No branch carries a longer delay chain. The tree builder moves every gate that drives a net of its list to the centre of
 that net's sinks, so each gate tap is moved back to the centre of its gates first.
 
 The datapath's register tap is left out of the matching and keeps its natural arrival, before the

@@ -431,6 +431,51 @@ standard-cell and macro area that the placer reports.
      - 0
      - 0 (router); deck clean on its draws
      - 124,885 cells, 17,010 um2 of standard cells, 3,422 hold buffers
+   * - tree-12
+     - e41ad86's layer range and estimate, far groups timed one at a time, on rel-5's placement (not committed)
+     - clock tree stage, stopped in its repair
+     - -27.9
+     - -10,071
+     - not read
+     - not routed
+     - not routed
+     - twelve fetch entry gates 27 to 33 ps late after the matching (runs/tree-trace-1.rst)
+   * - tree-13
+     - tree-12 with late moves taken back and far groups moved together (not committed)
+     - clock tree stage, stopped in its repair
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - units from 318.3 to 392.2 ps against 369.2 ps
+   * - tree-14
+     - e41ad86 and 930b6e1, on rel-5's placement
+     - GDS (runs/tree-trace-1.rst)
+     - -9.1 at the clock tree stage, -11.0 at global routing
+     - -18.1 at the clock tree stage
+     - +8.6 at the clock tree stage
+     - 0
+     - see the record
+     - 3,192 + 341 hold buffers; memory clock pins 11.0 to 15.2 ps after the registers at the stage
+   * - tree-15
+     - tree-14 with pads also judged on the units below them (not committed)
+     - clock tree stage, stopped after the matching
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - loader and core taps 70.0 and 58.3 ps early
+   * - tree-16
+     - tree-15 with the taps matched before the gates (not committed)
+     - clock tree stage, stopped after the matching
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - units from 272.0 to 416.4 ps against 369.2 ps
 
 runs/macro-power.rst derives the memories' power figures for the drop analysis from their Liberty views
 and the specification. It is a calculation, not a run of the flow, and has no row.

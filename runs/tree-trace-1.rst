@@ -284,3 +284,193 @@ stages and the long wire on top of the leaf's own arrival:
 The three read bank registers of the record buffer belong to the ungated branch but stand beside the
 banks, over 90 um from the core tap's registers. On ``fetch_read_bank[2]``'s path the split buffer
 adds 33.4 ps, its 155 um wire (M4 to M7) 33.7 ps and the far buffer 32.1 ps at SS.
+
+Fix
+---
+
+Both causes are fixed in the flow scripts (commit e41ad86):
+
+- flow/grt_pre.tcl routes the non-leaf clock nets on M5 and M6 alone (``set_routing_layers -clock
+  M5-M6``), and flow/cts_pre.tcl estimates them with M5's RC for vertical and M6's for horizontal
+  wires (``set_wire_rc -clock -layers {M5 M6}``), so that the clock tree stage's figures are those of
+  the layers the router uses. The banks block M1 to M4, so M6 is the horizontal layer that crosses
+  them. No wire is widened or spaced, so the clock nets' capacitance changes only with their length.
+  OpenROAD applies both the clock estimate and the clock layer range to non-leaf clock nets alone
+  (``isNonLeafClock``); the leaves stay on the signal layers and estimate.
+- flow/clock_balance.tcl moves each far-pin split buffer, before the matching, to a net above its
+  leaf up to the leaf's nearest gate or tap, chosen by arrival, and trims early groups with weaker
+  split buffers (specification, section Clock tree, Far pins and wires).
+
+The new estimate changed the matching's starting point: the taps came 15 to 19 ps earlier against
+the latest unit than on rel-5, and more units moved. Three runs from rel-5's placement (3_place.odb
+of 326e661, copied) found and fixed the matching's weak points at the clock tree stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Run
+     - Scripts
+     - Result at the clock tree stage
+   * - tree-12
+     - layer range and estimate, far groups timed one candidate at a time
+     - twelve fetch entry gates rehung onto the fetch tap's net came 27 to 33 ps after the target
+       and were kept, because they ended nearer the target than before; stopped during the stage's
+       repair (worst setup -27.9 ps, total -10.1 ns)
+   * - tree-13
+     - moves that end more than 5 ps late taken back; far groups moved together by arrival
+     - units from 318.3 to 392.2 ps against a target of 369.2 ps: pads put the sequencer's data gate
+       and two loader rows 21 to 23 ps late; stopped during the stage's repair
+   * - tree-14
+     - pads that end more than 10 ps late taken out; a move put back is tried once more
+     - units from 335.4 to 376.5 ps; memory clock pins 11.9 ps after the registers (planned 15);
+       setup -9.1 ps, hold +8.6 ps and 3,192 hold buffers at the stage's end; routed (below)
+
+In tree-14 the loader's sixteen row gates were rehung onto the loader tap's net, and the tap then
+took two pads, which delayed the rows as well: the clock report puts the loader branch at 381.7 ps
+without derates at the stage, 58 ps after the datapath. Two further runs at the clock tree stage,
+from the same placement, tried to mend this and were stopped after the matching:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Run
+     - Change to tree-14's scripts
+     - Result of the matching
+   * - tree-15
+     - a pad is also taken out where a unit rehung below the padded one ends more than 10 ps late
+     - the rows kept their place, but the pads on the loader and core taps came out again, and those
+       taps' registers stayed 70.0 and 58.3 ps early (units from 299.4 to 381.8 ps)
+   * - tree-16
+     - tree-15, with the register taps matched before the gates
+     - worse: the fetch tap ended 47.2 ps late with two pads, and the item slot gates, put back
+       after moves that came 119 to 122 ps late, 97 ps early (units from 272.0 to 416.4 ps)
+
+Neither is better than tree-14, so the flow keeps tree-14's matching (commit e41ad86), and the late
+loader rows stay an open item: a pad on a register tap delays every gate that the matching hung
+below it, and no rule tried here weighs the two.
+
+tree-14 routed
+--------------
+
+tree-14 was routed and finished with the flow's own stages (``make final`` in a copy of the
+checkout with tree-14's scripts): global routing without overflow, detailed routing to 0
+violations in 1 h 49 min with a peak of 39.92 GB (rel-5: 1 h 56 min, 40.76 GB), and the ECO stage
+with the fast corner first::
+
+    before: setup -19.28 ps, hold -5.98 ps, cells by threshold R 99565 L 25367 SL 0
+    after: setup 5.32 ps, hold -1.92 ps, cells by threshold R 99632 L 25269 SL 31
+    [INFO FLW-0977] PASS 0 of 17606 register clock pins over 55.0 ps at TT, worst 47.66 ps at cmd_src_addr[7]$_SDFFE_PP0P_/CLK
+
+The layer range holds the memory branch's length to its estimate: the memory tap's net is 181.8 um
+routed against 180.9 um, 117 um of it on M6, and the halves 77.5 and 78.2 um against 75.2 and 74.1.
+The memory clock pins still came later than the stage's estimate, with the SDC's derates against the
+registers' mean (scripts/clock_trace.tcl with the ECO stage's extraction, which equals sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree stage
+     - Global routing
+     - Routed
+   * - registers' mean, SS
+     - 364.9 ps
+     - 378.9 ps
+     - 360.9 ps
+   * - bank clock pins after the mean, SS
+     - +11.0 to +15.2 ps
+     - +8.5 to +15.9 ps
+     - +30.2 to +38.0 ps
+   * - bank clock pins after the mean, FF
+     - +9.0 to +13.0 ps
+     - +6.5 to +14.0 ps
+     - +18.5 to +26.2 ps
+   * - stack clock pin after the mean, SS / FF
+     - +0.4 / +9.3 ps
+     - -2.5 / +7.2 ps
+     - +14.0 / +15.0 ps
+
+The lengths now agree, but the extracted resistance and capacitance per micrometre do not: the
+memory tap's net has 3,014 ohm and 38.0 fF routed against 2,599 ohm and 31.8 fF in the estimate,
+and its wire delay to the west half is 15.8 ps against 9.7 ps. A fit over the 29 traced clock nets
+that lie at least 93% on M5 and M6 gives 24.5 ohm/um on M5 and 17.2 ohm/um on M6 in sign-off's
+extraction, against the platform's 19.3 and 11.9 ohm/um in the estimate, with the capacitance near
+the platform's figure on average but up to 30% above it on single nets. Bank a0's clock pin came
+at 398.9 ps at SS, 16 ps later than at the stage, of which 6.1 ps is the memory tap's wire, 3.7 ps
+the west half's cell and 2.4 ps its wire.
+
+The fitted resistance does not explain the offset, though. tree-14's 4_cts.odb estimated again with
+it (``CLOCK_RC="0.0172 0.176 0.0245 0.172"``, and once more with the memory tap's 0.209 fF/um on M6)
+moves the registers' mean to 371.4 ps (380.2 ps) and keeps the bank clock pins +8.8 to +14.4 ps
+(+10.4 to +16.3 ps) after it, since the trunks slow down as much as the branch. Routed, the
+registers' mean is 10 ps earlier than that estimate and the bank pins 10 ps later, so the remaining
+20 ps lie in how the registers' leaves and the memory branch route, not in one resistance figure,
+and were not traced further in this run. Global routing's estimate saw the memory clock as early as
+the clock tree stage did, so the hold repair of both stages worked against a memory clock about 20
+ps earlier than the routed one, and the ECO stage then read hold +1.22 ps from
+``fetch_wr_record[126]`` into bank a0 (all RVT, so no swap could help). The memory offset's aim and
+the release's hold stopper (+6.0 ps) are both missed on tree-14.
+
+Branch means without derates (scripts/clock_report.tcl at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Stage (ps)
+     - Routed (ps)
+     - Routed minus stage (ps)
+   * - ungated
+     - 346.7
+     - 350.6
+     - +3.9
+   * - ``clk_datapath``
+     - 323.8
+     - 324.3
+     - +0.5
+   * - ``clk_fetch``
+     - 341.8
+     - 335.7
+     - -6.1
+   * - ``clk_memory``
+     - 348.6
+     - 349.4
+     - +0.8
+   * - ``clk_bist``
+     - 319.8
+     - 324.3
+     - +4.5
+   * - ``clk_loader``
+     - 381.7
+     - 369.7
+     - -12.0
+   * - ``u_sequencer.data_clk``
+     - 374.1
+     - 378.2
+     - +4.1
+   * - bank gates
+     - 360.4
+     - 375.9
+     - +15.5
+   * - ``hclk``
+     - 107.5
+     - 98.3
+     - -9.2
+
+Five of the eight ``clk`` branches now lie within 5 ps of the stage's figure (rel-5: four). The
+loader's trunk and the bank gates, both long M6 runs, and ``hclk``, which the tree builder routes
+alone, still miss it. ``clk``'s spread in the clock report fell from 127.9 ps (rel-5) to 90.6 ps,
+from 302.7 to 393.4 ps: the far groups no longer set it; the loader's row gates and the sequencer's
+data gate, late after the matching, do.
+
+Still open
+----------
+
+- The memory offset's remaining 20 ps after routing: the layer range removed the detours, and the
+  fitted resistance per layer moves registers and memory pins alike, so the cause lies in the
+  leaves' and the branch's routes and was not found. Until it is, the flow's hold repair sees the
+  memory clock too early.
+- The matching's rehung gates below a padded tap (tree-14 to tree-16).
+- The insertion: 343.7 ps mean without derates against rel-5's 333.5 ps.

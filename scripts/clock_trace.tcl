@@ -36,7 +36,11 @@ read_sdc constraints/func.sdc
 if {$::env(TRACE_PARASITICS) eq "placement"} {
   source /opt/orfs/flow/platforms/asap7/setRC.tcl
   set clock_layers [expr {[info exists ::env(CLOCK_LAYERS)] ? $::env(CLOCK_LAYERS) : {M5 M6}}]
-  if {[llength $clock_layers] == 1} {
+  if {[info exists ::env(CLOCK_RC)]} {
+    lassign $::env(CLOCK_RC) h_res h_cap v_res v_cap
+    set_wire_rc -clock -h_resistance $h_res -h_capacitance $h_cap -v_resistance $v_res -v_capacitance $v_cap
+    set clock_layers "h $h_res kohm/um $h_cap fF/um, v $v_res kohm/um $v_cap fF/um"
+  } elseif {[llength $clock_layers] == 1} {
     set_wire_rc -clock -layer $clock_layers
   } else {
     set_wire_rc -clock -layers $clock_layers

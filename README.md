@@ -24,6 +24,18 @@ bounds and the pin plan of release 1.2, and the release run gave `SIGNOFF PASS s
 with an empty signoff/pending. Release 1.2 (commit b32357f, rel-3) stays buildable from its
 commit.
 
+Work toward release 1.4 has not produced a release run yet. The bench now has twelve runs, the
+loader and windows runs among them, which catch the pointer loader's row gate and the writeback
+queue's address bit 20 and check that every AXI address bit 39:5 takes both values (commit b20133b,
+runs/mutants-3.rst). The clock tree's non-leaf nets are routed on M5 and M6 with a matching
+estimate, and the far-pin groups hang higher in their branches (commit e41ad86,
+runs/tree-trace-1.rst). The development run tree-14 routed these scripts from rel-5's placement:
+the far registers no longer set the spread (90.6 ps against 127.9 ps in the clock report), the
+clock-pin slew at TT fell to 47.66 ps and setup closed at +5.32 ps, but the memory clock pins still
+came 30 to 38 ps after the registers' mean against 11 to 15 ps at the clock tree stage, for a
+reason that the trace has not yet found, and hold from
+``fetch_wr_record[126]`` into bank a0 fell to +1.22 ps, under the release's +6.0 ps.
+
 | Target | Specification | Measured | Run (rel-5 is commit 326e661) |
 |---|---|---|---|
 | Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | rel-5 (bench) |
@@ -49,18 +61,17 @@ commit.
 
 Open items:
 
-- The clock tree's aims are missed on rel-5: `clk` insertion 325.0 ps mean at SS against 320, 125.4 ps between the earliest and the latest register against 50 (17,254 of 17,300 within 61.5 ps), and the memory clock pins 36 to 48 ps after the registers against 15 planned, where the clock tree stage estimated 14.5 ps (runs/rel-5.rst).
-- `ECO=vt-hold`'s scripts now log slack from the path search, as the ECO stage does, and have not run since (runs/eco-log-1.rst).
+- The clock tree's aims (specification, section Clock tree, Figures) are missed. On rel-5 (release 1.3): `clk` insertion 325.0 ps mean at SS against 320, 125.4 ps between the earliest and the latest register against 50, and the memory clock pins 36 to 48 ps after the registers against 15 planned. The trace (runs/tree-trace-1.rst) found the causes: global routing ran the memory branch on M4 around the banks, and the 21 registers over the earliest plus 65 ps all hung behind far-pin splits. Both are fixed in the flow scripts, but on tree-14 the memory clock pins still came 30 to 38 ps after the mean against 11 to 15 ps at the stage, for a reason not found (sign-off's extraction gives M5 and M6 wires 27% and 45% more resistance per micrometre than the estimate, but that moves registers and memory pins alike), and the loader's row gates and the sequencer's data gate, late after the matching, now set the spread (90.6 ps). Two further matching rules were tried at the clock tree stage (tree-15 and tree-16), and neither was better than tree-14's.
+- Hold from `fetch_wr_record[126]` into bank a0 read +1.22 ps in tree-14's ECO stage, under the release's +6.0 ps: the flow's hold repair saw the memory clock about 20 ps earlier than the routed one. No release run was started with these scripts.
+- `ECO=vt-hold` ran once on rel-5's routed database (runs/eco-hold-2.rst): sign-off's timing reads setup +5.57 ps and hold +7.98 ps, but its whole-block router check needs over 12 GB and its cropped route left four M4 end-of-line markers against an untouched neighbour, so it is not signed off, and a hold miss on an all-RVT path after routing still has no signed-off repair.
+- Sign-off's mutants check catches 22 of 30 on seed 5, under its bar of 26; each of the eight survivors has a reason from the specification or a proof, and none can be caught by a bench of the specified interface (runs/mutants-3.rst). The default draw and seeds 2, 3, 4 and 6 pass (29, 27, 27, 27 and 28 of 30).
 - The Liberty models carry no path exceptions and were not compared under ideal clocks (runs/handoff-4.rst).
 - The shift SDC needs sign-off's edited ICG cells, and the hand-off SDCs are SS only (runs/handoff-sdc-1.rst).
-- A hold miss on an all-RVT path has no repair after routing, and `ECO=vt-hold` is not signed off (runs/eco-hold-1.rst).
-- Detailed routing peaks at 40.8 GB of 47 (rel-4 and rel-5, against the aim of 39; rel-3 41.1 GB), and `ECO=route` does not fit (runs/rel-5.rst, runs/rel-4.rst, runs/route-mem-1.rst).
+- Detailed routing peaks at 39.9 GB on tree-14 and 40.8 GB on rel-5, against the aim of 39, and `ECO=route` does not fit (runs/tree-trace-1.rst, runs/route-mem-1.rst).
 - The engine synthesizes to 123,915 cells against the estimate of 50,000, mostly scan flops of the fetch table, pointer buffer and writeback queue (runs/place-1.rst).
 - The stack counts 2.8 mW against the specification's 1 mW, and memory power is an estimate (runs/macro-power.rst).
-- Sign-off's mutants check catches 22 of 30 on seed 5, under its bar of 26, and eight survivors of seeds 3 to 5 have no check (runs/mutants-2.rst).
-- `make gating-check` is outside CI and needs the freeze commit in the history (runs/power-3.rst).
-- CI takes 18.2 to 24.5 min beside flow runs, against the aim of 20 min (runs/ci-2.rst, runs/rel-5.rst).
-- The DRC deck has checked 321 of the die's 560 windows on rel-5 (sign-off's draw and seeds 2 to 7, all clean; seeds 9 to 12 were not run on rel-5, and took rel-3 from 323 to 345). It never reached 162 windows over the banks, 34 on the outer ring and 43 elsewhere, where the router's check (0 violations over the whole die) stands in and the rules that the deck adds to the router's stay unchecked (runs/rel-5.rst).
+- CI took 21.7 min beside a detailed route (runs/ci-3.rst); a run with nothing beside it, against the aim of 20 min, has not been made.
+- The DRC deck has checked 321 of the die's 560 windows on rel-5 (sign-off's draw and seeds 2 to 7, all clean); seeds 9 to 12 wait for release 1.4's database. It never reached 162 windows over the banks, 34 on the outer ring and 43 elsewhere, where the router's check (0 violations over the whole die) stands in and the rules that the deck adds to the router's stay unchecked (runs/rel-5.rst).
 
 ## Releases
 
