@@ -476,7 +476,8 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
        by weaker split buffers. In this design every group had two or three candidates above its
        leaf. The early case happened: on tree-14 the write address group (``clksplit_1``) came
        35.4 ps before its leaf's registers at the stage.
-     - tree-14 (routed): the far groups' arrivals in sign-off's tables at SS (runs/tree-trace-1.rst)
+     - tree-14 sign-off: earliest register 293.7 ps, spread 90.2 ps at SS, and the far groups no
+       longer among the latest (runs/tree-trace-1.rst)
    * - T22
      - The far-pin estimate leaves out the new wire and the split buffer's load on the higher net,
        no step times the moves, and their order against the matching is not given.
@@ -504,14 +505,15 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - Medium
      - TT is the corner of sign-off's clock-pin slew check; every pin's slew at SS and FF, far
        buffers' inputs included, is in sign-off's electrical check against the Liberty limits.
-     - tree-14 (routed): sign-off's clocks and electrical checks
+     - tree-14 sign-off: clock-pin slew 47.66 ps at TT, electrical check with 0 pins over
    * - T26
      - The memory offset's FF figure is taken as 0.6 of the SS one, while rel-5 measured about 0.8,
        and the aims mix figures with and without derates.
      - Low
      - The offset is read at both corners with the SDC's derates, as sign-off reads it, and the FF
        figure is measured, not scaled.
-     - tree-14 (routed): memory clock pins after the registers' mean at SS and FF (runs/tree-trace-1.rst)
+     - tree-14 (routed): memory clock pins +30.2 to +38.0 ps at SS and +18.5 to +26.2 ps at FF after
+       the registers' mean, a ratio of about 0.65 (runs/tree-trace-1.rst)
    * - P1
      - The address-bit check must hold within one run, since a run writes no file, and must count
        only bits 39:5, since the interface aligns every burst to 32 bytes.
@@ -539,7 +541,8 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
        placement must not change, and clock wire changes move idle power.
      - Medium
      - The new cases go into new runs, and no clock wire was widened or spaced.
-     - ``test=workload``: 14,093 cycles and unchanged windows; tree-14's power (runs/tree-trace-1.rst)
+     - ``test=workload``: 14,093 cycles and unchanged windows; tree-14's sign-off power 49.91 mW
+       against rel-5's 49.88 mW
    * - P5
      - "The late registers" needs a fixed rule, or the aim cannot be checked.
      - Low

@@ -456,8 +456,8 @@ standard-cell and macro area that the placer reports.
      - -18.1 at the clock tree stage
      - +8.6 at the clock tree stage
      - 0
-     - see the record
-     - 3,192 + 341 hold buffers; memory clock pins 11.0 to 15.2 ps after the registers at the stage
+     - 0 (router); sign-off drc passes
+     - 3,192 + 341 hold buffers; memory clock pins 11.0 to 15.2 ps after the registers at the stage, 30.2 to 38.0 routed; sign-off +5.32 ps setup, +1.22 ps hold
    * - tree-15
      - tree-14 with pads also judged on the units below them (not committed)
      - clock tree stage, stopped after the matching

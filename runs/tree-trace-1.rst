@@ -354,7 +354,11 @@ below it, and no rule tried here weighs the two.
 tree-14 routed
 --------------
 
-tree-14 was routed and finished with the flow's own stages (``make final`` in a copy of the
+.. image:: tree-14-units.png
+   :width: 420
+
+The picture is tree-14's routed block by unit (``make final-image`` in tree-14's checkout). tree-14
+was routed and finished with the flow's own stages (``make final`` in a copy of the
 checkout with tree-14's scripts): global routing without overflow, detailed routing to 0
 violations in 1 h 49 min with a peak of 39.92 GB (rel-5: 1 h 56 min, 40.76 GB), and the ECO stage
 with the fast corner first::
@@ -464,6 +468,54 @@ loader's trunk and the bank gates, both long M6 runs, and ``hclk``, which the tr
 alone, still miss it. ``clk``'s spread in the clock report fell from 127.9 ps (rel-5) to 90.6 ps,
 from 302.7 to 393.4 ps: the far groups no longer set it; the loader's row gates and the sequencer's
 data gate, late after the matching, do.
+
+Sign-off on tree-14
+-------------------
+
+``signoff run signoff/strsort.toml -j 8`` on tree-14's final database, with the bench of commit
+b20133b copied in (a development run, not a release): ``SIGNOFF FAIL strsort (not signed off): 28
+passed; failed: record``. The one failure is runs/signoff.csv's wire length, recorded from rel-5:
+``wire_length_um 1.0982e+06, recorded as 1.0739e+06 (within 2.15e+04)``, 2.3% more, which the M5
+and M6 range for the clock nets costs (M5 134,360 um against 126,137, M4 308,168 against 303,173).
+Gate simulation passes all twelve runs on the synthesized and the final netlist from three random
+starts and all ones (24 of 24 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - rel-5
+     - tree-14
+   * - setup at SS, hold at FF (func)
+     - +5.58 ps, +6.04 ps
+     - +5.32 ps, +1.22 ps (``fetch_wr_record[126]`` into bank a0)
+   * - worst register clock-pin slew at TT
+     - 52.64 ps
+     - 47.66 ps
+   * - ``clk`` insertion, mean at SS / TT / FF
+     - 325.0 / 242.1 / 196.1 ps
+     - 334.1 / 251.8 / 206.3 ps
+   * - earliest to latest register at SS
+     - 125.4 ps (298.5 to 423.9)
+     - 90.2 ps (293.7 to 383.9)
+   * - registers later than the earliest plus 65 ps at SS
+     - 21, all behind far-pin splits
+     - 3,186: 2,002 of the loader's buffer, the writeback's response counts and queues, the
+       sequencer's stack and descriptor registers
+   * - port registers from the mean (``clk``, SS)
+     - 35.6 ps
+     - 39.5 ps
+   * - total power in sign-off's window, clock share
+     - 49.88 mW, 3.67 mW
+     - 49.91 mW, 3.65 mW
+   * - placed cells, cell area
+     - 124,885, 17,010 um2
+     - 125,062, 17,038 um2
+
+The far registers came in, but the matching now leaves whole units late (the loader's rows behind
+the padded tap, the writeback's and sequencer's gated units), so the count over the limit rose from
+21 to 3,186 while the spread fell. The hold into bank a0 would stop a release. The power-ratio own
+check was started on tree-14 and had not finished when this record was written.
 
 Still open
 ----------
