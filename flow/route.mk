@@ -22,6 +22,7 @@ export SKIP_BUFFER_REMOVAL = 1
 # 312 ps and the limit of 320), so repair keeps 20% below the limit.
 export SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # detailed route
