@@ -476,6 +476,15 @@ standard-cell and macro area that the placer reports.
      - not routed
      - not routed
      - units from 272.0 to 416.4 ps against 369.2 ps
+   * - tree-17
+     - e503d84, on tree-14's clock tree database
+     - global routing (runs/tree-17.rst)
+     - -11.05 at global routing
+     - -49.90 at global routing
+     - memory inputs repaired against 15 ps more hold uncertainty
+     - 0
+     - not routed
+     - 3,192 + 669 hold buffers
 
 runs/macro-power.rst derives the memories' power figures for the drop analysis from their Liberty views
 and the specification. It is a calculation, not a run of the flow, and has no row.
