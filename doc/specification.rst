@@ -843,6 +843,16 @@ requirement.
 
 The memory clock pins are not registers, so the spread of the register tree counts without them.
 
+The global routing stage's estimate still puts the memory clock pins earlier after the registers
+than the routed wires do: on tree-14 the bank clock pins came 12.0 to 12.2 ps later at FF routed
+than in that estimate, and a write-data path into bank a0 that the stage's hold repair had left at
+its 10 ps margin read +1.22 ps in sign-off. The cause is traced only in part (run records
+tree-trace-1 and tree-17). The stage's repair therefore reads hold into the nine memories with a
+hold uncertainty of 23 ps at their clock pins, the SDC's 8 ps and 15 ps more, and the stage takes
+it off again before it writes its constraints, so that routing, the ECO stage and sign-off read the
+SDC's figure. It costs hold buffers on memory inputs only (669 at the stage against 341 on the same
+database, run record tree-17).
+
 Figures
 ~~~~~~~
 
