@@ -505,7 +505,8 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - Medium
      - TT is the corner of sign-off's clock-pin slew check; every pin's slew at SS and FF, far
        buffers' inputs included, is in sign-off's electrical check against the Liberty limits.
-     - tree-14 sign-off: clock-pin slew 47.66 ps at TT, electrical check with 0 pins over
+     - tree-14 sign-off: clock-pin slew 47.66 ps at TT, electrical check with 0 pins over; rel-6
+       (release 1.4): 48.30 ps at TT, electrical check passing
    * - T26
      - The memory offset's FF figure is taken as 0.6 of the SS one, while rel-5 measured about 0.8,
        and the aims mix figures with and without derates.
@@ -513,7 +514,8 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - The offset is read at both corners with the SDC's derates, as sign-off reads it, and the FF
        figure is measured, not scaled.
      - tree-14 (routed): memory clock pins +30.2 to +38.0 ps at SS and +18.5 to +26.2 ps at FF after
-       the registers' mean, a ratio of about 0.65 (runs/tree-trace-1.rst)
+       the registers' mean, a ratio of about 0.65 (runs/tree-trace-1.rst); rel-6: +32.4 to +39.9
+       ps at SS and +20.1 to +27.3 ps at FF (runs/rel-6.rst)
    * - P1
      - The address-bit check must hold within one run, since a run writes no file, and must count
        only bits 39:5, since the interface aligns every burst to 32 bytes.
@@ -535,17 +537,20 @@ figure or a margin suffers, and Low where an estimate, or a register value that 
      - The difference was measured per endpoint on rel-5: 0.00 ps on every register and memory
        endpoint that sets sign-off's figures, once the stage reads the fast corner first, so the
        targets stay 5 and 6 ps.
-     - runs/eco-view-1.rst
+     - runs/eco-view-1.rst; rel-6: sign-off +5.30 ps setup and +6.04 ps hold, the ECO stage's own
+       figures on register and memory paths (runs/rel-6.rst)
    * - P4
      - The workload run feeds the throughput figure and the power windows, so its cases and memory
        placement must not change, and clock wire changes move idle power.
      - Medium
      - The new cases go into new runs, and no clock wire was widened or spaced.
      - ``test=workload``: 14,093 cycles and unchanged windows; tree-14's sign-off power 49.91 mW
-       against rel-5's 49.88 mW
+       against rel-5's 49.88 mW; rel-6: 50.04 mW, and standard-cell power over the partition phase
+       14.518 mW against 14.460 mW (runs/rel-6.rst)
    * - P5
      - "The late registers" needs a fixed rule, or the aim cannot be checked.
      - Low
      - Every register later than the earliest plus 65 ps in sign-off's tables at SS is named with its
        cause (specification, section Clock tree, Figures).
-     - runs/tree-trace-1.rst (rel-5's 21 registers and tree-14's)
+     - runs/tree-trace-1.rst (rel-5's 21 registers and tree-14's); runs/rel-6.rst (rel-6's 2,776
+       by group, with their cause; not brought in)

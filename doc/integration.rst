@@ -7,11 +7,14 @@ one hard block, laid out flat in ASAP7 with nine SRAM macros, with an AXI4 maste
 for its registers. The ports, registers and programming sequence are given in the strsort
 interface document, and the function, resets and clocking in the strsort specification.
 
-The measured figures below come from rel-5, the closing run of release 1.3: commit 326e661 built
-from a clean checkout into an empty build folder through GDS, with the whole sign-off in both modes,
-the project's own checks and the hand-off views of its final database. Figures of rel-3, the closing
-run of release 1.2 (commit b32357f), stand beside them where a top built on release 1.2 must
-change. Each figure names its run.
+The measured figures below come from rel-5, the closing run of release 1.3, and, where release 1.4
+changed them (the clocks, the sign-off margins and the open items), from rel-6, the closing run of
+release 1.4: each built from a clean checkout into an empty build folder through GDS, with the
+whole sign-off in both modes, the project's own checks and the hand-off views of its final
+database (rel-5: commit 326e661; rel-6: commit e503d84). Release 1.4 changed the bench and the flow,
+not the RTL, the constraints or the pin plan. Figures of rel-3, the closing run of release 1.2
+(commit b32357f), stand beside them where a top built on release 1.2 must change. Each figure names
+its run.
 
 Outline
 -------
@@ -240,28 +243,31 @@ synchronizer or a handshake inside the block. The chip need not balance one agai
    * - ``clk``
      - 1.0 ns
      - North, M5, centre
-     - rel-5: 325.0 ps (298.5 to 423.9); rel-3: 476.6 ps (447.5 to 532.8)
-     - rel-5: 242.1 ps (220.1 to 327.3); rel-3: 354.7 ps (332.3 to 390.5)
-     - rel-5: 196.1 ps (173.7 to 271.9); rel-3: 285.4 ps (257.7 to 313.6)
+     - rel-6: 334.1 ps (293.8 to 384.1); rel-5: 325.0 ps (298.5 to 423.9)
+     - rel-6: 251.8 ps (214.6 to 293.3); rel-5: 242.1 ps (220.1 to 327.3)
+     - rel-6: 206.3 ps (169.3 to 242.3); rel-5: 196.1 ps (173.7 to 271.9)
    * - ``hclk``
      - 4.0 ns
      - West, M4
-     - rel-5: 95.3 ps (90.4 to 96.7); rel-3: 95.7 ps (90.8 to 97.6)
-     - rel-5: 70.2 ps (66.4 to 71.5); rel-3: 70.5 ps (66.7 to 72.2)
-     - rel-5: 55.8 ps (52.6 to 57.1); rel-3: 56.1 ps (52.8 to 57.7)
+     - rel-6: 95.7 ps (91.3 to 97.2); rel-5: 95.3 ps (90.4 to 96.7)
+     - rel-6: 70.3 ps (67.1 to 71.7); rel-5: 70.2 ps (66.4 to 71.5)
+     - rel-6: 55.7 ps (53.1 to 57.1); rel-5: 55.8 ps (52.6 to 57.1)
 
 Insertion is the clock arrival at the register clock pins (17,300 on ``clk``, 306 on ``hclk``),
-midway between early and late, on the extracted wires, from sign-off's timing tables. The skew
-within the block is thus 125.4 ps on ``clk`` at SS (107.2 ps at TT, 98.1 ps at FF) and at most
-6.2 ps on ``hclk`` (rel-5). On ``clk``, 17,254 of the 17,300 registers arrive within 61.5 ps of the
-earliest at SS; the latest are three registers of the record buffer's fetch side, up to 423.9 ps.
+midway between early and late, on the extracted wires, from sign-off's timing tables. rel-6 is the
+closing run of release 1.4, rel-5 that of release 1.3. The skew within the block is thus 90.3 ps on
+``clk`` at SS (78.7 ps at TT, 73.1 ps at FF) and at most 5.9 ps on ``hclk`` (rel-6; rel-5: 125.4,
+107.2, 98.1 and 6.2 ps). On ``clk``, 14,524 of the 17,300 registers arrive within 65 ps of the
+earliest at SS; the latest are registers of the pointer loader, the writeback and the sequencer,
+up to 384.1 ps (rel-5: three registers of the record buffer's fetch side, up to 423.9 ps).
 The project's clock report, which drops the derates and also counts the nine memories' clock pins,
 gives 333.5 ps mean and 127.9 ps spread on ``clk`` at SS, and 200.6 ps and 98.6 ps at FF (rel-5;
 rel-3: 484.3, 84.9, 289.5 and 56.8 ps). The specification's section Clock tree gives the tree's
 plan and its figures. The insertion takes nothing from the port budgets, which count from the mean
 arrival.
 
-Release 1.3 moves the block's ``clk`` registers earlier against its ``clk`` pin:
+Release 1.3 moved the block's ``clk`` registers earlier against its ``clk`` pin, and release 1.4
+moves them a little later again:
 
 .. list-table::
    :header-rows: 1
@@ -279,25 +285,35 @@ Release 1.3 moves the block's ``clk`` registers earlier against its ``clk`` pin:
      - 325.0 ps
      - 242.1 ps
      - 196.1 ps
-   * - Change
+   * - Release 1.4 (rel-6)
+     - 334.1 ps
+     - 251.8 ps
+     - 206.3 ps
+   * - Change from 1.2 to 1.3
      - 151.6 ps earlier
      - 112.6 ps earlier
      - 89.3 ps earlier
+   * - Change from 1.3 to 1.4
+     - 9.1 ps later
+     - 9.7 ps later
+     - 10.2 ps later
 
-A top that balanced its clock on release 1.2, so that the partner registers of the block's ports
-are clocked 476.6 ps (SS) after the edge at the block's ``clk`` pin, must take those partners'
-clock earlier by the change at each corner, or delay the edge at the block's pin by it. Left as it
-was, each path from the block into the top loses the change of hold (89.3 ps at FF, more than most
-output ports keep in the table under Port timing), and each path from the top into the block loses
-it of setup. The change shrinks from SS to FF by a factor of 1.70 and the insertions themselves by
-1.66 (release 1.3) and 1.67 (release 1.2), so a delay sized on the SS figure alone is about 2 ps
-off at FF. The top's balance is best taken again from the release 1.3 views, whose ``clock_tree``
-figures carry the new insertion. ``hclk`` is unchanged within 0.4 ps.
+A top that balanced its clock on release 1.3, so that the partner registers of the block's ports
+are clocked 325.0 ps (SS) after the edge at the block's ``clk`` pin, must take those partners'
+clock later by the change at each corner, or advance the edge at the block's pin by it. Left as it
+was, each path from the top into the block loses the change of hold (10.2 ps at FF) and each path
+from the block into the top loses it of setup (9.1 ps at SS). Unlike the change from 1.2 to 1.3,
+this one does not shrink with the corner's delays: it is larger at FF than at SS, since the tree
+changed in structure (upper nets on M5 and M6, far registers hung higher), not only in scale. A delay sized on the SS figure alone and scaled with the
+insertion (1.62 from SS to FF) would give about 5.6 ps at FF, 4.6 ps short, so the balance is taken
+again at each corner from the release 1.4 views, whose ``clock_tree`` figures carry the new
+insertion. A top balanced on release 1.2 takes the sum of both changes (142.5 ps earlier at SS,
+79.1 ps earlier at FF). ``hclk`` is unchanged within 0.4 ps.
 
 The registers on port paths are held within 50 ps of the mean on ``clk`` and 200 ps on ``hclk``.
-In rel-5 the worst stood 35.6 ps from the mean on ``clk`` and 4.8 ps on ``hclk`` (functional mode,
-SS; rel-3: 27.6 and 4.9 ps). Clock-pin slew at TT is limited to 60 ps, and the worst register clock
-pin reads 52.64 ps in rel-5 (rel-3: 59.43 ps).
+In rel-6 the worst stood 39.8 ps from the mean on ``clk`` and 4.3 ps on ``hclk`` (functional mode,
+SS; rel-5: 35.6 and 4.8 ps; rel-3: 27.6 and 4.9 ps). Clock-pin slew at TT is limited to 60 ps, and
+the worst register clock pin reads 48.30 ps in rel-6 (rel-5: 52.64 ps; rel-3: 59.43 ps).
 
 Inside the block both clocks are timed with a setup uncertainty of 30 ps on ``clk`` and 120 ps on
 ``hclk``, a hold uncertainty of 8 ps on both, 5% on-chip variation on cells and nets, and 10% more
@@ -678,7 +694,7 @@ nine macros passed, and with INVERT BIST_STATUS read 0x0001_FF06.
 Sign-off margins
 ----------------
 
-Rel-5 passes sign-off in both modes (``SIGNOFF PASS strsort: 28 passed``). Its smallest margins,
+Rel-6 passes sign-off in both modes (``SIGNOFF PASS strsort: 28 passed``). Its smallest margins,
 which a chip-level change could use up:
 
 .. list-table::
@@ -686,29 +702,30 @@ which a chip-level change could use up:
    :widths: 34 33 33
 
    * - Figure (sign-off)
-     - rel-5 (rel-3)
+     - rel-6 (rel-5)
      - Limit
    * - Setup at SS, functional mode
-     - +5.6 ps, into ``equal_final`` (rel-3: +5.1 ps)
+     - +5.30 ps, into ``wd_in[37]`` of bank b3 (rel-5: +5.58 ps, into ``equal_final``)
      - no negative slack
    * - Hold at FF, both modes
-     - +6.0 ps, into ``wd_in[11]`` of bank a3 (rel-3: +4.1 ps, into a register's SI pin)
+     - +6.04 ps, into ``u_axi_master.w_skid_data[222]`` (rel-5: +6.04 ps, into ``wd_in[11]`` of
+       bank a3); the worst memory input +6.57 ps
      - no negative slack
    * - Clock-pin slew at TT
-     - 52.64 ps, ``cmd_src_addr[7]`` (rel-3: 59.43 ps)
+     - 48.30 ps, ``u_refetch_unit.entry_got_first[14]`` (rel-5: 52.64 ps)
      - at most 60 ps
    * - Port registers from the mean, ``clk`` at SS
-     - 35.6 ps (rel-3: 27.6 ps)
+     - 39.8 ps, ``m_axi_arlen[0]`` (rel-5: 35.6 ps)
      - at most 50 ps
 
-The block keeps 6.0 ps of hold at FF, and its worst hold is a bank input, whose clock comes from the
-memory branch, not a register path. A top that times the block flat, with its netlist and SPEF,
-should expect the hold figures inside the block to read a few ps differently from the block alone,
-since the chip's clock tree, drivers and loads take the place of the block's SDC at its pins. The
-sign-off tool's notes on closing (section asap7, at 20,000 cells and more) report hold inside a
-block 4 to 6 ps worse in flat timing than alone on this kit, which would leave 0 to 2 ps here. A top
-should therefore not take the block's clock pin later than the views give, nor count on more than
-those 6 ps. No top-level figure has been measured.
+The block keeps 6.0 ps of hold at FF. Its worst hold is now a register path between two gated
+branches of the AXI master, and the worst memory input keeps 6.57 ps. A top that times the block
+flat, with its netlist and SPEF, should expect the hold figures inside the block to read a few ps
+differently from the block alone, since the chip's clock tree, drivers and loads take the place of
+the block's SDC at its pins. The sign-off tool's notes on closing (section asap7, at 20,000 cells
+and more) report hold inside a block 4 to 6 ps worse in flat timing than alone on this kit, which
+would leave 0 to 2 ps here. A top should therefore not take the block's clock pin later than the
+views give, nor count on more than those 6 ps. No top-level figure has been measured.
 
 Known misses
 ------------
@@ -729,11 +746,13 @@ These remain open for the block as handed off:
      - 123,915 synthesized, 124,885 after routing (rel-5 sign-off)
      - about 50,000 in the statement of work, within the fixed outline
    * - ``clk`` insertion at SS
-     - 325.0 ps mean, 298.5 to 423.9 ps (rel-5)
-     - at most 320 ps and 50 ps between earliest and latest, the tree's aims in the specification
-   * - Memory clock pins against the registers' mean, SS
-     - 36 to 48 ps after (rel-5, late arrivals with the derates)
-     - 15 ps planned, within 10 ps
+     - 334.1 ps mean, 293.8 to 384.1 ps, 2,776 registers later than the earliest plus 65 ps (rel-6)
+     - at most 320 ps, 50 ps between earliest and latest and none later than the earliest plus
+       65 ps, the tree's aims in the specification
+   * - Memory clock pins against the registers' mean
+     - banks +32.4 to +39.9 ps at SS and +20.1 to +27.3 ps at FF, stack +15.1 and +15.7 ps (rel-6,
+       with the derates)
+     - 15 ps planned, within 10 ps at SS and at FF
 
 The power ratios of the standard cells against full load over the partition phase, open in rel-1
 at 17.8% idle and 54.5% refetch-bound, are met in rel-5 at 6.5% and 33.6% (rel-5 power-ratio

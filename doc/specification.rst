@@ -866,15 +866,20 @@ insertion and spread per branch without the SDC's derates (``CLOCK_ESTIMATE=plac
 clock tree stage's own estimate), and scripts/clock_trace.tcl gives each stage of the memory branch
 and of the late registers' paths.
 
-Measured on rel-5, the closing run of release 1.3, in sign-off: ``clk`` insertion 325.0 ps mean at
-SS, from 298.5 to 423.9 ps (17,254 of the 17,300 registers within 61.5 ps of the earliest), 242.1 ps
-at TT and 196.1 ps at FF; the worst register clock pin 52.64 ps at TT; port registers within 35.6 ps
-of the mean; hold +6.0 ps at FF and setup +5.6 ps at SS. The insertion misses its aim by 5 ps and
-the spread by 75 ps, the latter through a few far registers. With the SDC's derates the memory
-clock pins stood 36 to 48 ps after the registers' mean at SS and 28 to 40 ps at FF, against the
-15 ps planned (the clock tree stage had estimated 14.5 ps): the memory paths pass (setup into the
-banks +27.0 ps, out of them +26.7 ps, hold into them +6.0 ps), but the offset's aim is missed
-(run record rel-5).
+Measured on rel-6, the closing run of release 1.4, in sign-off: ``clk`` insertion 334.1 ps mean at
+SS, from 293.8 to 384.1 ps (14,524 of the 17,300 registers within 65 ps of the earliest), 251.8 ps
+at TT and 206.3 ps at FF; the worst register clock pin 48.30 ps at TT; port registers within 39.8
+ps of the mean; hold +6.04 ps at FF and setup +5.30 ps at SS. The insertion misses its aim by 14 ps
+and the spread by 40 ps; 2,776 registers come later than the earliest plus 65 ps, behind the
+loader's row gates, the writeback's and the sequencer's gates, which the matching leaves late. With
+the SDC's derates the bank clock pins stand +32.4 to +39.9 ps after the registers' mean at SS and
++20.1 to +27.3 ps at FF, and the stack's +15.1 and +15.7 ps, against the 15 ps planned (the clock
+tree stage estimated 11.9 ps): the stack meets the offset's aim and the banks miss it. The memory
+paths pass: hold into the memories +6.57 ps at FF, setup into them +5.30 ps and out of them +19.99
+ps at SS. Five of the eight ``clk`` branches lie within 5 ps of the stage's mean after routing; the
+fetch branch, the loader's and the bank gates do not (run record rel-6). On rel-5, the closing run
+of release 1.3: insertion 325.0 ps at SS, 298.5 to 423.9 ps, slew 52.64 ps, hold +6.0 ps, setup
++5.6 ps, and the memory clock pins 36 to 48 ps after the registers' mean at SS (run record rel-5).
 
 Modes
 -----

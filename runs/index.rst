@@ -485,6 +485,15 @@ standard-cell and macro area that the placer reports.
      - 0
      - not routed
      - 3,192 + 669 hold buffers
+   * - rel-6
+     - e503d84 (release 1.4)
+     - GDS, sign-off, own checks, hand-off and release run (runs/rel-6.rst)
+     - +5.30 (sign-off); -23.40 routed before the ECO stage, -11.05 at global routing
+     - -49.90 at global routing
+     - +6.04 (sign-off, both modes); memory inputs +6.57
+     - 0
+     - 0 (router); sign-off drc passes
+     - 17,076 cell area; 125,585 cells; clock-pin slew 48.30 ps at TT
 
 runs/macro-power.rst derives the memories' power figures for the drop analysis from their Liberty views
 and the specification. It is a calculation, not a run of the flow, and has no row.

@@ -7,71 +7,69 @@ The block is laid out flat in ASAP7 at 1.0 GHz, with eight 256x128 record banks 
 SRAM. The strsort specification, interface and integration documents are in doc/, the last with
 the power of each load, the insertion delay and the margins that a top must leave.
 
-<img src="runs/rel-5-units.png" width="420" alt="routed strsort, cells coloured by unit">
+<img src="runs/rel-6-units.png" width="420" alt="routed strsort, cells coloured by unit">
 
-The picture is the routed block of rel-5, drawn by the scripts of `make final-image`: buffer A's
+The picture is the routed block of rel-6, drawn by the scripts of `make final-image`: buffer A's
 four banks in the south-west, buffer B's in the south-east, the stack at the centre of the south
 edge, the standard cells coloured by unit, the AXI pins on the north edge, the AHB and test pins on
 the west edge, and the `clk` trunk from its pin to the root gates, the taps and the memory branch.
 
 ## Status
 
-Release 1.3 is commit 326e661, built by run rel-5 from a clean checkout into an empty build folder
-(runs/rel-5.rst). Its clock tree is built by plan (specification, section Clock tree). Sign-off
-gave `SIGNOFF PASS strsort: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`, the own checks passed 10 of 10, `make handoff` compared 38,412 rows with none out of
-bounds and the pin plan of release 1.2, and the release run gave `SIGNOFF PASS strsort: 29 passed`
-with an empty signoff/pending. Release 1.2 (commit b32357f, rel-3) stays buildable from its
-commit.
+Release 1.4 is commit e503d84, built by run rel-6 from a clean checkout into an empty build folder
+(runs/rel-6.rst). Sign-off gave `SIGNOFF PASS strsort: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`, the own checks passed 10 of 10, `make handoff` compared 38,412 rows with none out of bounds and the
+pin plan of release 1.3, and the release run gave `SIGNOFF PASS strsort: 29 passed` with an empty
+signoff/pending. Releases 1.3 (commit 326e661, rel-5)
+and 1.2 (commit b32357f, rel-3) stay buildable from their commits.
 
-Work toward release 1.4 has not produced a release run yet. The bench now has twelve runs, the
-loader and windows runs among them, which catch the pointer loader's row gate and the writeback
-queue's address bit 20 and check that every AXI address bit 39:5 takes both values (commit b20133b,
-runs/mutants-3.rst). The clock tree's non-leaf nets are routed on M5 and M6 with a matching
-estimate, and the far-pin groups hang higher in their branches (commit e41ad86,
-runs/tree-trace-1.rst). The development run tree-14 routed these scripts from rel-5's placement:
-the far registers no longer set the spread (90.6 ps against 127.9 ps in the clock report), the
-clock-pin slew at TT fell to 47.66 ps and setup closed at +5.32 ps, but the memory clock pins still
-came 30 to 38 ps after the registers' mean against 11 to 15 ps at the clock tree stage, for a
-reason that the trace has not yet found, and hold from
-``fetch_wr_record[126]`` into bank a0 fell to +1.22 ps, under the release's +6.0 ps.
+Release 1.4 changed the bench and the flow, not the RTL, the constraints, the sign-off limits or the
+pin plan. The bench has twelve runs; the loader and windows runs catch the pointer loader's row gate
+and the writeback queue's address bit 20 and check that every AXI address bit 39:5 takes both values
+(runs/mutants-3.rst). The clock tree's non-leaf nets are routed on M5 and M6 with a matching
+estimate and the far-pin groups hang higher in their branches (runs/tree-trace-1.rst), which took
+the spread from 125.4 to 90.3 ps and the clock-pin slew at TT from 52.64 to 48.30 ps. Global
+routing's repair reads hold into the memories 15 ps stricter, since the memory clock pins still land
+about 12 ps later at FF than that stage estimates (runs/tree-17.rst): hold into the memories is
++6.57 ps at FF, against +1.22 ps on the development run tree-14.
 
-| Target | Specification | Measured | Run (rel-5 is commit 326e661) |
+| Target | Specification | Measured | Run (rel-6 is commit e503d84) |
 |---|---|---|---|
-| Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | rel-5 (bench) |
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | +5.6 ps (sign-off); -57.4 ps on the routed wires before the ECO stage, -60.7 ps at global routing | rel-5 |
+| Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | rel-6 (bench) |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | +5.30 ps (sign-off); -23.40 ps on the routed wires before the ECO stage, -11.05 ps at global routing | rel-6 |
 | Placement bar | WNS no worse than -50 ps at SS after placement | -41.7 ps, TNS -1,132 ps | runs/place-4.rst, commit 252e6c7 |
-| Hold at FF, 8 ps uncertainty | no negative slack | +6.0 ps (sign-off, both modes) | rel-5 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (sign-off electrical) | rel-5 |
-| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | 52.64 ps worst clock pin; port registers within 35.6 ps; insertion 325.0 ps mean at SS, 298.5 to 423.9 ps | rel-5 (sign-off clocks and timing) |
-| Placed standard cells | about 125,000 synthesized at four lanes (the statement of work estimated 50,000) | 123,915 synthesized, 124,885 placed | rel-5 |
-| SLVT share of cells | at most 28% | 0.06% (75 cells after the ECO stage) | rel-5 (ECO stage report) |
-| Starting utilization | 52% | 52% at floorplan, 55.8% routed | rel-5 |
-| Outline | 1.4 wide by 1 tall, die at most 53,000 um2 | die 272.0 by 194.3 um = 52,857 um2 (1.400 to 1); core 50,932 um2, macros 11,304 um2 | rel-5 |
-| Full-load power | reported | 32.61 mW over the partition phase at TT (14.46 mW standard cells, 18.15 mW memory, an estimate); sign-off's distribute-sweep window 49.88 mW | rel-5 (power-ratio own check and sign-off) |
-| Idle and refetch-bound power against full load | at most 15% and 45% | 6.5% and 33.6% | rel-5 (power-ratio own check) |
-| Static IR drop at the measured full load | at most 2.4% per rail | 1.60% (11.2 mV) on VSS, 1.57% on VDD | rel-5 |
-| DRC, routing | clean | clean (router over the whole die, and the deck on 321 of the 560 windows over sign-off's draw and six further draws) | rel-5 |
-| LVS, supply grid | clean, in one piece | pass (lvs and grid) | rel-5 |
-| Scan chains | every chain shifts | 16 of 16 chains, and the chain report | scripts/scan_shift.py on rel-5 |
-| Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on rel-5 |
-| Memory BIST on the final netlist | every macro passes, and fails with INVERT | 9 of 9 macros pass March C- and fail with INVERT; with a stuck bit planted in bank b1, only bank b1 fails March C- (BIST_STATUS 0x0000_2006, the `make bist-fault` build) | scripts/bist_netlist.py on rel-5 |
-| RTL line and branch coverage | 90% each | 99.4% lines, 98.5% branches | rel-5 (coverage) |
-| Equivalence and gate simulation | final netlist equals the RTL | rtl, equiv and gatesim pass | rel-5 |
+| Hold at FF, 8 ps uncertainty | no negative slack | +6.04 ps (sign-off, both modes); memory inputs +6.57 ps | rel-6 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (sign-off electrical) | rel-6 |
+| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | 48.30 ps worst clock pin; port registers within 39.8 ps; insertion 334.1 ps mean at SS, 293.8 to 384.1 ps | rel-6 (sign-off clocks and timing) |
+| Placed standard cells | about 125,000 synthesized at four lanes (the statement of work estimated 50,000) | 123,915 synthesized, 125,585 placed | rel-6 |
+| SLVT share of cells | at most 28% | 0.04% (56 cells after the ECO stage) | rel-6 (layout figures) |
+| Starting utilization | 52% | 52% at floorplan, 55.9% routed | rel-6 |
+| Outline | 1.4 wide by 1 tall, die at most 53,000 um2 | die 272.0 by 194.3 um = 52,857 um2 (1.400 to 1); core 50,932 um2, macros 11,304 um2 | rel-6 |
+| Full-load power | reported | 32.67 mW over the partition phase at TT (14.52 mW standard cells, 18.15 mW memory, an estimate); sign-off's distribute-sweep window 50.04 mW | rel-6 (power-ratio own check and sign-off) |
+| Idle and refetch-bound power against full load | at most 15% and 45% | 6.3% and 33.5% | rel-6 (power-ratio own check) |
+| Static IR drop at the measured full load | at most 2.4% per rail | 1.60% (11.2 mV) on VSS, 1.57% on VDD | rel-6 |
+| DRC, routing | clean | clean (router over the whole die, and the deck on 293 of the 560 windows over sign-off's draw and seeds 2, 3, 4 and 5) | rel-6 |
+| LVS, supply grid | clean, in one piece | pass (lvs and grid) | rel-6 |
+| Scan chains | every chain shifts | 16 of 16 chains, and the chain report | scripts/scan_shift.py on rel-6 |
+| Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on rel-6 |
+| Memory BIST on the final netlist | every macro passes, and fails with INVERT | 9 of 9 macros pass March C- and fail with INVERT (rel-6); with a stuck bit planted in bank b1, only bank b1 fails March C- (BIST_STATUS 0x0000_2006, the `make bist-fault` build on rel-5, not run on rel-6) | scripts/bist_netlist.py |
+| RTL line and branch coverage | 90% each | 99.4% lines, 98.5% branches | rel-6 (coverage) |
+| Equivalence and gate simulation | final netlist equals the RTL | rtl, equiv and gatesim pass | rel-6 |
 
 Open items:
 
-- The clock tree's aims (specification, section Clock tree, Figures) are missed. On rel-5 (release 1.3): `clk` insertion 325.0 ps mean at SS against 320, 125.4 ps between the earliest and the latest register against 50, and the memory clock pins 36 to 48 ps after the registers against 15 planned. The trace (runs/tree-trace-1.rst) found the causes: global routing ran the memory branch on M4 around the banks, and the 21 registers over the earliest plus 65 ps all hung behind far-pin splits. Both are fixed in the flow scripts, but on tree-14 the memory clock pins still came 30 to 38 ps after the mean against 11 to 15 ps at the stage, for a reason not found (sign-off's extraction gives M5 and M6 wires 27% and 45% more resistance per micrometre than the estimate, but that moves registers and memory pins alike), and the loader's row gates and the sequencer's data gate, late after the matching, now set the spread (90.6 ps). Two further matching rules were tried at the clock tree stage (tree-15 and tree-16), and neither was better than tree-14's.
-- Hold from `fetch_wr_record[126]` into bank a0 read +1.22 ps in tree-14's ECO stage, under the release's +6.0 ps: the flow's hold repair saw the memory clock about 20 ps earlier than the routed one. No release run was started with these scripts.
+- The clock tree's aims (specification, section Clock tree, Figures) are missed on rel-6: `clk` insertion 334.1 ps mean at SS against 320, 90.3 ps between the earliest and the latest register against 50, 2,776 registers later than the earliest plus 65 ps (the pointer loader's buffer behind its row gates, the writeback's response count and queue, the sequencer's stack side; runs/rel-6.rst), and the bank clock pins +32.4 to +39.9 ps after the registers' mean at SS and +20.1 to +27.3 ps at FF against 15 planned within 10 (the stack's pin, +15.1 and +15.7 ps, meets it). The clock tree stage still estimates the memory pins about 20 ps early at SS; the per-class sums of clock-net parasitics (runs/rel-6.rst) trace the direction (leaf nets 41% more resistance extracted than estimated, the trunk 15% less capacitance, the memory branch 9% more) but not the whole figure. The hold side is covered by global routing's 15 ps hold margin into the memories (runs/tree-17.rst), not fixed at the cause.
+- The block's worst setup path, +5.30 ps at SS, now ends at bank b3's `wd_in[37]`: setup into the banks fell from +27.0 ps on rel-5 and +11.10 ps on the development run tree-14, which has the same tree without the hold margin at global routing.
 - `ECO=vt-hold` ran once on rel-5's routed database (runs/eco-hold-2.rst): sign-off's timing reads setup +5.57 ps and hold +7.98 ps, but its whole-block router check needs over 12 GB and its cropped route left four M4 end-of-line markers against an untouched neighbour, so it is not signed off, and a hold miss on an all-RVT path after routing still has no signed-off repair.
 - Sign-off's mutants check catches 22 of 30 on seed 5, under its bar of 26; each of the eight survivors has a reason from the specification or a proof, and none can be caught by a bench of the specified interface (runs/mutants-3.rst). The default draw and seeds 2, 3, 4 and 6 pass (29, 27, 27, 27 and 28 of 30).
 - The Liberty models carry no path exceptions and were not compared under ideal clocks (runs/handoff-4.rst).
 - The shift SDC needs sign-off's edited ICG cells, and the hand-off SDCs are SS only (runs/handoff-sdc-1.rst).
-- Detailed routing peaks at 39.9 GB on tree-14 and 40.8 GB on rel-5, against the aim of 39, and `ECO=route` does not fit (runs/tree-trace-1.rst, runs/route-mem-1.rst).
+- Detailed routing peaks at 40.9 GB on rel-6 (40.8 GB on rel-5), against the aim of 39, and `ECO=route` does not fit (runs/rel-6.rst, runs/route-mem-1.rst).
 - The engine synthesizes to 123,915 cells against the estimate of 50,000, mostly scan flops of the fetch table, pointer buffer and writeback queue (runs/place-1.rst).
 - The stack counts 2.8 mW against the specification's 1 mW, and memory power is an estimate (runs/macro-power.rst).
-- CI took 21.7 min beside a detailed route (runs/ci-3.rst); a run with nothing beside it, against the aim of 20 min, has not been made.
-- The DRC deck has checked 321 of the die's 560 windows on rel-5 (sign-off's draw and seeds 2 to 7, all clean); seeds 9 to 12 wait for release 1.4's database. It never reached 162 windows over the banks, 34 on the outer ring and 43 elsewhere, where the router's check (0 violations over the whole die) stands in and the rules that the deck adds to the router's stay unchecked (runs/rel-5.rst).
+- CI took 20 min 9 s on commit 6d431e4 beside the end of rel-6's detailed routing (runs/rel-6.rst); a run with nothing beside it, against the aim of 20 min, has not been made.
+- The DRC deck has checked 293 of the die's 560 windows on rel-6 (sign-off's draw and seeds 2, 3, 4 and 5, all clean; rel-5: 321, rel-3: 345); seeds 6, 7, 9, 10, 11, 12 did not finish before the landing. It never reached 162 windows over the banks, 39 on the outer ring and 66 elsewhere, where the router's check (0 violations over the whole die) stands in and the rules that the deck adds to the router's stay unchecked (runs/rel-6.rst).
+- The planted-fault BIST build (`make bist-fault`) was not run on rel-6; its last pass is rel-5's.
 
 ## Releases
 
@@ -81,10 +79,12 @@ Open items:
 | 1.1 | 1016965 | rel-2 (runs/rel-2.rst) | clock gating and smaller clock tree cells (runs/power-3.rst) |
 | 1.2 | b32357f | rel-3 (runs/rel-3.rst) | fixed pin plan, late and early models, SDCs on sign-off's registers, bump sources, bound, crossing and reset path checks |
 | 1.3 | 326e661 | rel-5 (runs/rel-5.rst) | clock tree by plan: trunk, taps and memory branch, 3,422 hold buffers against 9,059, insertion 325 ps against 477 at SS; hold +6.0 ps, clock-pin slew 52.64 ps (runs/tree-2.rst, runs/rel-4.rst) |
+| 1.4 | e503d84 | rel-6 (runs/rel-6.rst) | bench of twelve runs that reaches the row gate, bit 20 and every address bit 39:5 (runs/mutants-3.rst); clock nets on M5 and M6, far groups hung higher, spread 90.3 ps against 125.4, clock-pin slew 48.30 ps; global routing's hold margin into the memories (runs/tree-17.rst) |
 
 The RTL is frozen at commit 927e77b (runs/freeze-1.rst), and the clock gates of release 1.1 are its
 only later change. Release 1.3 changed the flow only: its RTL, constraints, sign-off configuration and pin plan are
-release 1.2's, and tb/ gained the locked bench's four check modules.
+release 1.2's, and tb/ gained the locked bench's four check modules. Release 1.4 changed tb/ and the
+flow; its RTL, constraints, sign-off limits and pin plan are release 1.3's.
 
 ## Using the repository
 
@@ -108,7 +108,7 @@ clone's history.
 | `make report` `stage-report` `stage-power` | timing and power of a stage |
 
 Stages run at 8 threads (`THREADS`), because the placer, repair and router repeat their results only
-at the same thread count. Detailed routing needs about 41 GB.
+at the same thread count. Detailed routing needs about 41 GB (40.9 GB on rel-6).
 
 Required tools, as installed on the build machine: the `signoff` command (the project's sign-off,
 configured in signoff/strsort.toml with the specification's limits in signoff/strsort.limits.toml),
