@@ -474,19 +474,49 @@ sign-off, the own checks, the hand-off and the release run, gave (scripts/drc_wi
      - 19
      - 293
      - 0 (drc pass)
+   * - seed 6
+     - 112
+     - 19
+     - 312
+     - 0 (drc pass)
+   * - seed 7
+     - 112
+     - 12
+     - 324
+     - 0 (drc pass)
+   * - seed 9
+     - 112
+     - 11
+     - 335
+     - 0 (drc pass)
+   * - seed 10
+     - 112
+     - 4
+     - 339
+     - 0 (drc pass)
+   * - seed 11
+     - 111
+     - 2
+     - 341
+     - 0 (drc pass)
+   * - seed 12
+     - 112
+     - 4
+     - 345
+     - 0 (drc pass)
 
 ::
 
-    drc windows: 293 of 560 windows (52.3%) checked at least once; windows of 9.715 x 9.715 um, column and row from the south-west corner
+    drc windows: 345 of 560 windows (61.6%) checked at least once; windows of 9.715 x 9.715 um, column and row from the south-west corner
 
-Every draw was clean. After sign-off's draw and seeds 2, 3, 4 and 5 the deck had checked 293 of the
+Seeds 9 to 12 ran in a second batch; the first batch, which queued them too, started each again
+after seed 7 and sign-off refused those starts (``SIGNOFF ERROR: another run is using`` the seed's
+folder), so every seed ran once. Every draw was clean. After sign-off's draw and seeds 2, 3, 4, 5, 6, 7, 9, 10, 11 and 12 the deck had checked 345 of the
 560 windows on rel-6, against rel-5's 321 (sign-off's draw and seeds 2 to 7) and rel-3's 345
-(sign-off's draw and seeds 2 to 7 and 9 to 12). Seeds 6, 7, 9, 10, 11, 12 did not finish before this record had to be written: they
-ran beside the own checks, the hand-off and the release run, and were stopped at the landing. The windows that the deck never reached on rel-6: 162 over the banks (rows 0 to 8 of
-columns 0 to 8 and 19 to 27), 39 on the die's outer ring and 66 elsewhere
-(1,9 1,10 1,14 1,15 1,17 1,18 2,15 2,18 3,9 3,10 3,12 3,13 4,9 4,10 5,15 5,17 6,14 7,12 7,16 7,17 8,16 8,17 9,1 9,2 9,5 9,8 9,12 9,17 10,17 12,1 12,7 13,1 13,11 13,12 14,1 14,2 14,8 15,1 16,4 16,12 17,1 17,11 18,4 18,5 18,6 18,7 18,18 20,11 21,9 21,18 22,9 22,18 23,10 23,18 24,10 24,17 24,18 25,13 25,16 25,17 25,18 26,9 26,10 26,16 26,17 26,18). In these windows the router's own check, with 0 violations over the whole die,
+(sign-off's draw and seeds 2 to 7 and 9 to 12). The windows that the deck never reached on rel-6: 162 over the banks (rows 0 to 8 of
+columns 0 to 8 and 19 to 27), 25 on the die's outer ring and 28 elsewhere
+(1,9 1,10 1,18 3,9 3,10 4,9 5,17 8,17 9,1 9,2 9,8 10,17 14,1 15,1 18,4 21,18 22,18 23,10 23,18 24,17 24,18 25,16 25,17 25,18 26,9 26,10 26,16 26,17). In these windows the router's own check, with 0 violations over the whole die,
 stands in for the deck, and the rules that the kit's deck adds to the router's stay unchecked.
-
 
 Release
 -------
@@ -531,6 +561,8 @@ Items of the release plan
   repaired by threshold swaps in the released flow. The ECO stage's targets stay 5 and 6 ps, set from
   the measured agreement of its view with sign-off's (runs/eco-view-1.rst); sign-off read +5.30 and
   +6.04 ps against the ECO stage's +5.30 and +6.04 ps on register and memory paths.
+- DRC: sign-off's draw and seeds 2 to 7 and 9 to 12 on the closing database, all clean, reached
+  345 of the 560 windows, against rel-5's 321 and rel-3's 345.
 - The router peaked at 40.9 GB (39,975 MB in its own line), against the aim of 39 GB.
 - CI: ``make gating-check`` runs in CI's bench lane (commit 4ecd521); CI took 20 min 9 s beside this
   run's detailed routing, and a run with nothing beside it was not made.

@@ -48,7 +48,7 @@ about 12 ps later at FF than that stage estimates (runs/tree-17.rst): hold into 
 | Full-load power | reported | 32.67 mW over the partition phase at TT (14.52 mW standard cells, 18.15 mW memory, an estimate); sign-off's distribute-sweep window 50.04 mW | rel-6 (power-ratio own check and sign-off) |
 | Idle and refetch-bound power against full load | at most 15% and 45% | 6.3% and 33.5% | rel-6 (power-ratio own check) |
 | Static IR drop at the measured full load | at most 2.4% per rail | 1.60% (11.2 mV) on VSS, 1.57% on VDD | rel-6 |
-| DRC, routing | clean | clean (router over the whole die, and the deck on 293 of the 560 windows over sign-off's draw and seeds 2, 3, 4 and 5) | rel-6 |
+| DRC, routing | clean | clean (router over the whole die, and the deck on 345 of the 560 windows over sign-off's draw and seeds 2, 3, 4, 5, 6, 7, 9, 10, 11 and 12) | rel-6 |
 | LVS, supply grid | clean, in one piece | pass (lvs and grid) | rel-6 |
 | Scan chains | every chain shifts | 16 of 16 chains, and the chain report | scripts/scan_shift.py on rel-6 |
 | Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on rel-6 |
@@ -68,7 +68,7 @@ Open items:
 - The engine synthesizes to 123,915 cells against the estimate of 50,000, mostly scan flops of the fetch table, pointer buffer and writeback queue (runs/place-1.rst).
 - The stack counts 2.8 mW against the specification's 1 mW, and memory power is an estimate (runs/macro-power.rst).
 - CI took 20 min 9 s on commit 6d431e4 beside the end of rel-6's detailed routing (runs/rel-6.rst); a run with nothing beside it, against the aim of 20 min, has not been made.
-- The DRC deck has checked 293 of the die's 560 windows on rel-6 (sign-off's draw and seeds 2, 3, 4 and 5, all clean; rel-5: 321, rel-3: 345); seeds 6, 7, 9, 10, 11, 12 did not finish before the landing. It never reached 162 windows over the banks, 39 on the outer ring and 66 elsewhere, where the router's check (0 violations over the whole die) stands in and the rules that the deck adds to the router's stay unchecked (runs/rel-6.rst).
+- The DRC deck has checked 345 of the die's 560 windows on rel-6 (sign-off's draw and seeds 2, 3, 4, 5, 6, 7, 9, 10, 11 and 12, all clean; rel-5: 321, rel-3: 345). It never reached 162 windows over the banks, 25 on the outer ring and 28 elsewhere, where the router's check (0 violations over the whole die) stands in and the rules that the deck adds to the router's stay unchecked (runs/rel-6.rst).
 - The planted-fault BIST build (`make bist-fault`) was not run on rel-6; its last pass is rel-5's.
 
 ## Releases
