@@ -102,6 +102,11 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 # has no port delay and is bounded instead
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+# Into the hclk synchronizer the bound is 0.5 ns: a START toggle that the fall clears in hclk must
+# reach the clk synchronizer before the clk halves leave reset, and the specification's derivation
+# for a 16 ns pulse (section Minimum lengths) counts 0.5 ns here and 0.5 ns on the crossing.
+set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_cells {u_control_registers.u_ahb_core_reset.stage1$*}]
 
 # crossings between clk and hclk
 # The clocks are asynchronous and every crossing ends in a synchronizer or a handshake, so
@@ -110,8 +115,25 @@ set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [g
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# The toggles of the eight event synchronizers race the resets: a toggle that one domain's reset
+# clears must reach the other domain's synchronizer before that domain's half leaves reset. The
+# derivations of the minimum lengths of rst_n and hresetn (specification, section Minimum lengths)
+# count 0.5 ns on these paths.
+proc event_syncs {pairs} {
+  set cells {}
+  foreach pair $pairs {
+    lappend cells {*}[get_cells "u_control_registers.$pair.u_sync.stage1\$*"]
+  }
+  return $cells
+}
+set_max_delay 500 -ignore_clock_latency -from [all_registers -clock clk] \
+  -to [event_syncs {u_done.u_request u_bist_done.u_request u_start.u_acknowledge u_bist_start.u_acknowledge}]
+set_max_delay 500 -ignore_clock_latency -from [all_registers -clock hclk] \
+  -to [event_syncs {u_start.u_request u_bist_start.u_request u_done.u_acknowledge u_bist_done.u_acknowledge}]
 
 # hresetn enters the core domain only through its reset synchronizer, and 2.2 ns of it are
-# spent outside, so that crossing is bounded by one hclk period (four core cycles). make
-# reset-path-check shows on the netlist that no other clk register lies in hresetn's fan-out.
-set_multicycle_path -setup 4 -from [get_ports hresetn] -to [get_clocks clk]
+# spent outside, so that crossing is bounded by three core cycles from the hclk edge. The
+# derivation of hresetn's minimum length of one hclk cycle (specification, section Minimum
+# lengths) counts these 3 ns and the 0.5 ns of the event toggles above. make reset-path-check
+# shows on the netlist that no other clk register lies in hresetn's fan-out.
+set_multicycle_path -setup 3 -from [get_ports hresetn] -to [get_clocks clk]

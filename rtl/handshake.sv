@@ -23,14 +23,18 @@ module handshake #(
   always_ff @(posedge src_clk) begin
     if (src_rst) begin
       busy_q <= 1'b0;
-      held_data <= '0;
-    end else begin
-      if (launch) begin
-        busy_q <= 1'b1;
-        held_data <= src_data;
-      end else if (acknowledge) begin
-        busy_q <= 1'b0;
-      end
+    end else if (launch) begin
+      busy_q <= 1'b1;
+    end else if (acknowledge) begin
+      busy_q <= 1'b0;
+    end
+  end
+
+  // held_data has no reset: it is loaded only at a launch, and a source reset that meets a request
+  // already on its way must not change the data that the destination loads with it
+  always_ff @(posedge src_clk) begin
+    if (launch) begin
+      held_data <= src_data;
     end
   end
 

@@ -1716,6 +1716,114 @@ module strsort_tb;
     run_clean("count4");
   endtask
 
+  // A BIST with INVERT, a batch with a string read error and a batch with COUNT 2,048 end, and
+  // rst_n alone at its minimum length falls in one clk cycle of the window from before the end is
+  // launched until it has reached hclk. The end may be lost, but DONE comes only with its own FAIL
+  // bits or causes (specification, Resets and Clocks and crossings). kind 0 is the BIST, 1 the
+  // read error, 2 the configuration error. With measure set the end runs undisturbed, and done_clk
+  // gives the clk cycles from the reference to the first register read that shows DONE.
+  task automatic end_crossing_trial(int kind, bit measure, int step, output int done_clk, output bit delivered);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [11:0] status_register;
+    longint reference;
+    int rises = irq_rises;
+    int cycles = 0;
+    string what = $sformatf("%s end, %s", kind == 0 ? "BIST" : kind == 1 ? "read error" : "configuration error",
+                            measure ? "undisturbed" : $sformatf("rst_n %0d clk cycles after the reference", step));
+    done_clk = -1;
+    delivered = 0;
+    status_register = kind == 0 ? BIST_STATUS : STATUS;
+    if (kind == 0) begin
+      expected = 32'h0001_FF06;
+      reg_write(BIST_CONTROL, 32'h3);
+      // the reference is the end of the BIST START write, and the run takes 2,880 cycles more
+      wait_clk(2860);
+    end else begin
+      void'(load_case(kind == 1 ? "count3" : "config_count2048"));
+      memory.backpressure = 0;
+      memory.clear_errors_injected();
+      if (kind == 1) begin
+        memory.r_error_kind = STRING_READ_ERROR;
+        memory.r_error_ordinal = 1;
+      end
+      expected = kind == 1 ? 32'h0000_0026 : 32'h0000_0016;
+      program_batch(case_count, case_source, case_destination);
+      reg_write(CONTROL, 32'h2);
+      memory.begin_batch(case_source, batch_entries(case_count, case_config_error), case_destination,
+                         batch_entries(case_count, case_config_error));
+      reg_write(CONTROL, 32'h3);
+      // after a read error the end waits for every response and for 15 clk cycles after the error
+      // response, so the reference is the first clk edge at which both have passed
+      if (kind == 1) begin
+        while (!(memory.error_response_cycle != 0 && memory.cycle >= memory.error_response_cycle + 15 &&
+                 memory.quiet()) && cycles < 20000) begin
+          @(posedge clk);
+          cycles++;
+        end
+        if (cycles >= 20000)
+          fail({what, ": the error response or the end of the traffic never came"});
+      end
+    end
+    reference = clk_count;
+    if (measure) begin
+      do
+        reg_read(status_register, data);
+      while (data[DONE] !== 1'b1 && clk_count - reference < 4000);
+      done_clk = int'(clk_count - reference);
+      // BUSY falls a few edges after DONE
+      if ((data & ~32'h1) !== expected)
+        fail($sformatf("%s: %h undisturbed, expected %h with BUSY either way", what, data, expected));
+      wait_not_busy(4000, what);
+    end else begin
+      wait_clk(step);
+      pulse_rst_n();
+      if (kind == 1)
+        memory.halt_check_cycle = memory.cycle + 1;
+      wait_not_busy(4000, what);
+      reg_read(status_register, data);
+      if (data !== expected && data !== 32'h0)
+        fail($sformatf("%s: %h, expected %h or no DONE (0)", what, data, expected));
+    end
+    delivered = data[DONE] === 1'b1;
+    if (kind != 0) begin
+      reg_read(IRQ_STATUS, data);
+      if (data[0] !== delivered)
+        fail($sformatf("%s: IRQ_STATUS %h with DONE %b", what, data, delivered));
+      if (irq_rises - rises != int'(delivered))
+        fail($sformatf("%s: %0d irq rises with DONE %b", what, irq_rises - rises, delivered));
+      reg_write(IRQ_STATUS, 32'h1);
+    end
+    expect_no_traffic(50, what);
+  endtask
+
+  // Each sweep steps rst_n through every clk cycle from 32 before the first read that showed DONE
+  // undisturbed, or from the reference if that is later, to one after it. Its first step must lose
+  // the end and its last deliver it, so that the sweep spans the launch and the arrival in hclk.
+  task automatic end_crossing_sweeps();
+    int done_clk;
+    int unused;
+    int first;
+    bit delivered;
+    int delivered_count;
+    for (int kind = 0; kind < 3; kind++) begin
+      end_crossing_trial(kind, 1, 0, done_clk, delivered);
+      first = done_clk > 32 ? done_clk - 32 : 0;
+      delivered_count = 0;
+      for (int step = first; step <= done_clk + 1; step++) begin
+        end_crossing_trial(kind, 0, step, unused, delivered);
+        delivered_count += int'(delivered);
+        if (step == first && delivered)
+          fail($sformatf("end crossing %0d: DONE delivered at the sweep's first step %0d", kind, step));
+        if (step == done_clk + 1 && !delivered)
+          fail($sformatf("end crossing %0d: DONE lost at the sweep's last step %0d", kind, step));
+      end
+      $display("end crossing %0d: DONE first read %0d clk cycles after the reference, %0d of %0d steps delivered",
+               kind, done_clk, delivered_count, done_clk + 2 - first);
+    end
+    reg_write(BIST_CONTROL, 32'h0);
+  endtask
+
   task automatic test_resets();
     reg_write(CONTROL, 32'h2);
     reset_core_in_traffic();
@@ -1746,6 +1854,8 @@ module strsort_tb;
 
     for (int iteration = 0; iteration < 8; iteration++)
       reset_from_random_state(iteration);
+
+    end_crossing_sweeps();
   endtask
 
   // An abort or a read error that raises halt in the cycle in which the pointer loader issues a
