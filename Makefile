@@ -282,11 +282,15 @@ crossing-check:
 # the bench twice for the clock gates added after the RTL freeze: beside the frozen RTL, every
 # output compared in every cycle, and with the new gates held open, no register behind them
 # changing at an edge whose enable is low. The frozen RTL comes from the repository's history at
-# the RTL freeze, or from GATING_REFERENCE, a copy of the project at the freeze.
+# the RTL freeze, or from GATING_REFERENCE, a copy of the project at the freeze. GATING_MENDED
+# names the files changed after the freeze by a mend that is no clock gate, which the reference
+# takes as the design has them: handshake.sv, whose held data has no reset.
 GATING_FREEZE := 927e77baf11b9fc7500370d7819221688b45078a
 GATING_REFERENCE ?=
+GATING_MENDED := rtl/handshake.sv
 gating-check:
 	$(PYTHON) scripts/gating_check.py $(if $(GATING_REFERENCE),--reference $(GATING_REFERENCE),--freeze $(GATING_FREEZE)) \
+	  $(foreach file,$(GATING_MENDED),--mended $(file)) \
 	  --work $(OUT)/gating_check --jobs $(THREADS)
 
 # views of the block for the accelerator's integrators, from a finished results folder

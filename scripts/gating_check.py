@@ -69,6 +69,24 @@ def history_copy(commit, work):
     return folder
 
 
+def given_copy(given, work):
+    """design.json and the RTL that it names, copied from a given copy of the project at the freeze."""
+    if not (given / "design.json").is_file():
+        raise Failure(f"{given} holds no design.json, so it is no copy of the project at the freeze")
+    folder = work / "reference"
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    shutil.copyfile(given / "design.json", folder / "design.json")
+    design = json.loads((given / "design.json").read_text())
+    for path in design["files"]:
+        if not (given / path).is_file():
+            raise Failure(f"{given} holds no {path}, which its design.json names")
+        (folder / path).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(given / path, folder / path)
+    print(f"INFO reference: {given}, design.json and {len(design['files'])} RTL files in {folder}", flush=True)
+    return folder
+
+
 def frozen_copy(reference, work):
     """The reference RTL with every module and package renamed, so that it can run beside the design."""
     design = json.loads((reference / "design.json").read_text())
@@ -174,6 +192,9 @@ def main():
     parser.add_argument("--reference", type=Path,
                         help="a copy of the project at the RTL freeze, with its design.json, in place of --freeze")
     parser.add_argument("--freeze", help="the RTL freeze commit, taken from the repository's history")
+    parser.add_argument("--mended", action="append", default=[],
+                        help="an RTL file that a mend other than a clock gate changed after the freeze; the "
+                             "reference takes it from the design under check (repeatable)")
     parser.add_argument("--work", type=Path, default=REPOSITORY / "build" / "gating_check")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
@@ -185,9 +206,20 @@ def main():
     builds = []
     step = "reference"
     try:
-        reference = arguments.reference.resolve() if arguments.reference else history_copy(arguments.freeze, work)
+        reference = given_copy(arguments.reference.resolve(), work) if arguments.reference else \
+            history_copy(arguments.freeze, work)
         if not (reference / "design.json").is_file():
             raise Failure(f"{reference} holds no design.json, so it is no copy of the project at the freeze")
+        if arguments.mended:
+            step = "mended"
+            frozen_files = json.loads((reference / "design.json").read_text())["files"]
+            for path in arguments.mended:
+                if path not in frozen_files:
+                    raise Failure(f"{path} is not an RTL file of the reference's design.json")
+                if not (REPOSITORY / path).is_file():
+                    raise Failure(f"{path} is not in the design under check")
+                shutil.copyfile(REPOSITORY / path, reference / path)
+                print(f"INFO mended: {path} taken from the design under check into the reference", flush=True)
         step = "build"
         gate_models.require("verilator")
         design = json.loads((REPOSITORY / "design.json").read_text())
