@@ -115,10 +115,7 @@ set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [g
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# The toggles of the eight event synchronizers race the resets: a toggle that one domain's reset
-# clears must reach the other domain's synchronizer before that domain's half leaves reset. The
-# derivations of the minimum lengths of rst_n and hresetn (specification, section Minimum lengths)
-# count 0.5 ns on these paths.
+# the first stages of the named pulse_sync synchronizers in the control registers
 proc event_syncs {pairs} {
   set cells {}
   foreach pair $pairs {
@@ -126,6 +123,10 @@ proc event_syncs {pairs} {
   }
   return $cells
 }
+# The toggles of the eight event synchronizers race the resets: a toggle that one domain's reset
+# clears must reach the other domain's synchronizer before that domain's half leaves reset. The
+# derivations of the minimum lengths of rst_n and hresetn (specification, section Minimum lengths)
+# count 0.5 ns on these paths.
 set_max_delay 500 -ignore_clock_latency -from [all_registers -clock clk] \
   -to [event_syncs {u_done.u_request u_bist_done.u_request u_start.u_acknowledge u_bist_start.u_acknowledge}]
 set_max_delay 500 -ignore_clock_latency -from [all_registers -clock hclk] \
