@@ -530,8 +530,11 @@ A top timing the block with its models:
   the block's derates twice, which is pessimistic.
 - adds the block's path exceptions where it needs them, since the models carry none. ``hresetn``
   has a single-cycle setup arc to ``clk``, where the block's SDC gives that path a setup multicycle
-  of 4 ``clk`` cycles, since it ends only at the first stage of a two-flop synchronizer. ``rst_n`` has setup and hold arcs to both clocks, where the block's
-  SDC bounds it by 1 ns without clock latency and checks no hold. The functional set gives
+  of 3 ``clk`` cycles, since it ends only at the first stage of a two-flop synchronizer and
+  ``hresetn``'s minimum length counts 3 ns from the ``hclk`` edge to that stage (strsort
+  specification, section Minimum lengths). ``rst_n`` has setup and hold arcs to both clocks, where
+  the block's SDC bounds it by 1 ns without clock latency, and by 0.5 ns into the ``hclk`` reset
+  synchronizer, and checks no hold. The functional set gives
   ``scan_in`` a setup arc, which the functional SDC does not check.
 
 ``make handoff`` reads each set back into a top that instantiates the block once and compares it
@@ -545,7 +548,7 @@ SDC without its driving cells, so that no view takes another corner's delays or 
 Resets
 ------
 
-Every flop has a synchronous reset, so both clocks must run while a reset is low. The lengths below
+The flops have synchronous resets, so both clocks must run while a reset is low. The lengths below
 count rising clock edges.
 
 .. list-table::
@@ -636,9 +639,9 @@ Memory BIST
 -----------
 
 The memory BIST runs March C- on the eight banks in parallel and then on the stack, on ``clk``, and
-is started and read through the AHB slave. A run takes 2,880 ``clk`` cycles and a few more for its
-start and end (2,916 to DONE in rel-5's simulation of the final netlist). It overwrites both
-record buffers and the stack, and it raises no interrupt.
+is started and read through the AHB slave. BIST_STATUS.DONE is set 2,880 to 2,930 ns after the
+``hclk`` edge that sampled the BIST START address phase (strsort specification, section Memories and
+BIST). It overwrites both record buffers and the stack, and it raises no interrupt.
 
 .. list-table::
    :header-rows: 1

@@ -323,7 +323,9 @@ Registers are 32 bits at word offsets of ``s_ahb_haddr``. A transfer is taken wh
 ``s_ahb_hready`` and ``s_ahb_htrans[1]`` are high. Reads and most writes complete with no wait state.
 Writes to CONTROL and BIST_CONTROL take one wait state, because whether they are refused depends on
 the write data. A read returns the value after every earlier write, including a write in the
-immediately preceding transfer.
+immediately preceding transfer. A read sampled at an ``hclk`` edge returns the two BUSY bits and
+CORE_RESET as they were before that edge and every other field as it is after it, so DONE and
+DONE_PENDING are read one cycle before ``irq`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +398,8 @@ Registers
      - Bit 0 BUSY, 1 DONE, 2 FAIL, bits 16:8 FAIL of each macro.
 
 Bits not listed read 0. Every field resets to 0 with ``hresetn``, except STATUS.BUSY and
-BIST_STATUS.BUSY, which reset to 1 and fall once the core is seen idle. ``rst_n`` alone changes no
+BIST_STATUS.BUSY, which reset to 1 and fall once the core is seen idle (BIST_STATUS.BUSY once BIST
+is). ``rst_n`` alone changes no
 stored field. Only the two BUSY bits and STATUS.CORE_RESET follow it.
 
 .. list-table:: Fields
@@ -415,7 +418,10 @@ stored field. Only the two BUSY bits and STATUS.CORE_RESET follow it.
        abort completes, and after either reset until the core is seen idle.
    * - STATUS.DONE
      - Set when a batch ends, with or without an error. Cleared by an accepted START. Not set by
-       BIST or by an abort.
+       BIST or by an abort. Set at most 8 ``hclk`` edges after the batch's last response, counted
+       after an error from the later of that response and the 15th ``clk`` cycle after the error
+       response, and at most 12 ``hclk`` edges after the edge that sampled the START address phase
+       for a count of 0 or a configuration error. BUSY falls after DONE, at most 6 edges later.
    * - STATUS.ERROR
      - OR of the three cause bits.
    * - STATUS.CORE_RESET
@@ -495,16 +501,20 @@ Requests that meet
      - Served. Configuration writes take effect. START and BIST START get ERROR from the third
        ``hclk`` edge after the fall, as given in START around a core reset.
    * - ``hresetn`` alone during a batch
-     - The core aborts. It issues no new AXI request, completes every outstanding transfer, and
-       returns to idle without DONE or ``irq``. The output array content is undefined.
+     - The core aborts. No request is formed after halt (strsort specification, section Errors and
+       abort). The core completes every outstanding transfer and returns to idle without DONE or
+       ``irq``. The output array content is undefined.
+   * - ``hresetn`` low in the data phase of a START or BIST START write
+     - The command is dropped, or it reaches the core and the batch is aborted at once without DONE
+       (a BIST runs to its end and its result is dropped). Which one is free.
    * - ``hresetn`` alone during BIST
      - BIST runs to its end, and its result is dropped. BUSY stays set until then.
    * - ``rst_n`` during a batch or BIST
      - The batch or BIST is lost, without DONE or ``irq``. The AXI link is reset with it, so no
        response is awaited. A START accepted but not yet in the core is discarded.
    * - R error response on a pointer burst or a string read
-     - READ_ERROR. No new AR or AW is issued, every outstanding response is taken, then DONE with
-       ERROR.
+     - READ_ERROR. No request is formed after halt (strsort specification, section Errors and
+       abort). Every outstanding response is taken, then DONE with ERROR.
    * - B error response
      - WRITE_ERROR, with the same end as a read error.
    * - R data for an ID with no read outstanding
@@ -530,10 +540,11 @@ START around a core reset
 -------------------------
 
 The response to START or BIST START follows ``rst_n`` through the same synchronizers as
-STATUS.CORE_RESET and STATUS.BUSY. It is decided in the first data-phase cycle, from their state after
-the ``hclk`` edge that sampled the address phase, so a STATUS read sampled at that edge shows the
-state one edge older. Edges are the rising ``hclk`` edges after the change of ``rst_n``, and the
-first of them is number 1. The table holds for ``rst_n`` alone, with the core idle after the reset.
+STATUS.CORE_RESET and STATUS.BUSY. It is decided in the first data-phase cycle, from their state
+after the ``hclk`` edge that sampled the address phase, so the BUSY and CORE_RESET bits of a STATUS
+read sampled at that edge show the state one edge older. Edges are the rising ``hclk`` edges after
+the change of ``rst_n``, and the first of them is number 1. The table holds for ``rst_n`` alone,
+with the core idle after the reset.
 
 .. list-table::
    :header-rows: 1

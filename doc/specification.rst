@@ -343,13 +343,15 @@ A configuration error (count above 1,024, or bit 2:0 of SRC or DST set) ends the
 without any transfer, with CONFIG_ERROR.
 
 An R response of SLVERR or DECERR on any beat sets READ_ERROR, and a B response of SLVERR or DECERR
-sets WRITE_ERROR. The sequencer then raises ``halt``. No new AR or AW is issued, fetch table entries
-waiting for a second read after a page end are dropped, every outstanding response is still taken,
-and once the AXI master is idle the batch ends with DONE and ERROR. The output array content is then
-undefined.
+sets WRITE_ERROR. The sequencer raises ``halt`` two ``clk`` cycles after the error response. No unit
+forms a request while ``halt`` is set. Requests formed before it, at most three reads and three writes
+besides those waiting at the port, are still issued, and every outstanding response is taken. Fetch
+table entries waiting for a second read after a page end are dropped, and once the AXI master is
+idle the batch ends with DONE and ERROR. The output array content is then undefined.
 
-``hresetn`` alone, seen in ``clk``, aborts a batch. The core raises ``halt``, completes every
-outstanding AXI transfer, and returns to idle without DONE. A BIST run is not cut short, because it
+``hresetn`` alone, seen in ``clk``, aborts a batch. The sequencer raises ``halt`` one cycle after
+``core_ahb_rst`` is asserted, with the same effect, and the core completes every outstanding AXI
+transfer and returns to idle without DONE. A BIST run is not cut short, because it
 makes no AXI transfer. It runs to its end and its result is dropped. Because the ``hclk`` copy of BUSY
 resets to 1, START and BIST START are refused until the core is seen idle.
 
@@ -387,11 +389,15 @@ the registers and the interrupt. The two clocks are asynchronous. Every crossing
      - ``rst_n`` into ``clk`` and ``hclk``, ``hresetn`` into ``clk``
 
 A ``handshake`` holds its data in the source domain from the request until the acknowledge returns,
-so the data is stable for at least two destination edges before it is captured. An event crosses as
-a toggle (``pulse_sync``), with one flop more on the event path than on the reset path. Every
-register-to-register path between the domains is bounded at 1.0 ns without clock latency. The path
-from ``hresetn`` into the core's reset synchronizer has four core cycles (one ``hclk`` period) from
-the ``hclk`` edge, of which the AHB input delay takes 2.2 ns. The multicycle holds because no other
+so the data is stable for at least two destination edges before it is captured. Its held data has no
+reset: it is loaded only at a launch, so a request already on its way when the source half is reset
+still carries its own data. An event crosses as a toggle (``pulse_sync``), with one flop more on the
+event path than on the reset path. Every register-to-register path between the domains is bounded
+at 1.0 ns without clock latency, and the path of each event toggle into its synchronizer at 0.5 ns.
+``rst_n`` is bounded at 1.0 ns from the pin, and at 0.5 ns into the ``hclk`` reset synchronizer. The
+path from ``hresetn`` into the core's reset synchronizer has three core cycles from the ``hclk``
+edge, of which the AHB input delay takes 2.2 ns. The derivations in Minimum lengths count these
+bounds. The multicycle holds because no other
 ``clk`` register lies in the fan-out of ``hresetn``, so a late arrival can only delay the
 synchronized reset by one cycle, and ``hresetn``'s minimum length covers that. The project's reset
 path check shows this on the netlist.
@@ -399,8 +405,8 @@ path check shows this on the netlist.
 Resets
 ------
 
-Every flop has a synchronous, active-high reset, because the ASAP7 scan flops have no asynchronous
-reset.
+Every flop but the held data of the four handshakes and the stages of ``reset_sync`` has a
+synchronous, active-high reset, because the ASAP7 scan flops have no asynchronous reset.
 
 .. list-table::
    :header-rows: 1
@@ -436,8 +442,8 @@ while it is reset. ``m_axi_arvalid``, ``m_axi_awvalid`` and ``m_axi_wvalid`` are
 ``rst_n``, so that they fall with the AXI link's reset before the synchronizer has asserted
 ``core_rst``.
 
-``rst_n`` alone resets every flop in ``clk``, those behind clock gates included, and through
-``ahb_core_rst`` the ``hclk`` half of every crossing. A batch or BIST in progress ends without DONE
+``rst_n`` alone resets every flop in ``clk`` that has a reset, those behind clock gates included,
+and through ``ahb_core_rst`` the ``hclk`` half of every crossing. A batch or BIST in progress ends without DONE
 and without an interrupt, and a START or BIST START that was accepted but has not yet reached the core
 is discarded. The AXI link is reset with ``rst_n``, so no outstanding transfer is awaited. The
 registers keep their contents, status and pending bits included. STATUS.CORE_RESET reads 1 while
@@ -446,8 +452,8 @@ registers keep their contents, status and pending bits included. STATUS.CORE_RES
 The ``hclk`` edges at which this refusal begins and ends are given in the strsort interface document,
 section START around a core reset.
 
-``hresetn`` alone resets every flop in ``hclk``, so every register reads 0 and ``irq`` is low, except
-the two BUSY bits, which read 1. Through ``core_ahb_rst`` it resets the ``clk`` half of every crossing,
+``hresetn`` alone resets every flop in ``hclk`` that has a reset, so every register reads 0 and
+``irq`` is low, except the two BUSY bits, which read 1. Through ``core_ahb_rst`` it resets the ``clk`` half of every crossing,
 and the sequencer aborts the batch as described in Errors and abort. A BIST in progress runs to its
 end and its result is discarded, so BIST_STATUS.DONE stays 0.
 
@@ -488,19 +494,27 @@ more than its depth to capture a change.
   edge after ``rst_n`` rises, so ``rst_n`` must be low for at least 4 ``clk`` cycles. This holds for
   one level of gating with the enable register on the ungated trunk, and each further level whose
   enable register is itself on a gated clock adds one cycle.
-- Crossings, ``rst_n`` alone. ``ahb_core_rst`` is asserted by the third ``hclk`` edge after the fall,
-  and the ``hclk`` halves are cleared at the fourth, at most 16 ns after the fall. The ``clk`` halves
-  leave reset at the second ``clk`` edge after the rise and first sample the ``hclk`` side at the
-  third, at least 2 ns after the rise, and they must see the cleared value. That needs more than
-  14 ns, and 16 ns leaves 2 ns of margin. A shorter pulse can leave a START toggle set in ``hclk``
-  after the core half has been cleared, and the core then starts a false batch (an 8 ns pulse does
-  so in simulation).
+- Crossings, ``rst_n`` alone. ``rst_n`` reaches the ``hclk`` reset synchronizer at most 0.5 ns after
+  it changes at the pin, and the ``clk`` one no earlier than it changes there. ``ahb_core_rst`` is
+  asserted by the third ``hclk`` edge after the fall has arrived, and the ``hclk`` halves are cleared
+  at the fourth, at most 16.5 ns after the fall. A START, BIST START or acknowledge toggle that this
+  clears reaches its ``clk`` synchronizer at most 0.5 ns later, by 17 ns. The ``clk`` halves leave reset at the second ``clk``
+  edge after the rise and first sample the ``hclk`` side at the third, more than 2 ns after the rise,
+  and they must see the cleared value. That needs more than 15 ns, and 16 ns leaves 1 ns of margin,
+  less the clock skew between the registers of each domain. A shorter pulse can leave a START toggle
+  set in ``hclk`` after the core half has been cleared, and the core then starts a false batch (an
+  8 ns pulse does so in simulation).
 - Crossings, ``hresetn`` alone. The ``hclk`` flops are reset at the first edge that sees ``hresetn``
-  low, which changes at most 2.2 ns after an ``hclk`` edge. ``core_ahb_rst`` is asserted by the third
-  ``clk`` edge after the fall and clears the ``clk`` halves at the fourth, at most 6.2 ns after that
-  ``hclk`` edge, while the ``hclk`` halves leave reset no earlier than 8 ns after it. One ``hclk``
-  cycle thus leaves 1.8 ns of margin. ``hresetn`` then lasts at least 1.8 ns, long enough for one clean
-  capture in ``clk``, so the abort always reaches the sequencer.
+  low, which changes at most 2.2 ns after an ``hclk`` edge and reaches the core's reset synchronizer
+  within three ``clk`` cycles of that edge, by 3 ns. ``core_ahb_rst`` is asserted by the third ``clk``
+  edge after that and clears the ``clk`` halves at the fourth, by 7 ns, and a batch-end, BIST-end or
+  acknowledge toggle that this clears reaches its ``hclk`` synchronizer at most 0.5 ns later, by
+  7.5 ns. The ``hclk`` halves leave reset no earlier than 8 ns after that edge, so one ``hclk`` cycle
+  leaves 0.5 ns of margin, less the clock skew between the registers of each domain. ``hresetn`` then
+  lasts at least 1.8 ns at the pin. Its fall spends at most 0.8 ns inside the block, less the clock
+  uncertainty and setup time that the multicycle's check counts, and its rise at least 0 ns, so it is
+  low at the synchronizer for more than one ``clk`` period. One ``clk`` edge captures it cleanly, so
+  the abort always reaches the sequencer.
 - Both. ``hresetn`` clears the ``hclk`` halves itself before the ``clk`` halves are released, so
   ``rst_n`` only has to cover the core flops.
 
@@ -917,7 +931,8 @@ may depend on that, or on the read data after a cycle without chip enable.
 
 BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0), one operation a cycle,
 on the eight banks in parallel and then on the stack. Read data is compared in the cycle after the
-read. A run takes 10 x 256 + 10 x 32 = 2,880 cycles plus a few for start and end. INVERT flips the
+read. A run takes 10 x 256 + 10 x 32 = 2,880 cycles, and BIST_STATUS.DONE is set 2,880 to 2,930 ns
+after the ``hclk`` edge that sampled the BIST START address phase. INVERT flips the
 expected data so that every macro must report FAIL. BIST overwrites both buffers and the stack.
 
 Floorplan
@@ -1264,5 +1279,5 @@ and hold misses are repaired on the routed database by the ECO stage, on wires e
 sign-off extracts them. Cells on a path under the setup target go to SLVT, and cells on a path under
 the hold target, the launching flop included, go one threshold slower where the setup slack through
 them allows it. A cell and its twins of the other threshold voltages share their footprint and pin
-shapes, so the swaps move no cell and change no wire. The targets are 5 ps of setup slack and 3 ps
+shapes, so the swaps move no cell and change no wire. The targets are 5 ps of setup slack and 6 ps
 of hold slack.

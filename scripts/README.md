@@ -205,7 +205,12 @@ specification's section Clock gating): the sequencer's data gate, the fetch unit
 gates and its event gate, and the pointer loader's root gate. The frozen RTL is read from the
 repository's own history: `design.json` and every file that it names are taken with `git show` at
 COMMIT into `reference/` in the work folder. `--reference DIR` takes them from DIR, a copy of the
-project at the freeze, instead. Every module and package of the frozen RTL is renamed, and the
+project at the freeze, instead. `--mended PATH` (the Makefile's `GATING_MENDED`) takes an RTL file
+that a mend other than a clock gate changed after the freeze from the design under check into the
+reference: `rtl/handshake.sv`, whose held data has no reset. Without it the lockstep fails on the
+resets run, where the frozen RTL reads DONE with its causes cleared; a path that the reference's
+`design.json` does not name fails the check (`FAIL mended: rtl/nothing.sv is not an RTL file of the
+reference's design.json`). Every module and package of the frozen RTL is renamed, and the
 script builds the bench of `design.json` twice and runs each of the bench's runs on both builds.
 
 A checkout without the freeze commit in its history fails at once with a `FAIL reference` line that
@@ -371,7 +376,7 @@ not pass. On rel-2's sign-off it placed 112 distinct windows.
 
 ## Reset path check
 
-The functional constraints give the path from `hresetn` into `clk` four core cycles. That holds
+The functional constraints give the path from `hresetn` into `clk` three core cycles. That holds
 because `hresetn` reaches the core domain only at the first stage of its reset synchronizer, so a
 late arrival delays the synchronized reset by at most a cycle. `reset_path_check.py` (`make
 reset-path-check`) follows `hresetn` through every combinational cell of a database to the register
