@@ -138,6 +138,12 @@ proc balance_far_target {leaf far_pins} {
       if {$pin ni $far_pins} { lappend pins $pin }
     }
   }
+  # Where the far pins are every register under the leaf's parent, as when both leaves of a small
+  # tap moved all their pins, nothing is left to match, and the far pins are their own target, so
+  # that the group stays on its leaf.
+  if {[llength $pins] == 0} {
+    return [balance_mean $far_pins]
+  }
   return [balance_mean $pins]
 }
 
@@ -161,6 +167,7 @@ foreach split [$block getInsts] {
   set input [$split findITerm A]
   set leaf [$input getNet]
   set target [balance_far_target $leaf $far_pins]
+  if {$target eq ""} { utl::error FLW 917 "[$split getName]: no arrival at its far pins or at their leaf's registers" }
   set chain [expr {[balance_mean $far_pins] - [balance_output_time $leaf]}]
   set best $leaf
   set best_error [expr {[balance_mean $far_pins] - $target}]
