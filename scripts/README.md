@@ -337,6 +337,23 @@ folder (`PORT_WORK`). It reads the platform's libraries of the corner, with the 
 condition removed from copies of the sequential ones as in `flow/handoff/mode_sdc.tcl`, and serves
 the run records' before-and-after tables, not sign-off.
 
+## Reset bounds
+
+`reset_bounds.tcl` times the paths that the derivations of the reset minimum lengths count
+(specification, section Minimum lengths) at one corner in the functional mode: `rst_n` into the
+`hclk` reset synchronizer (bound 0.5 ns), `hresetn` into the core's reset synchronizer (three `clk`
+cycles from the `hclk` edge) and each of the eight event toggles into its synchronizer (0.5 ns). For
+each it prints the data arrival, the setup slack, and the clock network delays of the launch and the
+capture where the check counts them: for `hresetn`, the amount by which `clk`'s insertion delay at
+the synchronizer exceeds `hclk`'s at the reference register loosens the multicycle, and the
+specification counts it. The environment names the database (`BOUNDS_DB`), its parasitics
+(`BOUNDS_SPEF`, a SPEF file, or `placement` for the placement estimate), the corner
+(`BOUNDS_CORNER`), the project's root (`BOUNDS_ROOT`), a work folder (`BOUNDS_WORK`) and, optionally,
+a file for the full path reports (`BOUNDS_REPORT`). It serves the run records; sign-off's slack check
+holds the bounds. It fails on a missing setting, a corner other than SS, TT and FF (`reset bounds:
+FAIL corner XX is none of SS, TT and FF`), a synchronizer that its pattern does not find exactly
+once, and a path that is not timed.
+
 ## Clock slew
 
 `clock_slew.tcl` reads a database (`SLEW_DB`) with its extracted parasitics (`SLEW_SPEF`) at one
