@@ -501,20 +501,26 @@ more than its depth to capture a change.
   clears reaches its ``clk`` synchronizer at most 0.5 ns later, by 17 ns. The ``clk`` halves leave reset at the second ``clk``
   edge after the rise and first sample the ``hclk`` side at the third, more than 2 ns after the rise,
   and they must see the cleared value. That needs more than 15 ns, and 16 ns leaves 1 ns of margin,
-  less the clock skew between the registers of each domain. A shorter pulse can leave a START toggle
+  less the clocks' uncertainties (0.12 ns on ``hclk``, 0.03 ns on ``clk``) and the clock skew between
+  the registers of each domain. A shorter pulse can leave a START toggle
   set in ``hclk`` after the core half has been cleared, and the core then starts a false batch (an
   8 ns pulse does so in simulation).
 - Crossings, ``hresetn`` alone. The ``hclk`` flops are reset at the first edge that sees ``hresetn``
-  low, which changes at most 2.2 ns after an ``hclk`` edge and reaches the core's reset synchronizer
-  within three ``clk`` cycles of that edge, by 3 ns. ``core_ahb_rst`` is asserted by the third ``clk``
-  edge after that and clears the ``clk`` halves at the fourth, by 7 ns, and a batch-end, BIST-end or
-  acknowledge toggle that this clears reaches its ``hclk`` synchronizer at most 0.5 ns later, by
-  7.5 ns. The ``hclk`` halves leave reset no earlier than 8 ns after that edge, so one ``hclk`` cycle
-  leaves 0.5 ns of margin, less the clock skew between the registers of each domain. ``hresetn`` then
-  lasts at least 1.8 ns at the pin. Its fall spends at most 0.8 ns inside the block, less the clock
-  uncertainty and setup time that the multicycle's check counts, and its rise at least 0 ns, so it is
-  low at the synchronizer for more than one ``clk`` period. One ``clk`` edge captures it cleanly, so
-  the abort always reaches the sequencer.
+  low, which changes at most 2.2 ns after an ``hclk`` edge at the registers. Sign-off times
+  ``hresetn`` into the core's reset synchronizer within three ``clk`` cycles of that edge with both
+  clocks starting at their ports, so it arrives by 3 ns plus the amount by which ``clk``'s insertion
+  delay at the synchronizer exceeds ``hclk``'s at the registers. ``core_ahb_rst`` is asserted by the
+  third ``clk`` edge after that and clears the ``clk`` halves at the fourth, by 7 ns plus that amount,
+  and a batch-end, BIST-end or acknowledge toggle that this clears reaches its ``hclk`` synchronizer
+  at most 0.5 ns later. The ``hclk`` halves leave reset no earlier than 8 ns after that edge, so one
+  ``hclk`` cycle leaves 0.5 ns of margin, less the insertion difference, ``hclk``'s uncertainty of
+  0.12 ns and the clock skew between the registers of each domain. On the clock tree of the
+  development run pre-1 the difference is 0.13 ns at SS and 0.08 ns at FF, which leaves about
+  0.25 ns before the skew. No limit bounds the difference: a tree with ``clk`` 0.38 ns later than ``hclk`` at these
+  registers would leave none. ``hresetn`` then lasts at least 1.8 ns at the pin, and its rise takes
+  the same path as its fall, 0.08 ns at SS and 0.04 ns at FF on pre-1, so it is low at the
+  synchronizer for more than one ``clk`` period, one ``clk`` edge captures it cleanly, and the abort
+  always reaches the sequencer.
 - Both. ``hresetn`` clears the ``hclk`` halves itself before the ``clk`` halves are released, so
   ``rst_n`` only has to cover the core flops.
 

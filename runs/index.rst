@@ -495,5 +495,24 @@ standard-cell and macro area that the placer reports.
      - 0 (router); sign-off drc passes
      - 17,076 cell area; 125,585 cells; clock-pin slew 48.30 ps at TT
 
+   * - rel-7
+     - 6a1c495 (release 1.5's RTL, constraints and bench)
+     - clock tree stage, stopped on an empty far-pin target (runs/rel-7.rst)
+     - -148.87 after detailed placement (ideal clocks)
+     - -37,704 after detailed placement
+     - not read
+     - not routed
+     - not routed
+     - 124,364 cells synthesized
+   * - pre-1
+     - de5fea5, on rel-7's placed database
+     - global routing (runs/pre-1.rst)
+     - -28.15 at global routing; -28.23 after the clock tree stage
+     - -206.98 at global routing
+     - +9.35 after the clock tree stage; 2,236 + 381 hold buffers
+     - 0
+     - not routed
+     - memory clock pins 10.7 ps after the registers (planned 15.0)
+
 runs/macro-power.rst derives the memories' power figures for the drop analysis from their Liberty views
 and the specification. It is a calculation, not a run of the flow, and has no row.

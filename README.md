@@ -23,6 +23,18 @@ pin plan of release 1.3, and the release run gave `SIGNOFF PASS strsort: 29 pass
 signoff/pending. Releases 1.3 (commit 326e661, rel-5)
 and 1.2 (commit b32357f, rel-3) stay buildable from their commits.
 
+Main holds the changes for release 1.5, which is not built yet, so nothing of its layout is signed
+off and the figures below are release 1.4's. The handshakes' held data has no reset, so a batch end,
+BIST end or START already crossing when its source half is reset arrives with its own causes, FAIL
+bits or configuration (rtl/handshake.sv; specification, section Clocks and crossings). The
+functional SDC bounds the eight event toggles into their synchronizers and `rst_n` into the `hclk`
+reset synchronizer at 0.5 ns and gives `hresetn` three core cycles into `clk`, and the
+specification's section Minimum lengths derives both reset lengths from these bounds. The resets
+run sweeps `rst_n` through the batch-end and BIST-end crossings; it fails on release 1.4's RTL and
+passes on main's. The closing run rel-7 of commit 6a1c495 stopped in the clock tree stage
+(runs/rel-7.rst); the development run pre-1 took its placed database through global routing with
+the mend of commit de5fea5 (runs/pre-1.rst).
+
 Release 1.4 changed the bench and the flow, not the RTL, the constraints, the sign-off limits or the
 pin plan. The bench has twelve runs; the loader and windows runs catch the pointer loader's row gate
 and the writeback queue's address bit 20 and check that every AXI address bit 39:5 takes both values
@@ -58,6 +70,16 @@ about 12 ps later at FF than that stage estimates (runs/tree-17.rst): hold into 
 
 Open items:
 
+- Release 1.5 is not built: main's RTL, constraints and bench differ from release 1.4's layout, and
+  no closing run of them has finished (runs/rel-7.rst, runs/pre-1.rst). On main, sign-off's lock,
+  design, bench, coverage and mutants checks pass, and the fetch, bound, crossing and gating checks
+  pass (runs/pre-1.rst).
+- The margin that the specification derives for `hresetn`'s minimum length (section Minimum lengths)
+  depends on how much later `clk` reaches the core's reset synchronizer than `hclk` reaches the AHB
+  registers, which no limit bounds (0.13 ns at SS on pre-1's clock tree, about 0.25 ns of margin
+  left; a difference of 0.38 ns leaves none), and the clean capture of a one-cycle `hresetn` rests on
+  the path's measured delay (0.08 ns at SS on pre-1), not on its bound.
+
 - The clock tree's aims (specification, section Clock tree, Figures) are missed on rel-6: `clk` insertion 334.1 ps mean at SS against 320, 90.3 ps between the earliest and the latest register against 50, 2,776 registers later than the earliest plus 65 ps (the pointer loader's buffer behind its row gates, the writeback's response count and queue, the sequencer's stack side; runs/rel-6.rst), and the bank clock pins +32.4 to +39.9 ps after the registers' mean at SS and +20.1 to +27.3 ps at FF against 15 planned within 10 (the stack's pin, +15.1 and +15.7 ps, meets it). The clock tree stage still estimates the memory pins about 20 ps early at SS; the per-class sums of clock-net parasitics (runs/rel-6.rst) trace the direction (leaf nets 41% more resistance extracted than estimated, the trunk 15% less capacitance, the memory branch 9% more) but not the whole figure. The hold side is covered by global routing's 15 ps hold margin into the memories (runs/tree-17.rst), not fixed at the cause.
 - The block's worst setup path, +5.30 ps at SS, now ends at bank b3's `wd_in[37]`: setup into the banks fell from +27.0 ps on rel-5 and +11.10 ps on the development run tree-14, which has the same tree without the hold margin at global routing.
 - `ECO=vt-hold` ran once on rel-5's routed database (runs/eco-hold-2.rst): sign-off's timing reads setup +5.57 ps and hold +7.98 ps, but its whole-block router check needs over 12 GB and its cropped route left four M4 end-of-line markers against an untouched neighbour, so it is not signed off, and a hold miss on an all-RVT path after routing still has no signed-off repair.
@@ -81,8 +103,9 @@ Open items:
 | 1.3 | 326e661 | rel-5 (runs/rel-5.rst) | clock tree by plan: trunk, taps and memory branch, 3,422 hold buffers against 9,059, insertion 325 ps against 477 at SS; hold +6.0 ps, clock-pin slew 52.64 ps (runs/tree-2.rst, runs/rel-4.rst) |
 | 1.4 | e503d84 | rel-6 (runs/rel-6.rst) | bench of twelve runs that reaches the row gate, bit 20 and every address bit 39:5 (runs/mutants-3.rst); clock nets on M5 and M6, far groups hung higher, spread 90.3 ps against 125.4, clock-pin slew 48.30 ps; global routing's hold margin into the memories (runs/tree-17.rst) |
 
-The RTL is frozen at commit 927e77b (runs/freeze-1.rst), and the clock gates of release 1.1 are its
-only later change. Release 1.3 changed the flow only: its RTL, constraints, sign-off configuration and pin plan are
+The RTL is frozen at commit 927e77b (runs/freeze-1.rst). Its later changes are the clock gates of
+release 1.1 and, after release 1.4, the handshake's held data without reset, which the gating check
+takes into its frozen reference (`GATING_MENDED`). Release 1.3 changed the flow only: its RTL, constraints, sign-off configuration and pin plan are
 release 1.2's, and tb/ gained the locked bench's four check modules. Release 1.4 changed tb/ and the
 flow; its RTL, constraints, sign-off limits and pin plan are release 1.3's.
 
