@@ -945,7 +945,9 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.4 wide by 1 tall at 52% starting utilization, counting cells and macros
-over the core.
+over the core. The flow gives the die as the pin plan's outline, 272.033 by 194.303 um, and the core
+as the sites and rows that fit 2 um inside it, so that a change of the synthesized area moves
+neither.
 
 .. list-table::
    :header-rows: 1

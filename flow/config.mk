@@ -35,11 +35,13 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # floorplan
-# The core is sized from the synthesized cells and the nine macros. The aspect ratio is
-# height over width of the core, which with the 2 um margin gives a die 1.4 wide by 1 tall.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.710
-export CORE_MARGIN = 2
+# The die is the pin plan's outline (flow/pin_plan.toml), since the pin positions are kept from
+# release to release. The core starts at the first site and row past 2 um (x = 2.052, y = 2.16)
+# and holds the 4,962 sites of 0.054 um and 704 rows of 0.27 um that fit 2 um inside the outline,
+# about 52% utilization. Sized by utilization instead, the die followed the synthesized area, and
+# the netlist with the handshake mend gave 272.060 by 194.323 um against the plan's outline.
+export DIE_AREA = 0 0 272.033 194.303
+export CORE_AREA = 2.052 2.16 270 192.24
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

@@ -121,9 +121,16 @@ def main():
     # outline and utilization
     ratio = die.dx() / die.dy()
     check("outline", abs(ratio / OUTLINE_RATIO - 1) < 0.02, f"die {die.dx() / micron:.1f} x {die.dy() / micron:.1f} um, ratio {ratio:.3f}")
-    aspect = float(config.get("CORE_ASPECT_RATIO", "0"))
-    check("aspect setting", abs(aspect * OUTLINE_RATIO - 1) < 0.01, f"CORE_ASPECT_RATIO {aspect}")
-    check("start utilization", config.get("CORE_UTILIZATION") == str(START_UTILIZATION), f"CORE_UTILIZATION {config.get('CORE_UTILIZATION')}")
+    margins = [(core.xMin() - die.xMin()) / micron, (core.yMin() - die.yMin()) / micron,
+               (die.xMax() - core.xMax()) / micron, (die.yMax() - core.yMax()) / micron]
+    check("core margin", all(1.9 <= margin <= 2.2 for margin in margins),
+          "west, south, east, north " + ", ".join(f"{margin:.3f}" for margin in margins) + " um")
+    macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
+    cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells
+                    if not inst.getMaster().getName().startswith("TAPCELL"))
+    start = (macro_area + cell_area) / (core.dx() * core.dy())
+    check("utilization", abs(start * 100 - START_UTILIZATION) <= 4,
+          f"{start:.1%} of the core in cells and macros, {START_UTILIZATION}% planned at the start (within 4 points)")
     placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in instances)
     utilization = placed_area / (core.dx() * core.dy())
     check("placed utilization", utilization <= MOST_UTILIZATION, f"{utilization:.1%} of the core (at most {MOST_UTILIZATION:.0%})")
