@@ -104,6 +104,16 @@ reference register, so the path inside the block takes 84.1 ps at SS and 42.8 ps
 specification's section Minimum lengths takes these figures for its margin; the closing run's
 routed database gives the ones of the release.
 
+The die
+-------
+
+Pre-1's die is 272.060 by 194.323 um with 4,963 sites a row, not the pin plan's 272.033 by
+194.303 um: the floorplan was sized by 52% utilization, so it followed the synthesized area of the
+mended netlist. CI's pin check on commit 5d81f35 failed on it (``pin check: FAIL die 272.060 x
+194.323 um, plan made for 272.033 x 194.303``), and rel-7's own checks would have failed the same
+way. Commit ac23f96 gives the floorplan the plan's outline and the 4,962 sites and 704 rows inside
+it, so the closing run's placement will differ from pre-1's, and pre-1's timing is a guide only.
+
 What was not done
 -----------------
 

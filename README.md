@@ -33,7 +33,9 @@ specification's section Minimum lengths derives both reset lengths from these bo
 run sweeps `rst_n` through the batch-end and BIST-end crossings; it fails on release 1.4's RTL and
 passes on main's. The closing run rel-7 of commit 6a1c495 stopped in the clock tree stage
 (runs/rel-7.rst); the development run pre-1 took its placed database through global routing with
-the mend of commit de5fea5 (runs/pre-1.rst).
+the mend of commit de5fea5 (runs/pre-1.rst). Its floorplan was sized by utilization and came out
+0.027 um wider than the pin plan's outline, which CI's pin check caught; the flow now takes the die
+from the plan (commit ac23f96).
 
 Release 1.4 changed the bench and the flow, not the RTL, the constraints, the sign-off limits or the
 pin plan. The bench has twelve runs; the loader and windows runs catch the pointer loader's row gate
