@@ -1,7 +1,9 @@
 # Scripts
 
 The scripts check the placed and final block beyond what the flow reports. `check_floorplan.py`
-reads the placed database in OpenROAD. `scan_shift.py`, `four_state.py` and `bist_netlist.py` simulate a gate-level
+reads the placed database in OpenROAD; among its checks, the core's margin to the die lies between
+1.9 and 2.2 um on every side (it failed with `east 10.000 um` on CI's placed database with the die
+widened to 280 um) and cells and macros fill 52% of the core within 4 points. `scan_shift.py`, `four_state.py` and `bist_netlist.py` simulate a gate-level
 netlist, either the synthesized `1_2_yosys.v` or one written by OpenROAD (`6_final.v`, or
 `write_verilog` from a placed database). Each prints one PASS or FAIL line for every check and ends
 with a line of the form `N passed, N failed`. The exit status is 0 only when nothing failed. A missing
