@@ -91,7 +91,7 @@ Open items:
 - Detailed routing peaks at 40.9 GB on rel-6 (40.8 GB on rel-5), against the aim of 39, and `ECO=route` does not fit (runs/rel-6.rst, runs/route-mem-1.rst).
 - The engine synthesizes to 123,915 cells against the estimate of 50,000, mostly scan flops of the fetch table, pointer buffer and writeback queue (runs/place-1.rst).
 - The stack counts 2.8 mW against the specification's 1 mW, and memory power is an estimate (runs/macro-power.rst).
-- CI misses its aim of 20 min: from a clean clone with an empty HOME and no flow run beside it it took 2,053 s on commit 5d81f35 (pin check failed) and 2,119 s on commit ac23f96 (`ci: 12 passed, 0 failed`), the flow lane's synthesis and placement step taking about 1,850 s of it, against 20 min 9 s on commit 6d431e4 beside rel-6's detailed routing (runs/rel-6.rst). The cause of the longer flow lane was not traced.
+- CI misses its aim of 20 min: from a clean clone with an empty HOME and no flow run beside it it took 2,053 s on commit 5d81f35 (pin check failed) and 2,119 s on commit ac23f96 (`ci: 12 passed, 0 failed`), the flow lane's synthesis and placement step taking about 1,850 s of it, against 20 min 9 s on commit 6d431e4 beside rel-6's detailed routing (runs/rel-6.rst). Most of that step is global placement: on ac23f96 its log reads 1,109 s at 183% CPU, of which nine routability-driven iterations, each reverting to the placer's snapshot, took the weighted congestion from 1.0403 to 1.0099 before the loop ended (rel-7's same step on the old die: twelve iterations, 1,433 s). Why the congestion starts higher than on release 1.4's netlist was not traced, and no setting was changed.
 - The DRC deck has checked 345 of the die's 560 windows on rel-6 (sign-off's draw and seeds 2, 3, 4, 5, 6, 7, 9, 10, 11 and 12, all clean; rel-5: 321, rel-3: 345). It never reached 162 windows over the banks, 25 on the outer ring and 28 elsewhere, where the router's check (0 violations over the whole die) stands in and the rules that the deck adds to the router's stay unchecked (runs/rel-6.rst).
 - The planted-fault BIST build (`make bist-fault`) was not run on rel-6; its last pass is rel-5's.
 
