@@ -35,7 +35,10 @@ passes on main's. The closing run rel-7 of commit 6a1c495 stopped in the clock t
 (runs/rel-7.rst); the development run pre-1 took its placed database through global routing with
 the mend of commit de5fea5 (runs/pre-1.rst). Its floorplan was sized by utilization and came out
 0.027 um wider than the pin plan's outline, which CI's pin check caught; the flow now takes the die
-from the plan (commit ac23f96).
+from the plan (commit ac23f96). The closing run rel-8 of commit 0eecd10 started from an empty build
+folder and was ended by hand during detailed routing, when its pace left no room for sign-off and
+the release run within the session; its build folder keeps synthesis through global routing, and
+the run resumes from there with a clean clone of the same commit (runs/rel-8.rst).
 
 Release 1.4 changed the bench and the flow, not the RTL, the constraints, the sign-off limits or the
 pin plan. The bench has twelve runs; the loader and windows runs catch the pointer loader's row gate
@@ -73,7 +76,11 @@ about 12 ps later at FF than that stage estimates (runs/tree-17.rst): hold into 
 Open items:
 
 - Release 1.5 is not built: main's RTL, constraints and bench differ from release 1.4's layout, and
-  no closing run of them has finished (runs/rel-7.rst, runs/pre-1.rst). On main, sign-off's lock,
+  no closing run of them has finished (runs/rel-7.rst, runs/pre-1.rst, runs/rel-8.rst). Rel-8 read
+  setup -52.49 ps (TNS -74.75 ps over four endpoints) at SS at global routing, on
+  `u_read_aligner.pivot_depth[1]` to `equal_final`, where the capture register's clock under the
+  sequencer's data gate comes 64 ps before the launch's under the datapath gate; whether the ECO
+  stage's SLVT swaps close it on the routed wires is not yet known. On main, sign-off's lock,
   design, bench, coverage and mutants checks pass, and the fetch, bound, crossing and gating checks
   pass (runs/pre-1.rst).
 - The margin that the specification derives for `hresetn`'s minimum length (section Minimum lengths)
