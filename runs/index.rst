@@ -514,15 +514,17 @@ standard-cell and macro area that the placer reports.
      - not routed
      - memory clock pins 10.7 ps after the registers (planned 15.0)
    * - rel-8
-     - 0eecd10 (release 1.5's closing run, first session)
-     - detailed routing, ended by hand; resumes from its build folder (runs/rel-8.rst)
-     - -52.49 at global routing; -35.17 after the clock tree stage; -138.56 after detailed
-       placement (ideal clocks)
+     - 0eecd10 (release 1.5's closing run, resumed in a second session from its build folder)
+     - GDS and sign-off (SIGNOFF PASS); own checks, hand-off and release run not yet recorded (runs/rel-8.rst)
+     - +5.31 (sign-off); +5.31 after the ECO stage (77 SLVT), -43.26 routed before it, -52.49 at
+       global routing, -35.17 after the clock tree stage, -138.56 after detailed placement (ideal
+       clocks)
      - -74.75 at global routing
-     - +6.60 at global routing; 1,951 + 298 hold buffers
+     - +6.46 (sign-off, both modes, into bank a3); +6.60 at global routing; 1,951 + 298 hold buffers
      - 0
-     - not finished
-     - 124,364 cells synthesized; memory clock pins 8.5 ps after the registers (planned 15.0)
+     - 0 (router); sign-off drc passes
+     - 124,364 cells synthesized; clock-pin slew 46.96 ps at TT (ECO stage); memory clock pins
+       8.5 ps after the registers (planned 15.0)
 
 runs/macro-power.rst derives the memories' power figures for the drop analysis from their Liberty views
 and the specification. It is a calculation, not a run of the flow, and has no row.

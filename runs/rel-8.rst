@@ -1,5 +1,5 @@
-rel-8: closing run of commit 0eecd10 for release 1.5 (first session: through global routing)
-============================================================================================
+rel-8: closing run of commit 0eecd10 for release 1.5
+====================================================
 
 Rel-8 runs ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 0eecd10 into an empty
 build folder, at 8 threads. It started at 19:29 UTC on 27 December, with nothing else writing into its
@@ -37,10 +37,10 @@ Stages
      - 1 h 4 min 51 s, 4.6 GB, 298 hold buffers, no overflow (31.15% of the routing resources)
    * - detailed routing (jemalloc)
      - 2 h 0 min 41 s, 40.9 GB, 0 violations
-     - stopped in its first session, see below
+     - second session: 4 h 27 min 30 s, 40.9 GB (39,893 MB in the router's own line), 0 violations
    * - ECO stage, finish and GDS
      - 11 min 39 s
-     - not reached
+     - 21 min (06:29 to 06:50 UTC): ECO stage 9 min 26 s, final report 10 min 4 s, GDS 37 s
 
 The stage times are the logs' elapsed times, and the memory figures their peak resident sizes.
 
@@ -61,10 +61,10 @@ The stage times are the logs' elapsed times, and the memory figures their peak r
      - -52.49 ps, TNS -74.75 ps over 4 endpoints, hold +6.60 ps; 298 hold buffers
    * - routed wires
      - -23.40 ps, -1.80 ps
-     - not reached
+     - -43.26 ps, +2.41 ps
    * - after the ECO stage
      - +5.30 ps, -1.80 ps, 56 SLVT
-     - not reached
+     - +5.31 ps, +3.89 ps, 77 SLVT
 
 At global routing the one endpoint far under target is ``equal_final``, from
 ``u_read_aligner.pivot_depth[1]`` through the pivot comparison (about 865 ps of buffers and logic
@@ -105,3 +105,106 @@ clean clone of the same commit and that folder as build/ (``make signoff SIGNOFF
 the stages whose inputs are unchanged print ``inputs unchanged``, and detailed routing, the ECO
 stage, the final stage, sign-off, the own checks, the hand-off views and the release run follow. If
 the folder is not given back, the run starts again from an empty folder.
+
+Second session
+--------------
+
+The build folder came back on 28 December. A clean clone of commit 0eecd10 with that folder as
+build/ ran ``make signoff SIGNOFF_ARGS=--record`` from 02:01 UTC: synthesis, floorplan, placement,
+the clock tree and global routing printed ``inputs unchanged``, and detailed routing began at once.
+
+.. list-table:: Detailed routing, second session
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Elapsed
+   * - pin access
+     -
+     - 10 min 41 s
+   * - 1
+     - 43,869 (first session: 43,869)
+     - 1 h 5 min 3 s
+   * - 2
+     - 7,294 (first session: 7,294)
+     - 1 h 27 min 12 s
+   * - 3
+     - 5,424
+     - 1 h 4 min 0 s
+   * - 4
+     - 160
+     - 32 min 41 s
+   * - 5 to 7
+     - 7, 3, 0
+     - 3 min 50 s, 9 s, 12 s
+
+The first two passes repeat the first session's counts exactly, as a run at a fixed thread count
+should. The router took 4 h 13 min 13 s in its own line after pin access and 4 h 27 min 30 s in the stage's
+log, with
+a peak of 39,893 MB in its own line and 40,850,492 kB in the log's (rel-6: 2 h 0 min 41 s, 40.9 GB).
+The work per pass is within 4% of rel-6's (43,869 and 7,294 violations after the first two passes,
+against 42,349 and 7,023), so the longer time is the machine's pace rather than the layout's: every
+stage of rel-8, synthesis included (6 min 27 s against 2 min 50 s), ran 1.6 to 2.3 times as long as
+on rel-6. The processor reads ``Intel(R) Xeon(R) Processor @ 2.00GHz`` with 15 cores; rel-6's was
+not recorded, so the cause is not traced further.
+
+The ECO stage (flow/eco_vt.tcl) read the routed wires at -43.26 ps of setup at SS and +2.41 ps of
+hold at FF in its view. It swapped 77 cells to SLVT in 38 setup passes, the first on seven endpoints
+under its 5 ps target and every later one on a single endpoint, to +5.31 ps, and 6 cells one
+threshold slower for hold on eight endpoints under its 6 ps target, to +3.89 ps with two endpoints
+left under the target in its view. That view times port paths with the flow's input delays; on
+rel-6 it read -1.80 ps of hold where sign-off read +6.04 ps. The stage printed ``[INFO FLW-0977]
+PASS 0 of 17606 register clock pins over 55.0 ps at TT, worst 46.96 ps at
+u_refetch_unit.complete_prefix[54]$_DFFE_PP_/CLK`` and an SLVT share of 0.06% of 124,020 cells.
+
+Sign-off
+--------
+
+Sign-off (``signoff run`` inside ``make signoff``) began at 06:50 UTC on the final database. Its
+checks printed, in order of completion: lock, size, placement, structure, design, grid, equiv,
+crossings, bench (16 of 16 items), coverage, macros, lvs, electrical, parasitics, slack (36 of 36),
+corners, rtl, power, gatesim (24 of 24), exceptions, constrained, clocks and sdc, each PASS, by
+07:29 UTC (2,305 s). Then mutants, ir, routing (2,971 s) and drc (3,088 s) passed, and the run
+ended at 07:41 UTC with::
+
+    SIGNOFF PASS strsort: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``--record`` wrote 23 figures to the clone's runs/signoff.csv, which this record takes over: setup
+0.005313 ns, hold 0.006461 ns, 124,355 synthesized cells, 16,966.7 um2 of cell area, 50.0555 mW in
+the drop window, and 21 exceptions over 484 endpoints (rel-6: 18 over 475; the functional SDC's
+event-toggle and ``rst_n`` bounds and the ``hresetn`` multicycle of 3 are new in this commit).
+
+The own checks (inside ``make signoff``), ``make handoff`` and the release run (``signoff run
+signoff/strsort.toml -j 7 --release``) began at 07:42 UTC and had not ended when this record
+landed, nor had the reset-path bounds on sign-off's SPEF (scripts/reset_bounds.tcl) and the layout
+picture of the final database. They are for a later entry of this record; until then release 1.5
+is not named.
+
+From sign-off's own timing reports (timing/func/SS/setup.rpt and timing/func/FF/hold.rpt in its
+output folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - rel-6 (release 1.4)
+     - rel-8
+     - Limit or release stopper
+   * - Setup at SS, functional mode
+     - +5.30 ps, ``u_sequencer.pass_buffer`` to ``wd_in[37]`` of bank b3
+     - +5.31 ps, ``u_read_aligner.pivot_depth[1]`` to ``equal_final``; next +10.1 ps
+       (``u_writeback.head[16]`` to ``u_writeback.beat_lane_pointer[21]``)
+     - no negative slack; stopper under +5.0 ps
+   * - Hold at FF, both modes
+     - +6.04 ps, ``u_axi_master.write_data[222]`` to ``w_skid_data[222]``
+     - +6.46 ps, ``fetch_wr_record[124]`` to bank a3; next +6.8 ps (``u_writeback.dst_upper[25]``
+       to ``cmd_dst_addr[26]``)
+     - no negative slack; stopper under +6.0 ps
+   * - Register hold at SS and TT
+     - +13.4 ps and +12.3 ps
+     - +16.54 ps and +12.74 ps, ``fetch_wr_record[89]`` to ``u_refetch_unit.entry_partial[1015]``
+     - no negative slack
+
+The worst figures are report.json's; the next paths are from the reports, which print slack to
+0.1 ps. The ECO stage's hold of +3.89 ps in its own view is on paths that sign-off times at
++6.46 ps or more, since that is sign-off's worst hold in both modes.

@@ -8,17 +8,17 @@ strsort,bench_partial_start_ns,37319
 strsort,bench_partition_end_ns,16206
 strsort,bench_partition_start_ns,7089
 strsort,bench_sort_cycles,14093
-strsort,cell_area_um2,17076
+strsort,cell_area_um2,16966.7
 strsort,core_area_um2,50931.6
 strsort,die_area_um2,52856.8
-strsort,excepted_endpoints,475
-strsort,exceptions,18
-strsort,hold_slack_ns,0.00604
-strsort,max_delays_ns,1
-strsort,multicycles,4
+strsort,excepted_endpoints,484
+strsort,exceptions,21
+strsort,hold_slack_ns,0.006461
+strsort,max_delays_ns,1.5
+strsort,multicycles,3
 strsort,period_ns,1
-strsort,power_mw,50.0428
-strsort,setup_slack_ns,0.005304
-strsort,synth_cells,123915
+strsort,power_mw,50.0555
+strsort,setup_slack_ns,0.005313
+strsort,synth_cells,124355
 strsort,timed_endpoints,73506
-strsort,wire_length_um,1.09938e+06
+strsort,wire_length_um,1.09857e+06

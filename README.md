@@ -36,9 +36,14 @@ passes on main's. The closing run rel-7 of commit 6a1c495 stopped in the clock t
 the mend of commit de5fea5 (runs/pre-1.rst). Its floorplan was sized by utilization and came out
 0.027 um wider than the pin plan's outline, which CI's pin check caught; the flow now takes the die
 from the plan (commit ac23f96). The closing run rel-8 of commit 0eecd10 started from an empty build
-folder and was ended by hand during detailed routing, when its pace left no room for sign-off and
-the release run within the session; its build folder keeps synthesis through global routing, and
-the run resumes from there with a clean clone of the same commit (runs/rel-8.rst).
+folder on 27 December and was ended by hand during detailed routing; on 28 December a clean clone of
+the same commit resumed it from its build folder, whose stages up to global routing printed `inputs
+unchanged`. Detailed routing took 4 h 27 min (0 violations, 40.9 GB), the ECO stage took setup at SS
+from -43.26 ps on the routed wires to +5.31 ps with 77 SLVT cells, and sign-off read setup +5.31 ps
+at SS on `u_read_aligner.pivot_depth[1]` to `equal_final` and hold +6.46 ps at FF into bank a3
+(runs/rel-8.rst). Sign-off gave `SIGNOFF PASS strsort: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` at 07:41 UTC on 28 December. Its own
+checks, hand-off views and release run began then and had not ended when this landed, so release
+1.5 is not named yet.
 
 Release 1.4 changed the bench and the flow, not the RTL, the constraints, the sign-off limits or the
 pin plan. The bench has twelve runs; the loader and windows runs catch the pointer loader's row gate
@@ -75,14 +80,15 @@ about 12 ps later at FF than that stage estimates (runs/tree-17.rst): hold into 
 
 Open items:
 
-- Release 1.5 is not built: main's RTL, constraints and bench differ from release 1.4's layout, and
-  no closing run of them has finished (runs/rel-7.rst, runs/pre-1.rst, runs/rel-8.rst). Rel-8 read
-  setup -52.49 ps (TNS -74.75 ps over four endpoints) at SS at global routing, on
-  `u_read_aligner.pivot_depth[1]` to `equal_final`, where the capture register's clock under the
-  sequencer's data gate comes 64 ps before the launch's under the datapath gate; whether the ECO
-  stage's SLVT swaps close it on the routed wires is not yet known. On main, sign-off's lock,
-  design, bench, coverage and mutants checks pass, and the fetch, bound, crossing and gating checks
-  pass (runs/pre-1.rst).
+- Release 1.5 is not named yet. Rel-8 (commit 0eecd10) reached GDS and sign-off in its second
+  session, where sign-off passed 28 checks; its own checks, hand-off views and release run, the layout
+  picture of its final database and the `hresetn` figures of the specification's section Minimum
+  lengths on its SPEF are not yet recorded (runs/rel-8.rst). On main, sign-off's lock, design, bench, coverage and mutants checks pass, and
+  the fetch, bound, crossing and gating checks pass (runs/pre-1.rst).
+- A closing run does not fit one working session on this machine: rel-8 took 2 h 39 min to
+  detailed routing's start and 4 h 27 min in it (rel-6: 2 h 1 min), with the same work per routing
+  pass within 4%; every stage ran 1.6 to 2.3 times as long as on rel-6. It is carried across
+  sessions in its build folder, whose stages are skipped when their inputs' content is unchanged.
 - The margin that the specification derives for `hresetn`'s minimum length (section Minimum lengths)
   depends on how much later `clk` reaches the core's reset synchronizer than `hclk` reaches the AHB
   registers, which no limit bounds (0.13 ns at SS on pre-1's clock tree, about 0.25 ns of margin
