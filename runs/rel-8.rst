@@ -140,8 +140,8 @@ the clock tree and global routing printed ``inputs unchanged``, and detailed rou
 
 The first two passes repeat the first session's counts exactly, as a run at a fixed thread count
 should. The router took 4 h 13 min 13 s in its own line after pin access and 4 h 27 min 30 s in the stage's
-log, with
-a peak of 39,893 MB in its own line and 40,850,492 kB in the log's (rel-6: 2 h 0 min 41 s, 40.9 GB).
+log, with a peak of 39,893 MB in its own line and 40,850,492 kB in the log's (rel-6: 2 h 0 min 41 s,
+40.9 GB).
 The work per pass is within 4% of rel-6's (43,869 and 7,294 violations after the first two passes,
 against 42,349 and 7,023), so the longer time is the machine's pace rather than the layout's: every
 stage of rel-8, synthesis included (6 min 27 s against 2 min 50 s), ran 1.6 to 2.3 times as long as
