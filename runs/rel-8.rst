@@ -208,3 +208,26 @@ output folder):
 The worst figures are report.json's; the next paths are from the reports, which print slack to
 0.1 ps. The ECO stage's hold of +3.89 ps in its own view is on paths that sign-off times at
 +6.46 ps or more, since that is sign-off's worst hold in both modes.
+
+After sign-off, before this record landed
+-----------------------------------------
+
+scripts/reset_bounds.tcl ran on the final database with sign-off's SPEF of each corner
+(parasitics/SS.spef and FF.spef in its output folder), from 07:42 to 07:50 UTC, and timed 10 paths
+at each. Its lines for ``hresetn`` (clock latency: ``hclk`` at the AHB registers / ``clk`` at the
+synchronizer)::
+
+    SS: hresetn into the core's reset synchronizer   bound 3000.0 ps  arrival 2491.7 ps  slack  724.7 ps  clock latency 105.7 / 282.9 ps
+    FF: hresetn into the core's reset synchronizer   bound 3000.0 ps  arrival 2380.3 ps  slack  750.0 ps  clock latency 61.1 / 177.3 ps
+
+The other eight paths (``rst_n`` into the ``hclk`` synchronizer and the eight event toggles) met
+their 0.5 ns bounds with 209.0 ps or more at SS and 360.6 ps or more at FF. The insertion difference
+at these registers is thus 177.2 ps at SS and 116.2 ps at FF on rel-8, against pre-1's 0.13 and
+0.08 ns; the specification's section Minimum lengths still gives pre-1's figures, and its margin
+has not yet been worked again from rel-8's.
+
+runs/rel-8-final.png is the final database, drawn by flow/image.tcl and flow/image.py at 07:51 UTC:
+the units sit as on the global routing picture (runs/rel-8-units.png).
+
+At landing, the own checks had passed scan shift (17 of 17), four-state (24 of 24) and BIST (9 of
+9) and were in the power ratio; the hand-off and the release run were running.
