@@ -584,8 +584,10 @@ The specification sets no order between the two resets, and both may be low toge
 power-up, for example). After the later release, software waits until STATUS.BUSY and
 STATUS.CORE_RESET both read 0 before it writes START or BIST START, which are refused with an ERROR
 response until then. With the core idle, BUSY falls at the second to fourth ``hclk`` edge after
-``hresetn`` rises and at the fourth or fifth after ``rst_n`` rises. The exact edges are given in the
-strsort interface document, section START around a core reset.
+``hresetn`` rises and, if an ``hclk`` edge saw ``rst_n`` low, at the fourth or fifth after ``rst_n``
+rises. An overlapping ``rst_n`` low period can fall between two ``hclk`` edges, and CORE_RESET then
+stays 0. The exact edges are given in the strsort interface document, section START around a core
+reset.
 
 Test
 ----

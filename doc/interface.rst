@@ -491,7 +491,7 @@ Requests that meet
        their reset values, BUSY 1 and CORE_RESET 0. START and BIST START get ERROR until BUSY falls,
        at the second to fourth ``hclk`` edge after the reset ends when the core is idle, and later
        while an aborted batch completes or a BIST finishes.
-   * - Access in the first ``hclk`` cycle after ``rst_n`` rises
+   * - Access in the first ``hclk`` cycle after ``rst_n`` alone rises
      - Served as above, with the register values kept, BUSY 1 and CORE_RESET 1. CORE_RESET falls at
        the second or third ``hclk`` edge and BUSY at the fourth or fifth. START and BIST START get
        ERROR as given in START around a core reset.

@@ -526,8 +526,12 @@ more than its depth to capture a change.
 
 After a reset ends, the AHB slave serves a transfer whose address phase is sampled at the first edge
 that sees ``hresetn`` high, and ``rst_n`` never holds it in reset. With the core idle, BUSY falls at
-the second to fourth ``hclk`` edge after ``hresetn`` ends, and at the fourth or fifth after ``rst_n``
-ends, because CORE_RESET is shown until the second or third edge and the busy level takes two more.
+the second to fourth ``hclk`` edge after ``hresetn`` ends, and, if an ``hclk`` edge saw ``rst_n`` low,
+at the fourth or fifth after ``rst_n`` ends, because CORE_RESET is shown until the second or third
+edge and the busy level takes two more. An ``rst_n`` low period that overlaps ``hresetn``'s can fall
+between two ``hclk`` edges; CORE_RESET then stays 0, and BUSY still falls only after the core has
+left reset, since the core's reset holds the busy level at 1 and the level reaches ``hclk`` through
+its synchronizer.
 
 Clock gating
 ------------
