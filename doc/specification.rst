@@ -514,13 +514,13 @@ more than its depth to capture a change.
   and a batch-end, BIST-end or acknowledge toggle that this clears reaches its ``hclk`` synchronizer
   at most 0.5 ns later. The ``hclk`` halves leave reset no earlier than 8 ns after that edge, so one
   ``hclk`` cycle leaves 0.5 ns of margin, less the insertion difference, ``hclk``'s uncertainty of
-  0.12 ns and the clock skew between the registers of each domain. On the clock tree of the
-  development run pre-1 the difference is 0.13 ns at SS and 0.08 ns at FF, which leaves about
-  0.25 ns before the skew. No limit bounds the difference: a tree with ``clk`` 0.38 ns later than ``hclk`` at these
-  registers would leave none. ``hresetn`` then lasts at least 1.8 ns at the pin, and its rise takes
-  the same path as its fall, 0.08 ns at SS and 0.04 ns at FF on pre-1, so it is low at the
-  synchronizer for more than one ``clk`` period, one ``clk`` edge captures it cleanly, and the abort
-  always reaches the sequencer.
+  0.12 ns and the clock skew between the registers of each domain. On release 1.5's layout (run
+  rel-8, with sign-off's extracted parasitics) the difference is 0.18 ns at SS and 0.12 ns at FF,
+  which leaves about 0.20 ns at SS and 0.26 ns at FF before the skew. No limit bounds the
+  difference: a tree with ``clk`` 0.38 ns later than ``hclk`` at these registers would leave none.
+  ``hresetn`` then lasts at least 1.8 ns at the pin, and its rise takes the same path as its fall,
+  0.19 ns at SS and 0.12 ns at FF on rel-8, so it is low at the synchronizer for more than one
+  ``clk`` period, one ``clk`` edge captures it cleanly, and the abort always reaches the sequencer.
 - Both. ``hresetn`` clears the ``hclk`` halves itself before the ``clk`` halves are released, so
   ``rst_n`` only has to cover the core flops.
 

@@ -515,7 +515,7 @@ standard-cell and macro area that the placer reports.
      - memory clock pins 10.7 ps after the registers (planned 15.0)
    * - rel-8
      - 0eecd10 (release 1.5's closing run, resumed in a second session from its build folder)
-     - GDS and sign-off (SIGNOFF PASS); own checks, hand-off and release run not yet recorded (runs/rel-8.rst)
+     - GDS, sign-off, own checks, hand-off and release run (runs/rel-8.rst)
      - +5.31 (sign-off); +5.31 after the ECO stage (77 SLVT), -43.26 routed before it, -52.49 at
        global routing, -35.17 after the clock tree stage, -138.56 after detailed placement (ideal
        clocks)

@@ -97,7 +97,7 @@ Its first pass took 59 min and left 43,869 violations (rel-6: 42,349); the secon
 s and left 7,294 (rel-6: 7,023), and the third had reached 60% with 5,943 at 01:09 UTC. A closing
 run at this pace needs about seven hours from an empty folder to the release run, more than fits in
 one working session, so the run was ended by hand at 01:09 UTC, during detailed routing, and the
-session landed. Nothing of rel-8 is signed off.
+session landed. Nothing of rel-8 was signed off then.
 
 The build folder keeps the finished stages: synthesis, floorplan, placement, the clock tree and
 global routing, each with the hash of its inputs' content. A later session resumes the run with a
@@ -209,25 +209,62 @@ The worst figures are report.json's; the next paths are from the reports, which 
 0.1 ps. The ECO stage's hold of +3.89 ps in its own view is on paths that sign-off times at
 +6.46 ps or more, since that is sign-off's worst hold in both modes.
 
-After sign-off, before this record landed
------------------------------------------
+After sign-off
+--------------
 
 scripts/reset_bounds.tcl ran on the final database with sign-off's SPEF of each corner
 (parasitics/SS.spef and FF.spef in its output folder), from 07:42 to 07:50 UTC, and timed 10 paths
-at each. Its lines for ``hresetn`` (clock latency: ``hclk`` at the AHB registers / ``clk`` at the
-synchronizer)::
+at each. Its lines for ``hresetn`` (clock latency: ``hclk`` at the AHB reference register /
+``clk`` at the synchronizer)::
 
     SS: hresetn into the core's reset synchronizer   bound 3000.0 ps  arrival 2491.7 ps  slack  724.7 ps  clock latency 105.7 / 282.9 ps
     FF: hresetn into the core's reset synchronizer   bound 3000.0 ps  arrival 2380.3 ps  slack  750.0 ps  clock latency 61.1 / 177.3 ps
 
-The other eight paths (``rst_n`` into the ``hclk`` synchronizer and the eight event toggles) met
-their 0.5 ns bounds with 209.0 ps or more at SS and 360.6 ps or more at FF. The insertion difference
-at these registers is thus 177.2 ps at SS and 116.2 ps at FF on rel-8, against pre-1's 0.13 and
-0.08 ns; the specification's section Minimum lengths still gives pre-1's figures, and its margin
-has not yet been worked again from rel-8's.
+The arrival holds the 2.2 ns input delay and ``hclk``'s clock network delay at the reference
+register, so the path inside the block takes 186.0 ps at SS and 119.2 ps at FF (pre-1: 84.1 and
+42.8 ps), and ``clk``'s insertion at the synchronizer exceeds ``hclk``'s by 177.2 ps at SS and
+116.2 ps at FF (pre-1: 132.2 and 80.4 ps). The other eight paths (``rst_n`` into the ``hclk``
+synchronizer and the eight event toggles) met their 0.5 ns bounds with 209.0 ps or more at SS and
+360.6 ps or more at FF. The specification's section Minimum lengths takes rel-8's figures: 0.5 ns
+less the difference and ``hclk``'s uncertainty of 0.12 ns leaves about 0.20 ns at SS and 0.26 ns
+at FF before the clock skew.
 
 runs/rel-8-final.png is the final database, drawn by flow/image.tcl and flow/image.py at 07:51 UTC:
 the units sit as on the global routing picture (runs/rel-8-units.png).
 
-At landing, the own checks had passed scan shift (17 of 17), four-state (24 of 24) and BIST (9 of
-9) and were in the power ratio; the hand-off and the release run were running.
+The own checks, the hand-off views and the release run
+-------------------------------------------------------
+
+These ended after commit 971ccb9 had landed at 07:55 UTC. Their logs were read at 08:52 UTC; the
+figures below are copied from them. The build folder and the logs were lost with the machine
+before they were committed, so the figures that were not copied then (listed at the end) are not
+recorded.
+
+- The own checks, the last step of ``make signoff``, ended at 08:41 UTC with ``own-checks: 10
+  passed, 0 failed``: scan shift 17 of 17 (16 chains and the chain report), four-state 24 of 24,
+  BIST 9 of 9 macros passing March C- and failing with INVERT, the power ratio (idle 6.0% and
+  refetch-bound 32.8% of full load, against 15% and 45%; rel-6: 6.3% and 33.5%), the clock report,
+  the layout figures, the pin check, the bump check, the reset path check and the gating check.
+  ``make signoff`` exited 0.
+- ``make handoff`` ended at 08:46 UTC and exited 0: ``compare: 38412 rows, 0 more than 0.5 ps
+  optimistic, 0 more than 10 ps pessimistic, 0 not computed``, with 135 of the 815 ports without a
+  timed figure.
+- The release run, ``signoff run signoff/strsort.toml -j 7 --release``, ran
+  from 07:42 to 08:52 UTC and printed::
+
+      SIGNOFF PASS strsort: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  with 25 of 25 figures in its record and signoff/pending empty.
+
+Release 1.5 is commit 0eecd10, built by this run.
+
+Not recorded: the clock report's and sign-off's clock figures (insertion, spread, port registers
+against the mean, memory clock pins; the clock-pin slew above is the ECO stage's), the power
+ratio's milliwatt figures, the static IR drop, the drc check's window count, the coverage figures,
+the placed and routed cell counts and utilization, and the report.json figures beyond those of
+runs/signoff.csv. The integration notes give rel-6's figures for these, named as rel-6's, and the
+README marks them as not recorded. The workload run's throughput on commit 0eecd10 was measured again in the next session
+with ``make power-windows`` on a clean clone (``workload_random: 1024 strings, 14093 clk cycles``),
+the same as rel-6's, and sign-off's coverage check alone on that clone (``signoff run
+signoff/strsort.toml --only coverage``, which judges the RTL and the bench only) read 99.41% of
+lines (1,523 of 1,532) and 98.47% of branches (580 of 589), against 90% each.

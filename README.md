@@ -7,106 +7,107 @@ The block is laid out flat in ASAP7 at 1.0 GHz, with eight 256x128 record banks 
 SRAM. The strsort specification, interface and integration documents are in doc/, the last with
 the power of each load, the insertion delay and the margins that a top must leave.
 
-<img src="runs/rel-6-units.png" width="420" alt="routed strsort, cells coloured by unit">
+<img src="runs/rel-8-final.png" width="420" alt="routed strsort, cells coloured by unit">
 
-The picture is the routed block of rel-6, drawn by the scripts of `make final-image`: buffer A's
+The picture is the final database of rel-8, drawn by the scripts of `make final-image`: buffer A's
 four banks in the south-west, buffer B's in the south-east, the stack at the centre of the south
 edge, the standard cells coloured by unit, the AXI pins on the north edge, the AHB and test pins on
 the west edge, and the `clk` trunk from its pin to the root gates, the taps and the memory branch.
 
 ## Status
 
-Release 1.4 is commit e503d84, built by run rel-6 from a clean checkout into an empty build folder
-(runs/rel-6.rst). Sign-off gave `SIGNOFF PASS strsort: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, the own checks passed 10 of 10, `make handoff` compared 38,412 rows with none out of bounds and the
-pin plan of release 1.3, and the release run gave `SIGNOFF PASS strsort: 29 passed` with an empty
-signoff/pending. Releases 1.3 (commit 326e661, rel-5)
-and 1.2 (commit b32357f, rel-3) stay buildable from their commits.
+Release 1.5 is commit 0eecd10, built by run rel-8 from a clean checkout into an empty build folder
+(runs/rel-8.rst). The run took two working sessions: it was ended by hand during detailed routing
+on 27 December, and on 28 December a clean clone of the same commit resumed it from its build
+folder, whose stages up to global routing printed `inputs unchanged`. Sign-off gave `SIGNOFF PASS
+strsort: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, the own
+checks passed 10 of 10, `make handoff` compared 38,412 rows with none out of bounds, and the release
+run gave `SIGNOFF PASS strsort: 29 passed` with an empty signoff/pending. The build folder and logs
+of rel-8 were lost with the machine afterwards; the figures below are those copied from its logs,
+and the ones that were not copied are marked as not recorded. Releases 1.4 (commit e503d84, rel-6),
+1.3 (commit 326e661, rel-5) and 1.2 (commit b32357f, rel-3) stay buildable from their commits.
 
-Main holds the changes for release 1.5, which is not built yet, so nothing of its layout is signed
-off and the figures below are release 1.4's. The handshakes' held data has no reset, so a batch end,
-BIST end or START already crossing when its source half is reset arrives with its own causes, FAIL
-bits or configuration (rtl/handshake.sv; specification, section Clocks and crossings). The
-functional SDC bounds the eight event toggles into their synchronizers and `rst_n` into the `hclk`
-reset synchronizer at 0.5 ns and gives `hresetn` three core cycles into `clk`, and the
-specification's section Minimum lengths derives both reset lengths from these bounds. The resets
-run sweeps `rst_n` through the batch-end and BIST-end crossings; it fails on release 1.4's RTL and
-passes on main's. The closing run rel-7 of commit 6a1c495 stopped in the clock tree stage
-(runs/rel-7.rst); the development run pre-1 took its placed database through global routing with
-the mend of commit de5fea5 (runs/pre-1.rst). Its floorplan was sized by utilization and came out
-0.027 um wider than the pin plan's outline, which CI's pin check caught; the flow now takes the die
-from the plan (commit ac23f96). The closing run rel-8 of commit 0eecd10 started from an empty build
-folder on 27 December and was ended by hand during detailed routing; on 28 December a clean clone of
-the same commit resumed it from its build folder, whose stages up to global routing printed `inputs
-unchanged`. Detailed routing took 4 h 27 min (0 violations, 40.9 GB), the ECO stage took setup at SS
-from -43.26 ps on the routed wires to +5.31 ps with 77 SLVT cells, and sign-off read setup +5.31 ps
-at SS on `u_read_aligner.pivot_depth[1]` to `equal_final` and hold +6.46 ps at FF into bank a3
-(runs/rel-8.rst). Sign-off gave `SIGNOFF PASS strsort: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` at 07:41 UTC on 28 December. Its own
-checks, hand-off views and release run began then and had not ended when this landed, so release
-1.5 is not named yet.
+Release 1.5 changed the RTL, the functional SDC, the bench and the flow. The handshakes' held data
+has no reset, so a batch end, BIST end or START already crossing when its source half is reset
+arrives with its own causes, FAIL bits or configuration (rtl/handshake.sv; specification, section
+Clocks and crossings). The functional SDC bounds the eight event toggles into their synchronizers
+and `rst_n` into the `hclk` reset synchronizer at 0.5 ns and gives `hresetn` three core cycles into
+`clk`, and the specification's section Minimum lengths derives both reset lengths from these bounds.
+The resets run sweeps `rst_n` through
+the batch-end and BIST-end crossings; it fails on release 1.4's RTL and passes on release 1.5's. The
+clock tree stage mends a far-pin group without sibling registers (commit de5fea5; rel-7 stopped on
+it, runs/rel-7.rst), and the floorplan takes the die from the pin plan's outline (commit ac23f96).
+At sign-off, setup at SS is +5.31 ps on `u_read_aligner.pivot_depth[1]` to `equal_final`, after the
+ECO stage took it from -43.26 ps on the routed wires with 77 SLVT cells, and hold at FF is +6.46 ps
+into bank a3.
 
-Release 1.4 changed the bench and the flow, not the RTL, the constraints, the sign-off limits or the
-pin plan. The bench has twelve runs; the loader and windows runs catch the pointer loader's row gate
-and the writeback queue's address bit 20 and check that every AXI address bit 39:5 takes both values
-(runs/mutants-3.rst). The clock tree's non-leaf nets are routed on M5 and M6 with a matching
-estimate and the far-pin groups hang higher in their branches (runs/tree-trace-1.rst), which took
-the spread from 125.4 to 90.3 ps and the clock-pin slew at TT from 52.64 to 48.30 ps. Global
-routing's repair reads hold into the memories 15 ps stricter, since the memory clock pins still land
-about 12 ps later at FF than that stage estimates (runs/tree-17.rst): hold into the memories is
-+6.57 ps at FF, against +1.22 ps on the development run tree-14.
+After release 1.5, main changed the documents only: BUSY's fall at the fourth or fifth `hclk` edge
+after `rst_n` rises is stated for an `rst_n` low period that an `hclk` edge saw (specification,
+section Minimum lengths; integration notes, section Resets; interface, section Requests that meet),
+and the specification's section Minimum lengths gives rel-8's figures for the `hresetn` path in
+place of the development run pre-1's (runs/rel-8.rst).
 
-| Target | Specification | Measured | Run (rel-6 is commit e503d84) |
+The clock tree and global routing settings are release 1.4's: the clock tree's non-leaf nets are
+routed on M5 and M6 with a matching estimate, the far-pin groups hang higher in their branches
+(runs/tree-trace-1.rst), and global routing's repair reads hold into the memories 15 ps stricter,
+since the memory clock pins land later at FF than that stage estimates (runs/tree-17.rst).
+
+| Target | Specification | Measured | Run (rel-8 is commit 0eecd10, release 1.5) |
 |---|---|---|---|
-| Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | rel-6 (bench) |
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | +5.30 ps (sign-off); -23.40 ps on the routed wires before the ECO stage, -11.05 ps at global routing | rel-6 |
+| Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | workload run on a clean clone of 0eecd10 (`make power-windows`, runs/rel-8.rst) |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | +5.31 ps (sign-off); -43.26 ps on the routed wires before the ECO stage, -52.49 ps at global routing | rel-8 |
 | Placement bar | WNS no worse than -50 ps at SS after placement | -41.7 ps, TNS -1,132 ps | runs/place-4.rst, commit 252e6c7 |
-| Hold at FF, 8 ps uncertainty | no negative slack | +6.04 ps (sign-off, both modes); memory inputs +6.57 ps | rel-6 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (sign-off electrical) | rel-6 |
-| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | 48.30 ps worst clock pin; port registers within 39.8 ps; insertion 334.1 ps mean at SS, 293.8 to 384.1 ps | rel-6 (sign-off clocks and timing) |
-| Placed standard cells | about 125,000 synthesized at four lanes (the statement of work estimated 50,000) | 123,915 synthesized, 125,585 placed | rel-6 |
-| SLVT share of cells | at most 28% | 0.04% (56 cells after the ECO stage) | rel-6 (layout figures) |
-| Starting utilization | 52% | 52% at floorplan, 55.9% routed | rel-6 |
-| Outline | 1.4 wide by 1 tall, die at most 53,000 um2 | die 272.0 by 194.3 um = 52,857 um2 (1.400 to 1); core 50,932 um2, macros 11,304 um2 | rel-6 |
-| Full-load power | reported | 32.67 mW over the partition phase at TT (14.52 mW standard cells, 18.15 mW memory, an estimate); sign-off's distribute-sweep window 50.04 mW | rel-6 (power-ratio own check and sign-off) |
-| Idle and refetch-bound power against full load | at most 15% and 45% | 6.3% and 33.5% | rel-6 (power-ratio own check) |
-| Static IR drop at the measured full load | at most 2.4% per rail | 1.60% (11.2 mV) on VSS, 1.57% on VDD | rel-6 |
-| DRC, routing | clean | clean (router over the whole die, and the deck on 345 of the 560 windows over sign-off's draw and seeds 2, 3, 4, 5, 6, 7, 9, 10, 11 and 12) | rel-6 |
-| LVS, supply grid | clean, in one piece | pass (lvs and grid) | rel-6 |
-| Scan chains | every chain shifts | 16 of 16 chains, and the chain report | scripts/scan_shift.py on rel-6 |
-| Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on rel-6 |
-| Memory BIST on the final netlist | every macro passes, and fails with INVERT | 9 of 9 macros pass March C- and fail with INVERT (rel-6); with a stuck bit planted in bank b1, only bank b1 fails March C- (BIST_STATUS 0x0000_2006, the `make bist-fault` build on rel-5, not run on rel-6) | scripts/bist_netlist.py |
-| RTL line and branch coverage | 90% each | 99.4% lines, 98.5% branches | rel-6 (coverage) |
-| Equivalence and gate simulation | final netlist equals the RTL | rtl, equiv and gatesim pass | rel-6 |
+| Hold at FF, 8 ps uncertainty | no negative slack | +6.46 ps (sign-off, both modes), into bank a3 | rel-8 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (sign-off electrical) | rel-8 |
+| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | sign-off clocks passes; 46.96 ps worst clock pin at TT in the ECO stage's view; insertion and port-register figures not recorded (rel-6: 334.1 ps mean at SS, port registers within 39.8 ps) | rel-8 |
+| Placed standard cells | about 125,000 synthesized at four lanes (the statement of work estimated 50,000) | 124,355 synthesized (sign-off); placed count not recorded | rel-8 |
+| SLVT share of cells | at most 28% | 0.06% (77 cells after the ECO stage) | rel-8 (ECO stage) |
+| Starting utilization | 52% | die from the pin plan (52% at floorplan on rel-6); not recorded on rel-8 | rel-8 |
+| Outline | 1.4 wide by 1 tall, die at most 53,000 um2 | die 272.033 by 194.303 um = 52,857 um2 (1.400 to 1), the pin plan's outline; pin check passes | rel-8 |
+| Full-load power | reported | sign-off's distribute-sweep window 50.06 mW; the power ratio's milliwatt figures not recorded (rel-6: 32.67 mW over the partition phase at TT) | rel-8 (sign-off) |
+| Idle and refetch-bound power against full load | at most 15% and 45% | 6.0% and 32.8% | rel-8 (power-ratio own check) |
+| Static IR drop at the measured full load | at most 2.4% per rail | sign-off ir passes; figures not recorded (rel-6: 1.60% on VSS) | rel-8 |
+| DRC, routing | clean | clean: router 0 violations over the whole die, sign-off drc passes; window count not recorded (rel-6: 345 of 560) | rel-8 |
+| LVS, supply grid | clean, in one piece | pass (lvs and grid) | rel-8 |
+| Scan chains | every chain shifts | 16 of 16 chains, and the chain report | scripts/scan_shift.py on rel-8 |
+| Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on rel-8 |
+| Memory BIST on the final netlist | every macro passes, and fails with INVERT | 9 of 9 macros pass March C- and fail with INVERT (rel-8); with a stuck bit planted in bank b1, only bank b1 fails March C- (BIST_STATUS 0x0000_2006, the `make bist-fault` build on rel-5, not run since) | scripts/bist_netlist.py |
+| RTL line and branch coverage | 90% each | 99.4% lines (1,523 of 1,532), 98.5% branches (580 of 589) | sign-off's coverage check on a clean clone of 0eecd10 (runs/rel-8.rst); rel-8's own coverage check passed |
+| Equivalence and gate simulation | final netlist equals the RTL | rtl, equiv and gatesim pass | rel-8 |
+| Reset-path bounds | the specification's bounds (section Minimum lengths) | met: `hresetn` slack 724.7 ps at SS, the other eight paths 209.0 ps or more; insertion difference 177.2 ps at SS | scripts/reset_bounds.tcl on rel-8's SPEF |
 
 Open items:
 
-- Release 1.5 is not named yet. Rel-8 (commit 0eecd10) reached GDS and sign-off in its second
-  session, where sign-off passed 28 checks; its own checks, hand-off views and release run, the layout
-  picture of its final database and the `hresetn` figures of the specification's section Minimum
-  lengths on its SPEF are not yet recorded (runs/rel-8.rst). On main, sign-off's lock, design, bench, coverage and mutants checks pass, and
-  the fetch, bound, crossing and gating checks pass (runs/pre-1.rst).
+- Rel-8's build folder and logs were lost with the machine after its run ended, so its clock
+  report and sign-off clock figures, the power ratio's milliwatt figures, the static IR drop, the drc
+  check's window count and the placed and routed counts were never copied (runs/rel-8.rst, section
+  The own checks, the hand-off views and the release run). The integration notes still give rel-6's
+  clock insertion figures, named as rel-6's. A rebuild of commit 0eecd10 at the same thread count
+  gives them again; no routed database of release 1.5 is on hand for an ECO until one ends.
 - A closing run does not fit one working session on this machine: rel-8 took 2 h 39 min to
   detailed routing's start and 4 h 27 min in it (rel-6: 2 h 1 min), with the same work per routing
   pass within 4%; every stage ran 1.6 to 2.3 times as long as on rel-6. It is carried across
   sessions in its build folder, whose stages are skipped when their inputs' content is unchanged.
 - The margin that the specification derives for `hresetn`'s minimum length (section Minimum lengths)
   depends on how much later `clk` reaches the core's reset synchronizer than `hclk` reaches the AHB
-  registers, which no limit bounds (0.13 ns at SS on pre-1's clock tree, about 0.25 ns of margin
-  left; a difference of 0.38 ns leaves none), and the clean capture of a one-cycle `hresetn` rests on
-  the path's measured delay (0.08 ns at SS on pre-1), not on its bound.
-
-- The clock tree's aims (specification, section Clock tree, Figures) are missed on rel-6: `clk` insertion 334.1 ps mean at SS against 320, 90.3 ps between the earliest and the latest register against 50, 2,776 registers later than the earliest plus 65 ps (the pointer loader's buffer behind its row gates, the writeback's response count and queue, the sequencer's stack side; runs/rel-6.rst), and the bank clock pins +32.4 to +39.9 ps after the registers' mean at SS and +20.1 to +27.3 ps at FF against 15 planned within 10 (the stack's pin, +15.1 and +15.7 ps, meets it). The clock tree stage still estimates the memory pins about 20 ps early at SS; the per-class sums of clock-net parasitics (runs/rel-6.rst) trace the direction (leaf nets 41% more resistance extracted than estimated, the trunk 15% less capacitance, the memory branch 9% more) but not the whole figure. The hold side is covered by global routing's 15 ps hold margin into the memories (runs/tree-17.rst), not fixed at the cause.
-- The block's worst setup path, +5.30 ps at SS, now ends at bank b3's `wd_in[37]`: setup into the banks fell from +27.0 ps on rel-5 and +11.10 ps on the development run tree-14, which has the same tree without the hold margin at global routing.
+  registers, which no limit bounds (177.2 ps at SS on rel-8, about 0.20 ns of margin left before the
+  skew; a difference of 0.38 ns leaves none), and the clean capture of a one-cycle `hresetn` rests
+  on the path's measured delay (186.0 ps at SS on rel-8), not on its bound.
+- The clock tree's aims (specification, section Clock tree, Figures) are missed on rel-6 (rel-8's figures were not recorded): `clk` insertion 334.1 ps mean at SS against 320, 90.3 ps between the earliest and the latest register against 50, 2,776 registers later than the earliest plus 65 ps (the pointer loader's buffer behind its row gates, the writeback's response count and queue, the sequencer's stack side; runs/rel-6.rst), and the bank clock pins +32.4 to +39.9 ps after the registers' mean at SS and +20.1 to +27.3 ps at FF against 15 planned within 10 (the stack's pin, +15.1 and +15.7 ps, meets it). The clock tree stage still estimates the memory pins about 20 ps early at SS; the per-class sums of clock-net parasitics (runs/rel-6.rst) trace the direction (leaf nets 41% more resistance extracted than estimated, the trunk 15% less capacitance, the memory branch 9% more) but not the whole figure. The hold side is covered by global routing's 15 ps hold margin into the memories (runs/tree-17.rst), not fixed at the cause.
+- The block's worst setup path on rel-8, +5.31 ps at SS, runs from `u_read_aligner.pivot_depth[1]`
+  through the pivot comparison to `equal_final`. It read -52.49 ps at global routing, where the clock
+  tree put its launching register 64 ps later than its capture, and only the ECO stage's SLVT swaps
+  closed it (runs/rel-8.rst); the 64 ps that the tree costs the path was not mended at its cause.
 - `ECO=vt-hold` ran once on rel-5's routed database (runs/eco-hold-2.rst): sign-off's timing reads setup +5.57 ps and hold +7.98 ps, but its whole-block router check needs over 12 GB and its cropped route left four M4 end-of-line markers against an untouched neighbour, so it is not signed off, and a hold miss on an all-RVT path after routing still has no signed-off repair.
 - Sign-off's mutants check catches 22 of 30 on seed 5, under its bar of 26; each of the eight survivors has a reason from the specification or a proof, and none can be caught by a bench of the specified interface (runs/mutants-3.rst). The default draw and seeds 2, 3, 4 and 6 pass (29, 27, 27, 27 and 28 of 30).
 - The Liberty models carry no path exceptions and were not compared under ideal clocks (runs/handoff-4.rst).
 - The shift SDC needs sign-off's edited ICG cells, and the hand-off SDCs are SS only (runs/handoff-sdc-1.rst).
-- Detailed routing peaks at 40.9 GB on rel-6 (40.8 GB on rel-5), against the aim of 39, and `ECO=route` does not fit (runs/rel-6.rst, runs/route-mem-1.rst).
-- The engine synthesizes to 123,915 cells against the estimate of 50,000, mostly scan flops of the fetch table, pointer buffer and writeback queue (runs/place-1.rst).
+- Detailed routing peaks at 40.9 GB on rel-8 and rel-6 (40.8 GB on rel-5), against the aim of 39, and `ECO=route` does not fit (runs/rel-6.rst, runs/route-mem-1.rst).
+- The engine synthesizes to 124,355 cells (rel-8; 123,915 on rel-6) against the estimate of 50,000, mostly scan flops of the fetch table, pointer buffer and writeback queue (runs/place-1.rst).
 - The stack counts 2.8 mW against the specification's 1 mW, and memory power is an estimate (runs/macro-power.rst).
 - CI misses its aim of 20 min: from a clean clone with an empty HOME and no flow run beside it it took 2,053 s on commit 5d81f35 (pin check failed) and 2,119 s on commit ac23f96 (`ci: 12 passed, 0 failed`), the flow lane's synthesis and placement step taking about 1,850 s of it, against 20 min 9 s on commit 6d431e4 beside rel-6's detailed routing (runs/rel-6.rst). Most of that step is global placement: on ac23f96 its log reads 1,109 s at 183% CPU, of which nine routability-driven iterations, each reverting to the placer's snapshot, took the weighted congestion from 1.0403 to 1.0099 before the loop ended (rel-7's same step on the old die: twelve iterations, 1,433 s). Why the congestion starts higher than on release 1.4's netlist was not traced, and no setting was changed.
-- The DRC deck has checked 345 of the die's 560 windows on rel-6 (sign-off's draw and seeds 2, 3, 4, 5, 6, 7, 9, 10, 11 and 12, all clean; rel-5: 321, rel-3: 345). It never reached 162 windows over the banks, 25 on the outer ring and 28 elsewhere, where the router's check (0 violations over the whole die) stands in and the rules that the deck adds to the router's stay unchecked (runs/rel-6.rst).
-- The planted-fault BIST build (`make bist-fault`) was not run on rel-6; its last pass is rel-5's.
+- The DRC deck has checked 345 of the die's 560 windows on rel-6 (sign-off's draw and seeds 2, 3, 4, 5, 6, 7, 9, 10, 11 and 12, all clean; rel-5: 321, rel-3: 345); rel-8's count was not recorded. It never reached 162 windows over the banks, 25 on the outer ring and 28 elsewhere, where the router's check (0 violations over the whole die) stands in and the rules that the deck adds to the router's stay unchecked (runs/rel-6.rst).
+- The planted-fault BIST build (`make bist-fault`) was not run on rel-6 or rel-8; its last pass is rel-5's.
 
 ## Releases
 
@@ -117,9 +118,10 @@ Open items:
 | 1.2 | b32357f | rel-3 (runs/rel-3.rst) | fixed pin plan, late and early models, SDCs on sign-off's registers, bump sources, bound, crossing and reset path checks |
 | 1.3 | 326e661 | rel-5 (runs/rel-5.rst) | clock tree by plan: trunk, taps and memory branch, 3,422 hold buffers against 9,059, insertion 325 ps against 477 at SS; hold +6.0 ps, clock-pin slew 52.64 ps (runs/tree-2.rst, runs/rel-4.rst) |
 | 1.4 | e503d84 | rel-6 (runs/rel-6.rst) | bench of twelve runs that reaches the row gate, bit 20 and every address bit 39:5 (runs/mutants-3.rst); clock nets on M5 and M6, far groups hung higher, spread 90.3 ps against 125.4, clock-pin slew 48.30 ps; global routing's hold margin into the memories (runs/tree-17.rst) |
+| 1.5 | 0eecd10 | rel-8 (runs/rel-8.rst) | handshakes' held data without reset, so a completion or START crossing a reset arrives with its own data; SDC bounds of 0.5 ns on the eight event toggles and on `rst_n` into the `hclk` synchronizer and a setup multicycle of 3 from `hresetn`, with the reset lengths derived from them; resets run sweeping `rst_n` through the end crossings; clock tree stage mend for a far-pin group without sibling registers; floorplan on the pin plan's outline |
 
 The RTL is frozen at commit 927e77b (runs/freeze-1.rst). Its later changes are the clock gates of
-release 1.1 and, after release 1.4, the handshake's held data without reset, which the gating check
+release 1.1 and, in release 1.5, the handshake's held data without reset, which the gating check
 takes into its frozen reference (`GATING_MENDED`). Release 1.3 changed the flow only: its RTL, constraints, sign-off configuration and pin plan are
 release 1.2's, and tb/ gained the locked bench's four check modules. Release 1.4 changed tb/ and the
 flow; its RTL, constraints, sign-off limits and pin plan are release 1.3's.
@@ -145,8 +147,13 @@ clone's history.
 | `make drc-draws` `drc-windows` | further drc draws and their window coverage |
 | `make report` `stage-report` `stage-power` | timing and power of a stage |
 
+The ECO stage of the release flow is `ECO=vt` (flow/eco.mk). The other settings stay in the tree,
+outside the release flow and CI: `ECO=vt-hold` last ran with the scripts of commit b27d6ac on
+release 1.3's routed database (runs/eco-hold-2.rst), and `ECO=route` has never run to its end (its
+router was stopped for memory in run full-2, runs/full-2.rst). Release 1.5's layout needs neither.
+
 Stages run at 8 threads (`THREADS`), because the placer, repair and router repeat their results only
-at the same thread count. Detailed routing needs about 41 GB (40.9 GB on rel-6).
+at the same thread count. Detailed routing needs about 41 GB (40.9 GB on rel-6 and rel-8).
 
 Required tools, as installed on the build machine: the `signoff` command (the project's sign-off,
 configured in signoff/strsort.toml with the specification's limits in signoff/strsort.limits.toml),
