@@ -7,14 +7,17 @@ one hard block, laid out flat in ASAP7 with nine SRAM macros, with an AXI4 maste
 for its registers. The ports, registers and programming sequence are given in the strsort
 interface document, and the function, resets and clocking in the strsort specification.
 
-The measured figures below come from rel-5, the closing run of release 1.3, and, where release 1.4
-changed them (the clocks, the sign-off margins and the open items), from rel-6, the closing run of
-release 1.4: each built from a clean checkout into an empty build folder through GDS, with the
-whole sign-off in both modes, the project's own checks and the hand-off views of its final
-database (rel-5: commit 326e661; rel-6: commit e503d84). Release 1.4 changed the bench and the flow,
-not the RTL, the constraints or the pin plan. Figures of rel-3, the closing run of release 1.2
-(commit b32357f), stand beside them where a top built on release 1.2 must change. Each figure names
-its run.
+The measured figures below come from rel-5, the closing run of release 1.3, and, where later
+releases changed them, from rel-6, the closing run of release 1.4, and from rel-8, the closing run
+of release 1.5, or rel-8r, its rebuild from the same commit: each built from a clean checkout into
+an empty build folder through GDS, with the whole sign-off in both modes and the project's own
+checks, and rel-5, rel-6 and rel-8 with the hand-off views of their final databases (rel-5: commit
+326e661; rel-6: commit e503d84; rel-8 and rel-8r: commit 0eecd10). Rel-8r's layout repeats rel-8's
+in every figure that rel-8 recorded, and it gives the clock figures that rel-8's record lacks.
+Release 1.5 changed the RTL (the handshakes' held data), the functional SDC (the reset and
+event-toggle bounds), the bench and the flow, not the pin plan. Figures of rel-3, the closing run
+of release 1.2 (commit b32357f), stand beside them where a top built on release 1.2 must change.
+Each figure names its run.
 
 Outline
 -------
@@ -243,31 +246,33 @@ synchronizer or a handshake inside the block. The chip need not balance one agai
    * - ``clk``
      - 1.0 ns
      - North, M5, centre
-     - rel-6: 334.1 ps (293.8 to 384.1); rel-5: 325.0 ps (298.5 to 423.9)
-     - rel-6: 251.8 ps (214.6 to 293.3); rel-5: 242.1 ps (220.1 to 327.3)
-     - rel-6: 206.3 ps (169.3 to 242.3); rel-5: 196.1 ps (173.7 to 271.9)
+     - rel-8r: 296.0 ps (268.8 to 345.2); rel-6: 334.1 ps (293.8 to 384.1)
+     - rel-8r: 220.4 ps (196.8 to 259.3); rel-6: 251.8 ps (214.6 to 293.3)
+     - rel-8r: 178.1 ps (155.3 to 212.1); rel-6: 206.3 ps (169.3 to 242.3)
    * - ``hclk``
      - 4.0 ns
      - West, M4
-     - rel-6: 95.7 ps (91.3 to 97.2); rel-5: 95.3 ps (90.4 to 96.7)
-     - rel-6: 70.3 ps (67.1 to 71.7); rel-5: 70.2 ps (66.4 to 71.5)
-     - rel-6: 55.7 ps (53.1 to 57.1); rel-5: 55.8 ps (52.6 to 57.1)
+     - rel-8r: 98.0 ps (93.9 to 99.1); rel-6: 95.7 ps (91.3 to 97.2)
+     - rel-8r: 71.9 ps (68.8 to 73.1); rel-6: 70.3 ps (67.1 to 71.7)
+     - rel-8r: 57.0 ps (54.4 to 58.2); rel-6: 55.7 ps (53.1 to 57.1)
 
 Insertion is the clock arrival at the register clock pins (17,300 on ``clk``, 306 on ``hclk``),
-midway between early and late, on the extracted wires, from sign-off's timing tables. rel-6 is the
-closing run of release 1.4, rel-5 that of release 1.3. The skew within the block is thus 90.3 ps on
-``clk`` at SS (78.7 ps at TT, 73.1 ps at FF) and at most 5.9 ps on ``hclk`` (rel-6; rel-5: 125.4,
-107.2, 98.1 and 6.2 ps). On ``clk``, 14,524 of the 17,300 registers arrive within 65 ps of the
-earliest at SS; the latest are registers of the pointer loader, the writeback and the sequencer,
-up to 384.1 ps (rel-5: three registers of the record buffer's fetch side, up to 423.9 ps).
+midway between early and late, on the extracted wires, from sign-off's timing tables. rel-8r is
+the rebuild of release 1.5 from its commit, whose layout repeats that of its closing run rel-8 in
+every figure that rel-8 recorded; rel-6 is the closing run of release 1.4. The skew within the
+block is thus 76.4 ps on ``clk`` at SS (62.6 ps at TT, 56.8 ps at FF) and at most 5.3 ps on
+``hclk`` (rel-8r; rel-6: 90.3, 78.7, 73.1 and 5.9 ps). On ``clk``, 17,260 of the 17,300 registers
+arrive within 65 ps of the earliest at SS; the latest are the memory BIST's registers and the
+write compactor's class counts, up to 345.2 ps (rel-6: registers of the pointer loader, the
+writeback and the sequencer, up to 384.1 ps).
 The project's clock report, which drops the derates and also counts the nine memories' clock pins,
 gives 333.5 ps mean and 127.9 ps spread on ``clk`` at SS, and 200.6 ps and 98.6 ps at FF (rel-5;
 rel-3: 484.3, 84.9, 289.5 and 56.8 ps). The specification's section Clock tree gives the tree's
 plan and its figures. The insertion takes nothing from the port budgets, which count from the mean
 arrival.
 
-Release 1.3 moved the block's ``clk`` registers earlier against its ``clk`` pin, and release 1.4
-moves them a little later again:
+Release 1.3 moved the block's ``clk`` registers earlier against its ``clk`` pin, release 1.4 moved
+them a little later again, and release 1.5 moves them earlier:
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +294,10 @@ moves them a little later again:
      - 334.1 ps
      - 251.8 ps
      - 206.3 ps
+   * - Release 1.5 (rel-8r)
+     - 296.0 ps
+     - 220.4 ps
+     - 178.1 ps
    * - Change from 1.2 to 1.3
      - 151.6 ps earlier
      - 112.6 ps earlier
@@ -297,6 +306,10 @@ moves them a little later again:
      - 9.1 ps later
      - 9.7 ps later
      - 10.2 ps later
+   * - Change from 1.4 to 1.5
+     - 38.1 ps earlier
+     - 31.4 ps earlier
+     - 28.2 ps earlier
 
 A top that balanced its clock on release 1.3, so that the partner registers of the block's ports
 are clocked 325.0 ps (SS) after the edge at the block's ``clk`` pin, must take those partners'
@@ -308,12 +321,19 @@ changed in structure (upper nets on M5 and M6, far registers hung higher), not o
 insertion (1.62 from SS to FF) would give about 5.6 ps at FF, 4.6 ps short, so the balance is taken
 again at each corner from the release 1.4 views, whose ``clock_tree`` figures carry the new
 insertion. A top balanced on release 1.2 takes the sum of both changes (142.5 ps earlier at SS,
-79.1 ps earlier at FF). ``hclk`` is unchanged within 0.4 ps.
+79.1 ps earlier at FF). ``hclk`` was unchanged within 0.4 ps.
+
+A top balanced on release 1.4 takes the partners' clock earlier by the change from 1.4 to 1.5 at
+each corner (38.1 ps at SS, 28.2 ps at FF), or delays the edge at the block's pin by it. Left as it
+was, each path from the top into the block loses that change of setup (38.1 ps at SS) and each
+path from the block into the top loses it of hold (28.2 ps at FF). Release 1.5's netlist, die and
+clock tree stage differ from release 1.4's, and which of them moved the insertion was not traced;
+the change is taken at each corner from the release 1.5 views. ``hclk`` moves 2.3 ps later at SS and 1.3 ps later at FF.
 
 The registers on port paths are held within 50 ps of the mean on ``clk`` and 200 ps on ``hclk``.
-In rel-6 the worst stood 39.8 ps from the mean on ``clk`` and 4.3 ps on ``hclk`` (functional mode,
-SS; rel-5: 35.6 and 4.8 ps; rel-3: 27.6 and 4.9 ps). Clock-pin slew at TT is limited to 60 ps, and
-the worst register clock pin reads 48.30 ps in rel-6 (rel-5: 52.64 ps; rel-3: 59.43 ps).
+In rel-8r the worst stood 19.2 ps from the mean on ``clk`` and 4.1 ps on ``hclk`` (functional mode,
+SS; rel-6: 39.8 and 4.3 ps; rel-5: 35.6 and 4.8 ps). Clock-pin slew at TT is limited to 60 ps, and
+the worst register clock pin reads 46.96 ps in rel-8r (rel-6: 48.30 ps; rel-5: 52.64 ps).
 
 Inside the block both clocks are timed with a setup uncertainty of 30 ps on ``clk`` and 120 ps on
 ``hclk``, a hold uncertainty of 8 ps on both, 5% on-chip variation on cells and nets, and 10% more
@@ -699,38 +719,37 @@ nine macros passed, and with INVERT BIST_STATUS read 0x0001_FF06.
 Sign-off margins
 ----------------
 
-Rel-6 passes sign-off in both modes (``SIGNOFF PASS strsort: 28 passed``). Its smallest margins,
-which a chip-level change could use up:
+Rel-8 passes sign-off in both modes (``SIGNOFF PASS strsort: 28 passed``), and so does its
+rebuild rel-8r. Its smallest margins, which a chip-level change could use up:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure (sign-off)
-     - rel-6 (rel-5)
+     - rel-8 (rel-6)
      - Limit
    * - Setup at SS, functional mode
-     - +5.30 ps, into ``wd_in[37]`` of bank b3 (rel-5: +5.58 ps, into ``equal_final``)
+     - +5.31 ps, into ``equal_final`` (rel-6: +5.30 ps, into ``wd_in[37]`` of bank b3)
      - no negative slack
    * - Hold at FF, both modes
-     - +6.04 ps, into ``u_axi_master.w_skid_data[222]`` (rel-5: +6.04 ps, into ``wd_in[11]`` of
-       bank a3); the worst memory input +6.57 ps
+     - +6.46 ps, from ``fetch_wr_record[124]`` into bank a3, the worst memory input (rel-6:
+       +6.04 ps, into ``u_axi_master.w_skid_data[222]``; its worst memory input +6.57 ps)
      - no negative slack
    * - Clock-pin slew at TT
-     - 48.30 ps, ``u_refetch_unit.entry_got_first[14]`` (rel-5: 52.64 ps)
+     - 46.96 ps, ``u_refetch_unit.complete_prefix[54]`` (rel-6: 48.30 ps)
      - at most 60 ps
    * - Port registers from the mean, ``clk`` at SS
-     - 39.8 ps, ``m_axi_arlen[0]`` (rel-5: 35.6 ps)
+     - 19.2 ps, ``r_data[148]`` (rel-8r; rel-6: 39.8 ps)
      - at most 50 ps
 
-The block keeps 6.0 ps of hold at FF. Its worst hold is now a register path between two gated
-branches of the AXI master, and the worst memory input keeps 6.57 ps. A top that times the block
+The block keeps 6.46 ps of hold at FF, on a memory input. A top that times the block
 flat, with its netlist and SPEF, should expect the hold figures inside the block to read a few ps
 differently from the block alone, since the chip's clock tree, drivers and loads take the place of
 the block's SDC at its pins. The sign-off tool's notes on closing (section asap7, at 20,000 cells
 and more) report hold inside a block 4 to 6 ps worse in flat timing than alone on this kit, which
-would leave 0 to 2 ps here. A top should therefore not take the block's clock pin later than the
-views give, nor count on more than those 6 ps. No top-level figure has been measured.
+would leave 0.5 to 2.5 ps here. A top should therefore not take the block's clock pin later than
+the views give, nor count on more than those 6 ps. No top-level figure has been measured.
 
 Known misses
 ------------
@@ -748,15 +767,17 @@ These remain open for the block as handed off:
      - 2.8 mW from the stack's Liberty view (run record macro-power)
      - 1 mW in the specification, so power and drop read high at the stack
    * - Synthesized size
-     - 123,915 synthesized, 124,885 after routing (rel-5 sign-off)
+     - 124,355 synthesized, 124,150 placed (rel-8 and rel-8r sign-off)
      - about 50,000 in the statement of work, within the fixed outline
    * - ``clk`` insertion at SS
-     - 334.1 ps mean, 293.8 to 384.1 ps, 2,776 registers later than the earliest plus 65 ps (rel-6)
+     - 296.0 ps mean, 268.8 to 345.2 ps (76.4 ps between earliest and latest), 40 registers later
+       than the earliest plus 65 ps (rel-8r); the mean meets its aim, the spread and the late
+       registers do not
      - at most 320 ps, 50 ps between earliest and latest and none later than the earliest plus
        65 ps, the tree's aims in the specification
    * - Memory clock pins against the registers' mean
-     - banks +32.4 to +39.9 ps at SS and +20.1 to +27.3 ps at FF, stack +15.1 and +15.7 ps (rel-6,
-       with the derates)
+     - banks +24.2 to +32.5 ps at SS and +16.8 to +23.9 ps at FF, stack +3.8 and +8.4 ps (rel-8r,
+       with the derates); six banks and the stack miss at SS
      - 15 ps planned, within 10 ps at SS and at FF
 
 The power ratios of the standard cells against full load over the partition phase, open in rel-1

@@ -890,20 +890,21 @@ insertion and spread per branch without the SDC's derates (``CLOCK_ESTIMATE=plac
 clock tree stage's own estimate), and scripts/clock_trace.tcl gives each stage of the memory branch
 and of the late registers' paths.
 
-Measured on rel-6, the closing run of release 1.4, in sign-off: ``clk`` insertion 334.1 ps mean at
-SS, from 293.8 to 384.1 ps (14,524 of the 17,300 registers within 65 ps of the earliest), 251.8 ps
-at TT and 206.3 ps at FF; the worst register clock pin 48.30 ps at TT; port registers within 39.8
-ps of the mean; hold +6.04 ps at FF and setup +5.30 ps at SS. The insertion misses its aim by 14 ps
-and the spread by 40 ps; 2,776 registers come later than the earliest plus 65 ps, behind the
-loader's row gates, the writeback's and the sequencer's gates, which the matching leaves late. With
-the SDC's derates the bank clock pins stand +32.4 to +39.9 ps after the registers' mean at SS and
-+20.1 to +27.3 ps at FF, and the stack's +15.1 and +15.7 ps, against the 15 ps planned (the clock
-tree stage estimated 11.9 ps): the stack meets the offset's aim and the banks miss it. The memory
-paths pass: hold into the memories +6.57 ps at FF, setup into them +5.30 ps and out of them +19.99
-ps at SS. Five of the eight ``clk`` branches lie within 5 ps of the stage's mean after routing; the
-fetch branch, the loader's and the bank gates do not (run record rel-6). On rel-5, the closing run
-of release 1.3: insertion 325.0 ps at SS, 298.5 to 423.9 ps, slew 52.64 ps, hold +6.0 ps, setup
-+5.6 ps, and the memory clock pins 36 to 48 ps after the registers' mean at SS (run record rel-5).
+Measured on the layout of release 1.5 (its rebuild rel-8r, which repeats the closing run rel-8 in
+every figure that rel-8 recorded), in sign-off: ``clk`` insertion 296.0 ps mean at SS, from 268.8
+to 345.2 ps (17,260 of the 17,300 registers within 65 ps of the earliest), 220.4 ps at TT and
+178.1 ps at FF; the worst register clock pin 46.96 ps at TT; port registers within 19.2 ps of the
+mean; hold +6.46 ps at FF and setup +5.31 ps at SS. The insertion meets its aim; the spread misses
+it by 26 ps, and 40 registers come later than the earliest plus 65 ps, the memory BIST's and the
+write compactor's class counts. With the SDC's derates (scripts/clock_trace.tcl) the bank clock
+pins stand +24.2 to +32.5 ps after the registers' mean at SS and +16.8 to +23.9 ps at FF, and the
+stack's +3.8 and +8.4 ps, against the 15 ps planned: banks b1 and b2 and all eight at FF meet the
+offset's aim, six banks miss it at SS by up to 7.5 ps, and the stack misses it at SS by 1.2 ps. The
+memory paths pass: hold into the memories +6.46 ps at FF, the block's worst hold. The branches'
+routed means were not compared with the clock tree stage's estimate on release 1.5. On rel-6, the
+closing run of release 1.4: insertion 334.1 ps at SS, 293.8 to 384.1 ps, slew 48.30 ps, hold
++6.04 ps, setup +5.30 ps, and the bank clock pins +32.4 to +39.9 ps after the registers' mean at
+SS (run record rel-6).
 
 Modes
 -----

@@ -525,6 +525,16 @@ standard-cell and macro area that the placer reports.
      - 0 (router); sign-off drc passes
      - 124,364 cells synthesized; clock-pin slew 46.96 ps at TT (ECO stage); memory clock pins
        8.5 ps after the registers (planned 15.0)
+   * - rel-8r
+     - 0eecd10 (rebuild of release 1.5 on a replaced machine)
+     - GDS, sign-off and own checks (runs/rel-8r.rst); every figure that rel-8 recorded repeats
+     - +5.31 (sign-off); -43.26 routed before the ECO stage, -52.49 at global routing
+     - -74.75 at global routing
+     - +6.46 (sign-off, both modes)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 16,966.7 cell area; 124,150 cells; clock-pin slew 46.96 ps at TT; ``clk`` insertion 296.0 ps
+       mean at SS, 76.4 ps spread
 
 runs/macro-power.rst derives the memories' power figures for the drop analysis from their Liberty views
 and the specification. It is a calculation, not a run of the flow, and has no row.

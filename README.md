@@ -23,8 +23,10 @@ folder, whose stages up to global routing printed `inputs unchanged`. Sign-off g
 strsort: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, the own
 checks passed 10 of 10, `make handoff` compared 38,412 rows with none out of bounds, and the release
 run gave `SIGNOFF PASS strsort: 29 passed` with an empty signoff/pending. The build folder and logs
-of rel-8 were lost with the machine afterwards; the figures below are those copied from its logs,
-and the ones that were not copied are marked as not recorded. Releases 1.4 (commit e503d84, rel-6),
+of rel-8 were lost with the machine afterwards. Run rel-8r rebuilt commit 0eecd10 from a clean
+checkout into an empty build folder on the replacing machine (runs/rel-8r.rst): every figure that
+rel-8 recorded, from placement through the ECO stage to sign-off's 23 recorded figures, came out the
+same, and sign-off passed again, so the figures below that rel-8 did not copy are rel-8r's. Releases 1.4 (commit e503d84, rel-6),
 1.3 (commit 326e661, rel-5) and 1.2 (commit b32357f, rel-3) stay buildable from their commits.
 
 Release 1.5 changed the RTL, the functional SDC, the bench and the flow. The handshakes' held data
@@ -52,22 +54,22 @@ routed on M5 and M6 with a matching estimate, the far-pin groups hang higher in 
 (runs/tree-trace-1.rst), and global routing's repair reads hold into the memories 15 ps stricter,
 since the memory clock pins land later at FF than that stage estimates (runs/tree-17.rst).
 
-| Target | Specification | Measured | Run (rel-8 is commit 0eecd10, release 1.5) |
+| Target | Specification | Measured | Run (rel-8 and its rebuild rel-8r are commit 0eecd10, release 1.5) |
 |---|---|---|---|
 | Throughput, 1,024 random distinct 8-byte prefixes, 4 lanes, 200-cycle memory | at most 24,000 cycles | 14,093 cycles | workload run on a clean clone of 0eecd10 (`make power-windows`, runs/rel-8.rst) |
 | Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, no negative slack | +5.31 ps (sign-off); -43.26 ps on the routed wires before the ECO stage, -52.49 ps at global routing | rel-8 |
 | Placement bar | WNS no worse than -50 ps at SS after placement | -41.7 ps, TNS -1,132 ps | runs/place-4.rst, commit 252e6c7 |
 | Hold at FF, 8 ps uncertainty | no negative slack | +6.46 ps (sign-off, both modes), into bank a3 | rel-8 |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass (sign-off electrical) | rel-8 |
-| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | sign-off clocks passes; 46.96 ps worst clock pin at TT in the ECO stage's view; insertion and port-register figures not recorded (rel-6: 334.1 ps mean at SS, port registers within 39.8 ps) | rel-8 |
-| Placed standard cells | about 125,000 synthesized at four lanes (the statement of work estimated 50,000) | 124,355 synthesized (sign-off); placed count not recorded | rel-8 |
+| Clock tree | clock-pin slew at TT at most 60 ps, port registers within 50 ps of the mean | 46.96 ps worst clock pin; port registers within 19.2 ps; insertion 296.0 ps mean at SS, 268.8 to 345.2 ps | rel-8r (sign-off clocks and timing) |
+| Placed standard cells | about 125,000 synthesized at four lanes (the statement of work estimated 50,000) | 124,355 synthesized, 124,150 placed | rel-8 and rel-8r |
 | SLVT share of cells | at most 28% | 0.06% (77 cells after the ECO stage) | rel-8 (ECO stage) |
-| Starting utilization | 52% | die from the pin plan (52% at floorplan on rel-6); not recorded on rel-8 | rel-8 |
+| Starting utilization | 52% | 52% at floorplan, 55.7% routed | rel-8r |
 | Outline | 1.4 wide by 1 tall, die at most 53,000 um2 | die 272.033 by 194.303 um = 52,857 um2 (1.400 to 1), the pin plan's outline; pin check passes | rel-8 |
-| Full-load power | reported | sign-off's distribute-sweep window 50.06 mW; the power ratio's milliwatt figures not recorded (rel-6: 32.67 mW over the partition phase at TT) | rel-8 (sign-off) |
+| Full-load power | reported | sign-off's distribute-sweep window 50.06 mW (memories 31.62 mW, an estimate) | rel-8 and rel-8r (sign-off) |
 | Idle and refetch-bound power against full load | at most 15% and 45% | 6.0% and 32.8% | rel-8 (power-ratio own check) |
-| Static IR drop at the measured full load | at most 2.4% per rail | sign-off ir passes; figures not recorded (rel-6: 1.60% on VSS) | rel-8 |
-| DRC, routing | clean | clean: router 0 violations over the whole die, sign-off drc passes; window count not recorded (rel-6: 345 of 560) | rel-8 |
+| Static IR drop at the measured full load | at most 2.4% per rail | 1.59% (11.2 mV) on VSS, 1.57% on VDD | rel-8r |
+| DRC, routing | clean | clean: router 0 violations over the whole die, and the deck on sign-off's draw of 112 of the 560 windows | rel-8 and rel-8r |
 | LVS, supply grid | clean, in one piece | pass (lvs and grid) | rel-8 |
 | Scan chains | every chain shifts | 16 of 16 chains, and the chain report | scripts/scan_shift.py on rel-8 |
 | Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on rel-8 |
@@ -78,22 +80,26 @@ since the memory clock pins land later at FF than that stage estimates (runs/tre
 
 Open items:
 
-- Rel-8's build folder and logs were lost with the machine after its run ended, so its clock
-  report and sign-off clock figures, the power ratio's milliwatt figures, the static IR drop, the drc
-  check's window count and the placed and routed counts were never copied (runs/rel-8.rst, section
-  The own checks, the hand-off views and the release run). The integration notes still give rel-6's
-  clock insertion figures, named as rel-6's. A rebuild of commit 0eecd10 at the same thread count
-  gives them again; no routed database of release 1.5 is on hand for an ECO until one ends.
-- A closing run does not fit one working session on this machine: rel-8 took 2 h 39 min to
-  detailed routing's start and 4 h 27 min in it (rel-6: 2 h 1 min), with the same work per routing
-  pass within 4%; every stage ran 1.6 to 2.3 times as long as on rel-6. It is carried across
-  sessions in its build folder, whose stages are skipped when their inputs' content is unchanged.
+- A closing run did not fit one working session on rel-8's machine: rel-8 took 2 h 39 min to
+  detailed routing's start and 4 h 27 min in it, with every stage 1.6 to 2.3 times as long as on
+  rel-6. On the machine that replaced it, rel-8r took 3 h 53 min from an empty folder to the GDS and
+  4 h 24 min to sign-off's verdict (runs/rel-8r.rst). The flow does not depend on either: a run is
+  carried across sessions in its build folder, whose stages are skipped when their inputs' content is
+  unchanged, and a lost folder means a rebuild.
 - The margin that the specification derives for `hresetn`'s minimum length (section Minimum lengths)
   depends on how much later `clk` reaches the core's reset synchronizer than `hclk` reaches the AHB
   registers, which no limit bounds (177.2 ps at SS on rel-8, about 0.20 ns of margin left before the
   skew; a difference of 0.38 ns leaves none), and the clean capture of a one-cycle `hresetn` rests
   on the path's measured delay (186.0 ps at SS on rel-8), not on its bound.
-- The clock tree's aims (specification, section Clock tree, Figures) are missed on rel-6 (rel-8's figures were not recorded): `clk` insertion 334.1 ps mean at SS against 320, 90.3 ps between the earliest and the latest register against 50, 2,776 registers later than the earliest plus 65 ps (the pointer loader's buffer behind its row gates, the writeback's response count and queue, the sequencer's stack side; runs/rel-6.rst), and the bank clock pins +32.4 to +39.9 ps after the registers' mean at SS and +20.1 to +27.3 ps at FF against 15 planned within 10 (the stack's pin, +15.1 and +15.7 ps, meets it). The clock tree stage still estimates the memory pins about 20 ps early at SS; the per-class sums of clock-net parasitics (runs/rel-6.rst) trace the direction (leaf nets 41% more resistance extracted than estimated, the trunk 15% less capacitance, the memory branch 9% more) but not the whole figure. The hold side is covered by global routing's 15 ps hold margin into the memories (runs/tree-17.rst), not fixed at the cause.
+- The clock tree's aims (specification, section Clock tree, Figures) are partly missed on release
+  1.5's layout (rel-8r): `clk` insertion 296.0 ps mean at SS meets its 320, but 76.4 ps lie between
+  the earliest and the latest register against 50, 40 registers (the memory BIST's, the write
+  compactor's class counts) come later than the earliest plus 65 ps, and six bank clock pins and the
+  stack's miss the memory offset at SS (banks +24.2 to +32.5 ps after the registers' mean against 15
+  planned within 10, stack +3.8 ps; all nine meet it at FF). The branches' routed means were not
+  compared with the clock tree stage's estimate on release 1.5. On rel-6 the stage estimated the
+  memory pins about 20 ps early at SS (runs/rel-6.rst), and the hold side is covered by global
+  routing's 15 ps hold margin into the memories (runs/tree-17.rst), not fixed at the cause.
 - The block's worst setup path on rel-8, +5.31 ps at SS, runs from `u_read_aligner.pivot_depth[1]`
   through the pivot comparison to `equal_final`. It read -52.49 ps at global routing, where the clock
   tree put its launching register 64 ps later than its capture, and only the ECO stage's SLVT swaps
