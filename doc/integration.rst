@@ -151,19 +151,19 @@ bumps outwards (bumps, package and chip grid) is not included.
    :widths: 40 30 30
 
    * - Figure (sign-off, TT, 0.7 V)
-     - rel-5
+     - rel-8r (rel-5)
      - Limit
    * - Static drop, VSS
-     - 1.60% (11.2 mV)
+     - 1.59% (11.2 mV) (rel-5: 1.60%)
      - 2.4%
    * - Static drop, VDD
-     - 1.57% (11.0 mV)
+     - 1.57% (11.0 mV) (rel-5: 1.57%)
      - 2.4%
    * - Worst node, both rails
      - the stack macro, at (135.988, 7.584) um
      -
    * - Power in the drop window
-     - 49.88 mW, of which 31.49 mW macros and 3.67 mW clock
+     - 50.06 mW, of which 31.62 mW macros and 3.58 mW clock (rel-5: 49.88, 31.49 and 3.67 mW)
      -
 
 The drop window is the first partition pass's distribute sweep of the throughput workload, where all
@@ -175,7 +175,8 @@ Power
 -----
 
 The table gives the block's power at TT in the loads of the specification, from
-scripts/power_ratio.py (``make power-ratio``) on rel-5's final netlist and extracted parasitics.
+scripts/power_ratio.py (``make power-ratio``) on rel-8r's final netlist and extracted parasitics
+(release 1.5's layout; rel-5's figures, for release 1.3, differ by at most 0.11 mW a window).
 Every window comes from the bench's ``+test=workload`` run, and the engine's state in it was
 confirmed by the power-ratio check. Memory power is taken from the kit's typical-only views and is
 an estimate.
@@ -195,37 +196,37 @@ an estimate.
      - before ``workload_random``, 47 to 2046
      - 500 ``hclk`` cycles after reset, before START. The sequencer is idle with its data gate
        off, and every root and bank gate is off.
-     - 0.934
+     - 0.876
      - 9.290
-     - 10.224
-     - 6.5% (15%)
+     - 10.166
+     - 6.0% (15%)
    * - Full (partition phase)
      - ``workload_random``, 7089 to 16206
      - Last R beat of the load to the rise of ``irq``. Every pass lies inside it, and no state
        other than ``LOAD``, ``PASS``, ``FINISH`` and ``IDLE`` is seen.
-     - 14.460
+     - 14.490
      - 18.149
-     - 32.609
+     - 32.639
      - reference
    * - Distribute sweep, 160 cycles
      - ``workload_random``, 7409 to 7569
      - 320 to 480 ``clk`` cycles after the last R beat of the load, in the first distribute sweep,
        with all eight banks accessed
-     - 18.306
+     - 18.381
      - 30.726
-     - 49.032
-     - 126.6% (no limit)
+     - 49.107
+     - 126.9% (no limit)
    * - Refetch-bound
      - ``workload_refetch``, 37319 to 38169
      - Longest stretch of string reads in flight after the load. The engine is in ``REFETCH``,
        with the datapath and loader gates off and the fetch and memory gates on.
-     - 4.861
+     - 4.759
      - 10.283
-     - 15.144
-     - 33.6% (45%)
+     - 15.042
+     - 32.8% (45%)
 
 The distribute sweep is sign-off's power and drop window (see Supply), for which sign-off's own
-power analysis gives 49.88 mW (rel-5).
+power analysis gives 50.06 mW (rel-8r; rel-5: 49.88 mW).
 
 Clocks
 ------
@@ -266,8 +267,8 @@ arrive within 65 ps of the earliest at SS; the latest are the memory BIST's regi
 write compactor's class counts, up to 345.2 ps (rel-6: registers of the pointer loader, the
 writeback and the sequencer, up to 384.1 ps).
 The project's clock report, which drops the derates and also counts the nine memories' clock pins,
-gives 333.5 ps mean and 127.9 ps spread on ``clk`` at SS, and 200.6 ps and 98.6 ps at FF (rel-5;
-rel-3: 484.3, 84.9, 289.5 and 56.8 ps). The specification's section Clock tree gives the tree's
+gives 304.0 ps mean and 75.2 ps spread on ``clk`` at SS, and 182.4 ps and 56.8 ps at FF (rel-8r;
+rel-5: 333.5, 127.9, 200.6 and 98.6 ps). The specification's section Clock tree gives the tree's
 plan and its figures. The insertion takes nothing from the port budgets, which count from the mean
 arrival.
 
@@ -781,8 +782,8 @@ These remain open for the block as handed off:
      - 15 ps planned, within 10 ps at SS and at FF
 
 The power ratios of the standard cells against full load over the partition phase, open in rel-1
-at 17.8% idle and 54.5% refetch-bound, are met in rel-5 at 6.5% and 33.6% (rel-5 power-ratio
-check, limits 15% and 45%; rel-3: 7.0% and 34.5%). The clock gating and the smaller clock tree
+at 17.8% idle and 54.5% refetch-bound, are met in rel-8 and rel-8r at 6.0% and 32.8% (power-ratio
+check, limits 15% and 45%; rel-5: 6.5% and 33.6%). The clock gating and the smaller clock tree
 cells that closed them are described in the run records power-2 and power-3.
 
 These were not checked, or rest on estimates:

@@ -151,3 +151,40 @@ Against the 15 ps planned within 10 ps, banks b1 and b2 (+24.5 and +24.2 ps) mee
 and the other six miss it by up to 7.5 ps; all eight meet it at FF; the stack misses it at SS by
 1.2 ps and meets it at FF. The clock tree stage's estimate for these pins and the branches' routed
 means were not compared on this run.
+
+The own checks
+--------------
+
+``make signoff`` ran the own checks after sign-off, from about 19:33 UTC:
+
+- scan shift ``17 passed, 0 failed`` (16 chains and the chain report), four-state 24 of 24 outputs
+  known, BIST ``9 passed, 0 failed`` (every macro passes March C- and fails with INVERT);
+- the power ratio at TT on the final netlist and extracted parasitics (memory power an estimate)::
+
+      window        from ns    to ns   cells mW   seq mW  comb mW  clock mW  macro lib mW  memory mW  total mW  annotated
+      idle               47     2046      0.876    0.372    0.029     0.476         3.850      9.290    10.166     100.0%
+      partition        7089    16206     14.490    6.448    4.509     3.533        12.709     18.149    32.639     100.0%
+      distribute       7409     7569     18.381    7.506    7.309     3.566        25.286     30.726    49.107     100.0%
+      partial         37319    38169      4.759    1.743    1.469     1.547         4.843     10.283    15.042     100.0%
+      PASS idle 6.0% of full load, the partition phase (limit 15%)
+      PASS partial 32.8% of full load, the partition phase (limit 45%)
+
+  the same percentages as rel-8's own check (rel-6: 14.518 mW of standard cells over the partition
+  phase, 0.917 mW idle, 4.863 mW refetch-bound);
+- the clock report (no derates, the nine memory clock pins counted): ``clk`` 304.0 ps mean and
+  75.2 ps spread at SS over 17,309 sinks, 182.4 ps and 56.8 ps at FF; ``hclk`` 100.6 and 58.2 ps;
+- the layout figures: 124,150 standard cells (LVT 21.7%, RVT 78.2%, SLVT 77 cells), 16,966.7 um2,
+  core utilization 55.7%, outline 1.400 to 1;
+- the pin check (``815 of 815 pins as planned, 0 failures``), the bump check, the reset path check
+  (``hresetn reaches 217 hclk register inputs and 1 clk register inputs``, the synchronizer) and
+  the gating check.
+
+They ended at about 20:03 UTC with ``own-checks: 10 passed, 0 failed``, and ``make signoff`` exited
+0. The gating check ran its 12 lockstep and 12 hold runs (``24 passed, 0 failed``).
+
+What was not run on rel-8r
+--------------------------
+
+``make handoff`` was not run on rel-8r; rel-8's hand-off views compared 38,412 rows with none out of
+bounds (runs/rel-8.rst). No picture was drawn of rel-8r's final database, since every figure of
+its layout that rel-8 recorded is the same; runs/rel-8-final.png is rel-8's.

@@ -26,8 +26,9 @@ run gave `SIGNOFF PASS strsort: 29 passed` with an empty signoff/pending. The bu
 of rel-8 were lost with the machine afterwards. Run rel-8r rebuilt commit 0eecd10 from a clean
 checkout into an empty build folder on the replacing machine (runs/rel-8r.rst): every figure that
 rel-8 recorded, from placement through the ECO stage to sign-off's 23 recorded figures, came out the
-same, and sign-off passed again, so the figures below that rel-8 did not copy are rel-8r's. Releases 1.4 (commit e503d84, rel-6),
-1.3 (commit 326e661, rel-5) and 1.2 (commit b32357f, rel-3) stay buildable from their commits.
+same, sign-off passed again and the own checks passed 10 of 10, so the figures below that rel-8 did
+not copy are rel-8r's. Releases 1.4 (commit e503d84, rel-6), 1.3 (commit 326e661, rel-5) and 1.2
+(commit b32357f, rel-3) stay buildable from their commits.
 
 Release 1.5 changed the RTL, the functional SDC, the bench and the flow. The handshakes' held data
 has no reset, so a batch end, BIST end or START already crossing when its source half is reset
@@ -35,8 +36,8 @@ arrives with its own causes, FAIL bits or configuration (rtl/handshake.sv; speci
 Clocks and crossings). The functional SDC bounds the eight event toggles into their synchronizers
 and `rst_n` into the `hclk` reset synchronizer at 0.5 ns and gives `hresetn` three core cycles into
 `clk`, and the specification's section Minimum lengths derives both reset lengths from these bounds.
-The resets run sweeps `rst_n` through
-the batch-end and BIST-end crossings; it fails on release 1.4's RTL and passes on release 1.5's. The
+The resets run sweeps `rst_n` through the batch-end and BIST-end crossings; it fails on release
+1.4's RTL and passes on release 1.5's. The
 clock tree stage mends a far-pin group without sibling registers (commit de5fea5; rel-7 stopped on
 it, runs/rel-7.rst), and the floorplan takes the die from the pin plan's outline (commit ac23f96).
 At sign-off, setup at SS is +5.31 ps on `u_read_aligner.pivot_depth[1]` to `equal_final`, after the
@@ -46,8 +47,11 @@ into bank a3.
 After release 1.5, main changed the documents only: BUSY's fall at the fourth or fifth `hclk` edge
 after `rst_n` rises is stated for an `rst_n` low period that an `hclk` edge saw (specification,
 section Minimum lengths; integration notes, section Resets; interface, section Requests that meet),
-and the specification's section Minimum lengths gives rel-8's figures for the `hresetn` path in
-place of the development run pre-1's (runs/rel-8.rst).
+the specification's section Minimum lengths gives rel-8's figures for the `hresetn` path in place
+of the development run pre-1's (runs/rel-8.rst), and the integration notes and the specification's
+section Clock tree give release 1.5's clock, power and drop figures from rel-8r, with the change of
+`clk` insertion from release 1.4 to 1.5 that a top must take (38.1 ps earlier at SS, 28.2 ps at
+FF; integration notes, section Clocks).
 
 The clock tree and global routing settings are release 1.4's: the clock tree's non-leaf nets are
 routed on M5 and M6 with a matching estimate, the far-pin groups hang higher in their branches
@@ -66,7 +70,7 @@ since the memory clock pins land later at FF than that stage estimates (runs/tre
 | SLVT share of cells | at most 28% | 0.06% (77 cells after the ECO stage) | rel-8 (ECO stage) |
 | Starting utilization | 52% | 52% at floorplan, 55.7% routed | rel-8r |
 | Outline | 1.4 wide by 1 tall, die at most 53,000 um2 | die 272.033 by 194.303 um = 52,857 um2 (1.400 to 1), the pin plan's outline; pin check passes | rel-8 |
-| Full-load power | reported | sign-off's distribute-sweep window 50.06 mW (memories 31.62 mW, an estimate) | rel-8 and rel-8r (sign-off) |
+| Full-load power | reported | 32.64 mW over the partition phase at TT (14.49 mW standard cells, 18.15 mW memory, an estimate); sign-off's distribute-sweep window 50.06 mW | rel-8r (power-ratio own check) and rel-8 (sign-off) |
 | Idle and refetch-bound power against full load | at most 15% and 45% | 6.0% and 32.8% | rel-8 (power-ratio own check) |
 | Static IR drop at the measured full load | at most 2.4% per rail | 1.59% (11.2 mV) on VSS, 1.57% on VDD | rel-8r |
 | DRC, routing | clean | clean: router 0 violations over the whole die, and the deck on sign-off's draw of 112 of the 560 windows | rel-8 and rel-8r |
