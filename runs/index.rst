@@ -527,7 +527,7 @@ standard-cell and macro area that the placer reports.
        8.5 ps after the registers (planned 15.0)
    * - rel-8r
      - 0eecd10 (rebuild of release 1.5 on a replaced machine)
-     - GDS, sign-off and own checks (runs/rel-8r.rst); every figure that rel-8 recorded repeats
+     - GDS, sign-off, own checks and release run (runs/rel-8r.rst); every figure that rel-8 recorded repeats
      - +5.31 (sign-off); -43.26 routed before the ECO stage, -52.49 at global routing
      - -74.75 at global routing
      - +6.46 (sign-off, both modes)

@@ -47,10 +47,10 @@ Repeat of rel-8
        3.89 ps, cells by threshold R 97104 L 26839 SL 77``, ``[INFO FLW-0977] PASS 0 of 17606
        register clock pins over 55.0 ps at TT, worst 46.96 ps``
 
-Every figure that rel-8's record gives up to global routing comes out the same, so the flow
-repeats at a fixed thread count on this machine as on rel-8's. Each stage took 0.55 to 0.7 times
-rel-8's time, close to rel-6's pace (runs/rel-6.rst): the machine-pace item of the README is a
-property of rel-8's machine.
+Every figure that rel-8's record gives comes out the same, so the flow repeats at a fixed thread
+count on this machine as on rel-8's. Each stage took 0.47 to 0.68 times rel-8's time (detailed
+routing 0.47, synthesis 0.51, placement 0.68), close to rel-6's pace (runs/rel-6.rst), so the
+slower stages of rel-8 were its machine's pace.
 
 The final database was written at 18:55 UTC and the GDS at 19:02 UTC, 3 h 53 min after the start
 (rel-8: about 11 h of run time over two sessions).
@@ -181,6 +181,17 @@ The own checks
 
 They ended at about 20:03 UTC with ``own-checks: 10 passed, 0 failed``, and ``make signoff`` exited
 0. The gating check ran its 12 lockstep and 12 hold runs (``24 passed, 0 failed``).
+
+The release run
+---------------
+
+``signoff run signoff/strsort.toml -j 7 --release``, with its own ``--out`` outside the build folder,
+ran beside the own checks from about 19:38 UTC and ended at 20:07 UTC with::
+
+    SIGNOFF PASS strsort: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the record check passing 25 of 25 items against runs/signoff.csv and signoff/pending empty.
+The lock check is not applicable for the reason given under Sign-off.
 
 What was not run on rel-8r
 --------------------------
