@@ -199,3 +199,17 @@ What was not run on rel-8r
 ``make handoff`` was not run on rel-8r; rel-8's hand-off views compared 38,412 rows with none out of
 bounds (runs/rel-8.rst). No picture was drawn of rel-8r's final database, since every figure of
 its layout that rel-8 recorded is the same; runs/rel-8-final.png is rel-8's.
+
+DRC windows
+-----------
+
+Seeds 2 and 3 of the drc check (``signoff run signoff/strsort.toml --only drc --seed N -j 2``, each
+with its own ``--out`` outside the build folder) ran beside the own checks and the release run, and
+scripts/drc_windows.py counted the windows::
+
+    drc windows: strsort: 112 windows, 112 not drawn before, 112 of 560 covered, drc pass, judged markers 0
+    drc windows: rel8r-drc-2: 112 windows, 78 not drawn before, 190 of 560 covered, drc pass, judged markers 0
+    drc windows: rel8r-drc-3: 109 windows, 48 not drawn before, 238 of 560 covered, drc pass, judged markers 0
+
+238 of the 560 windows (42.5%) were checked on release 1.5's layout, all clean (rel-6: 345 over
+sign-off's draw and ten seeds). Further seeds were not run.
