@@ -73,7 +73,7 @@ since the memory clock pins land later at FF than that stage estimates (runs/tre
 | Full-load power | reported | 32.64 mW over the partition phase at TT (14.49 mW standard cells, 18.15 mW memory, an estimate); sign-off's distribute-sweep window 50.06 mW | rel-8r (power-ratio own check) and rel-8 (sign-off) |
 | Idle and refetch-bound power against full load | at most 15% and 45% | 6.0% and 32.8% | rel-8 (power-ratio own check) |
 | Static IR drop at the measured full load | at most 2.4% per rail | 1.59% (11.2 mV) on VSS, 1.57% on VDD | rel-8r |
-| DRC, routing | clean | clean: router 0 violations over the whole die, and the deck on 238 of the 560 windows over sign-off's draw and seeds 2 and 3 | rel-8 and rel-8r |
+| DRC, routing | clean | clean: router 0 violations over the whole die, and the deck on 238 of the 560 windows over sign-off's draw and seeds 2 and 3 | rel-8 and rel-8r (router), rel-8r (deck) |
 | LVS, supply grid | clean, in one piece | pass (lvs and grid) | rel-8 |
 | Scan chains | every chain shifts | 16 of 16 chains, and the chain report | scripts/scan_shift.py on rel-8 |
 | Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on rel-8 |
@@ -117,8 +117,8 @@ Open items:
 - The stack counts 2.8 mW against the specification's 1 mW, and memory power is an estimate (runs/macro-power.rst).
 - CI misses its aim of 20 min: from a clean clone with an empty HOME and no flow run beside it it took 2,053 s on commit 5d81f35 (pin check failed) and 2,119 s on commit ac23f96 (`ci: 12 passed, 0 failed`), the flow lane's synthesis and placement step taking about 1,850 s of it, against 20 min 9 s on commit 6d431e4 beside rel-6's detailed routing (runs/rel-6.rst). Most of that step is global placement: on ac23f96 its log reads 1,109 s at 183% CPU, of which nine routability-driven iterations, each reverting to the placer's snapshot, took the weighted congestion from 1.0403 to 1.0099 before the loop ended (rel-7's same step on the old die: twelve iterations, 1,433 s). Why the congestion starts higher than on release 1.4's netlist was not traced, and no setting was changed.
 - The DRC deck has checked 238 of the die's 560 windows on release 1.5's layout (rel-8r: sign-off's
-  draw and seeds 2 and 3, all clean; rel-6: 345 with ten seeds). The other 322 windows, most of
-  them over the banks and on the outer ring, were never drawn; there the router's check (0
+  draw and seeds 2 and 3, all clean; rel-6: 345 with ten seeds). The other 322 windows were
+  never drawn; there the router's check (0
   violations over the whole die) stands in, and the rules that the deck adds to the router's stay
   unchecked.
 - The planted-fault BIST build (`make bist-fault`) was not run on rel-6 or rel-8; its last pass is rel-5's.
