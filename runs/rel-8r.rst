@@ -213,3 +213,16 @@ scripts/drc_windows.py counted the windows::
 
 238 of the 560 windows (42.5%) were checked on release 1.5's layout, all clean (rel-6: 345 over
 sign-off's draw and ten seeds). Further seeds were not run.
+
+Planted fault
+-------------
+
+``make bist-fault`` on rel-8r's final netlist, after the release run, plants a stuck bit in bank
+b1 and runs BIST on the netlist::
+
+    BIST_STATUS 00002006, DONE after 2916 clk cycles; with INVERT 0001ff06, DONE after 2916
+    fault check passed: planted in bank_b1, March C- failed bank_b1
+    8 passed, 1 failed
+
+Only bank b1 fails March C-, as the fault asks; the eight other macros pass it, and all nine fail
+with INVERT.

@@ -77,7 +77,7 @@ since the memory clock pins land later at FF than that stage estimates (runs/tre
 | LVS, supply grid | clean, in one piece | pass (lvs and grid) | rel-8 |
 | Scan chains | every chain shifts | 16 of 16 chains, and the chain report | scripts/scan_shift.py on rel-8 |
 | Control outputs after reset | never unknown | 24 of 24 known | scripts/four_state.py on rel-8 |
-| Memory BIST on the final netlist | every macro passes, and fails with INVERT | 9 of 9 macros pass March C- and fail with INVERT (rel-8); with a stuck bit planted in bank b1, only bank b1 fails March C- (BIST_STATUS 0x0000_2006, the `make bist-fault` build on rel-5, not run since) | scripts/bist_netlist.py |
+| Memory BIST on the final netlist | every macro passes, and fails with INVERT | 9 of 9 macros pass March C- and fail with INVERT (rel-8); with a stuck bit planted in bank b1, only bank b1 fails March C- (BIST_STATUS 0x0000_2006, the `make bist-fault` build on rel-8r) | scripts/bist_netlist.py |
 | RTL line and branch coverage | 90% each | 99.4% lines (1,523 of 1,532), 98.5% branches (580 of 589) | sign-off's coverage check on a clean clone of 0eecd10 (runs/rel-8.rst); rel-8's own coverage check passed |
 | Equivalence and gate simulation | final netlist equals the RTL | rtl, equiv and gatesim pass | rel-8 |
 | Reset-path bounds | the specification's bounds (section Minimum lengths) | met: `hresetn` slack 724.7 ps at SS, the other eight paths 209.0 ps or more; insertion difference 177.2 ps at SS | scripts/reset_bounds.tcl on rel-8's SPEF |
@@ -115,13 +115,12 @@ Open items:
 - Detailed routing peaks at 40.9 GB on rel-8 and rel-6 (40.8 GB on rel-5), against the aim of 39, and `ECO=route` does not fit (runs/rel-6.rst, runs/route-mem-1.rst).
 - The engine synthesizes to 124,355 cells (rel-8; 123,915 on rel-6) against the estimate of 50,000, mostly scan flops of the fetch table, pointer buffer and writeback queue (runs/place-1.rst).
 - The stack counts 2.8 mW against the specification's 1 mW, and memory power is an estimate (runs/macro-power.rst).
-- CI misses its aim of 20 min: from a clean clone with an empty HOME and no flow run beside it it took 2,053 s on commit 5d81f35 (pin check failed) and 2,119 s on commit ac23f96 (`ci: 12 passed, 0 failed`), the flow lane's synthesis and placement step taking about 1,850 s of it, against 20 min 9 s on commit 6d431e4 beside rel-6's detailed routing (runs/rel-6.rst). Most of that step is global placement: on ac23f96 its log reads 1,109 s at 183% CPU, of which nine routability-driven iterations, each reverting to the placer's snapshot, took the weighted congestion from 1.0403 to 1.0099 before the loop ended (rel-7's same step on the old die: twelve iterations, 1,433 s). Why the congestion starts higher than on release 1.4's netlist was not traced, and no setting was changed.
+- CI misses its aim of 20 min: from a clean clone with an empty HOME and no flow run beside it it took 2,053 s on commit 5d81f35 (pin check failed) and 2,119 s on commit ac23f96 (`ci: 12 passed, 0 failed`), the flow lane's synthesis and placement step taking about 1,850 s of it, against 20 min 9 s on commit 6d431e4 beside rel-6's detailed routing (runs/rel-6.rst). Most of that step is global placement: on ac23f96 its log reads 1,109 s at 183% CPU, of which nine routability-driven iterations, each reverting to the placer's snapshot, took the weighted congestion from 1.0403 to 1.0099 before the loop ended (rel-7's same step on the old die: twelve iterations, 1,433 s). Why the congestion starts higher than on release 1.4's netlist was not traced, and no setting was changed. CI on commit 971ccb9, run after that landing, passed in 2,168 s.
 - The DRC deck has checked 238 of the die's 560 windows on release 1.5's layout (rel-8r: sign-off's
   draw and seeds 2 and 3, all clean; rel-6: 345 with ten seeds). The other 322 windows were
   never drawn; there the router's check (0
   violations over the whole die) stands in, and the rules that the deck adds to the router's stay
   unchecked.
-- The planted-fault BIST build (`make bist-fault`) was not run on rel-6 or rel-8; its last pass is rel-5's.
 
 ## Releases
 
